@@ -19,7 +19,8 @@ Clocks and resets
      - description
    * - ``core_clk``
      - in
-     - core clock, 909 ps (1.1 GHz); every port below except ``reg_*`` is on it
+     - core clock, 909 ps (1.1 GHz); every functional port except ``reg_*``
+       is on it
    * - ``core_rst_n``
      - in
      - active low, synchronous to ``core_clk``
@@ -44,8 +45,12 @@ Clocks and resets
      - out
      - scan chain outputs
 
-Every input is sampled by a flip-flop at its first clock edge, and every output
-leaves a flip-flop. All flip-flops have a synchronous reset or none.
+Every input of the ``core_clk`` ports is sampled by a flip-flop at its first
+clock edge, and every output leaves a flip-flop. ``reg_write``, ``reg_addr``
+and ``reg_wdata`` are held stable by the handshake and are sampled by
+``core_clk`` flip-flops once the synchronized request has arrived. All
+flip-flops have a synchronous reset or none. In shift mode both clocks run at
+10 ns, and each reset must be held low for at least two cycles of its clock.
 
 Mesh requests
 -------------
@@ -257,6 +262,11 @@ The snoop port starts with 8 credits after ``core_rst_n``. A snoop uses one, and
 ``snp_credit`` returns one. The block never sends a snoop without a credit. A
 credit that would raise the count above 8 is dropped and counted in
 ``DROPS``.
+
+A request meets these conditions in a fixed order: a parity error in its set
+(``MISS`` with ``err``, see Errors), then a busy recall slot of its line, then
+the lack of a free slot for a needed victim. The first that applies decides
+the response.
 
 A victim's line is held in a recall slot of its bank from the moment it is
 chosen until its acknowledge. While the slot is busy:

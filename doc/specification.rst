@@ -5,8 +5,9 @@ Wimborne-SF is the snoop filter of one home node, hardened on ASAP7 at 909 ps
 on the restricted cell list. It is built as four identical bank partitions
 (``wsf_bank``, instances ``u_bank0`` to ``u_bank3`` from west to east) and a
 top (``wsf_top``). What is seen at the ports and registers is in the
-Wimborne-SF interface specification. This note gives the structure that the
-RTL, the constraints and the flow follow.
+Wimborne-SF interface specification, and the placement of the partitions and
+the clock plan in the Wimborne-SF floorplan and clocking notes. This note
+gives the structure that the RTL, the constraints and the flow follow.
 
 Data flow
 ---------
@@ -53,7 +54,7 @@ and the line address of a victim is rebuilt from its bank, set and tag
    * - 7
      - bank
      - OUT: result register at the bank's pins; UPD builds the write words and
-       finishes the population-count check
+       acts on the population-count check
    * - 8
      - top, centre
      - merge register (one per bank); WR presents the write on a write slot

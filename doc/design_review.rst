@@ -1,0 +1,189 @@
+Wimborne-SF design review
+=========================
+
+The plan was read by reviewers who had no part in writing it and who had only
+the requirements and the plan. They worked concrete cases through it and
+reported only faults they could show, each with its failing case. The plan was
+then fixed. Rows DR-1 to DR-12 come from that review. Rows DR-13 to DR-17 come
+from a second review of the same plan, and their fixes are in the Wimborne-SF
+interface specification. The last column names the testbench run or flow run
+that is to cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - A miss of core c1 allocates line X with c1 as its only sharer. Before
+       c1's fill arrives, the next miss to the set picks X as the cheapest
+       victim. c1 acknowledges the recall at once, the slot is freed, the fill
+       then lands and c1 holds X untracked. A later ``RD_UNIQUE`` of X by
+       another core misses, and two cores hold the line. A dirty recall that
+       crosses a ``WRITE_BACK`` loses the data in the same way.
+     - ``rcl_ack`` is defined as every target having invalidated, so a target
+       with a fill outstanding completes it before it acknowledges. Dirty data
+       returns with the snoop response, a ``WRITE_BACK`` answered ``MISS``
+       carries no live data, and acknowledges never wait for
+       ``mesh_req_ready``.
+     - Murphi message model (with fill and data messages), testbench run
+       ``races``
+   * - DR-2
+     - serious
+     - No snoop credit is left and recall entry E is waiting. A credit returns
+       and the arbiter starts to read E. In the next cycle a second credit
+       returns and a new recall R arrives while no entry is marked waiting, so
+       R takes the bypass. E's read data and R load the snoop register in the
+       same cycle. One recall is lost and its slot stays busy for good.
+     - A recall takes the bypass only when no entry is waiting, no macro read
+       is in flight and a credit is free.
+     - testbench run ``credits``
+   * - DR-3
+     - minor
+     - When 32 cores read one lock line, the requests to its set issue six
+       cycles apart and fill the bank queue. Because ready covers every bank,
+       the whole ingress falls to one request in six cycles.
+     - No forwarding is added. The rate is stated in the interface
+       specification, section Throughput and latency.
+     - testbench run ``hotline``
+   * - DR-4
+     - minor
+     - Error injection could only invert parity. A population-count error
+       under good parity never occurred, so its check, log and correction went
+       unexercised.
+     - ``INJECT`` gained a count mode that stores the count plus one with the
+       parity recomputed.
+     - testbench run ``inject``, both modes
+   * - DR-5
+     - serious
+     - ``core_rst_n`` alone is asserted in mid-traffic. Credits and
+       acknowledges that return during or after the reset overflow the credit
+       counter or free slots that have since been reused. Requests accepted
+       before the reset never get a response.
+     - ``core_rst_n`` resets the home node's coherence state together with the
+       mesh stop's snoop buffer, credits and pending acknowledges. Requests
+       accepted before it are outside the one-response rule, and credits and
+       acknowledges are ignored while it is low.
+     - testbench run ``resets``, with the mesh model reset alongside and a
+       request in the first cycle after reset
+   * - DR-6
+     - serious
+     - The core side acknowledges a register read. ``core_rst_n`` then clears
+       the read-data register before the ``reg_clk`` side samples the
+       synchronized acknowledge, and the read returns zero.
+     - The core-side read-data register has no reset and loads only on a read.
+       A write acknowledged across a core reset is lost, and the interface
+       specification says so.
+     - testbench run ``resets``, with a core reset within two ``reg_clk``
+       cycles of a read
+   * - DR-7
+     - minor
+     - A duplicated acknowledge, or one whose tag is free or still waiting,
+       takes the occupancy below zero and holds ready low for good, or it
+       frees a slot that has been reused.
+     - The top keeps a waiting map and an outstanding map. An acknowledge
+       counts only for an outstanding entry. Any other acknowledge, and any
+       credit above the reset count, is dropped and counted in ``DROPS``.
+     - testbench run ``credits``
+   * - DR-8
+     - minor
+     - The error count is a clock-gated register with a synchronous reset.
+       Its enable is low during ``core_rst_n``, so it sees no clock edge and
+       keeps its value through the reset.
+     - Every functional clock-gate enable includes the reset.
+     - testbench run ``resets``, which reads every register after a core reset
+       that follows errors
+   * - DR-9
+     - serious
+     - With each bank's pins on its north edge, about 450 nets (banks 0 and 1
+       and the west region) cross the north channel at the centre. That is
+       more than the channel's usable east-west tracks, and the top's M7 runs
+       north to south only.
+     - Bank pins moved to the edge that faces the centre (east, or west in the
+       mirrored banks) and the north channel grew to about 12 um. The worst
+       point then carries about 280 nets against about 440 usable tracks, as
+       derived in the Wimborne-SF floorplan and clocking notes, section North
+       channel.
+     - global route of wsf_top with its congestion map
+   * - DR-10
+     - minor
+     - Without adder cells the 32-bit population-count check in CHK takes
+       about 1,040 ps at LVT, and SEL with its 130 um run to the bank pins
+       about 910 ps. Both exceed the 909 ps period.
+     - The check spans CHK and SEL and acts in UPD. SEL is registered beside
+       its logic and an OUT register sits at the pins. The lookup latency
+       becomes 10 or 11 cycles.
+     - placed timing at the slow corner, testbench run ``latency``
+   * - DR-11
+     - minor
+     - The plan counted 1,100 pipeline flip-flops per bank. The held RD word
+       (512), the write words (256) and the result register (116) bring this
+       to about 1,500, and about 110 bits leave each pin channel.
+     - The counts in the plan were corrected.
+     - first synthesis flip-flop count
+   * - DR-12
+     - minor
+     - The plan gave 0.992 requests per cycle for a bank queue of 4. With the
+       credit loop included the figure is 0.90.
+     - The queue depth stays at 8. A depth of 6 (0.9975 requests per cycle)
+       is the smallest safe one.
+     - testbench run ``workload``
+   * - DR-13
+     - serious
+     - A core's ``WRITE_BACK`` meets a recall of the same line that has not
+       been sent yet and is answered ``MISS``. The home node drops the only
+       dirty copy, and the recall later finds neither the line nor a
+       write-back buffer.
+     - A ``WRITE_BACK`` that matches a busy recall slot is answered ``RETRY``.
+       The core keeps its write-back buffer until a final answer, and the
+       recall takes the data from the buffer.
+     - testbench run ``races``, Murphi message model
+   * - DR-14
+     - serious
+     - A core sends a ``RD_UNIQUE`` to upgrade line X while X is being
+       recalled from it. The upgrade is answered ``RETRY`` until the
+       acknowledge, and the core holds the acknowledge until its fill, so
+       neither ever completes.
+     - Only a fill that was answered ``HIT`` or ``MISS`` before the recall
+       delays the acknowledge. A request that is queued or was answered
+       ``RETRY`` never does.
+     - testbench run ``races``, Murphi message model
+   * - DR-15
+     - serious
+     - The plan gave no next state for each operation. A ``RD_SHARED`` that
+       misses leaves its core as the only holder, and when that core later
+       writes the line without telling the filter, the line can still be
+       reported clean to the home node.
+     - A next-state table covers every operation and prior state. An
+       exclusive owner may write silently, so the home node snoops exclusive
+       and modified owners alike.
+     - testbench runs ``random`` and ``scoring``, Murphi message model
+   * - DR-16
+     - serious
+     - Way 3 of a set tracks line X for core c1 when one of its bits flips,
+       and the way is left as it is. With the flip in the tag, a
+       ``RD_UNIQUE`` of X by c2 misses and allocates X a second time while
+       c1 keeps its copy. With the flip in the state or presence bits, a
+       request is answered from wrong bits and the copy it grants goes
+       untracked.
+     - A set with a parity error is not performed until the next core reset.
+       Every request to it is answered ``MISS`` with ``err`` and zero state
+       and sharers, and the home node grants no line and keeps any write-back
+       data.
+     - testbench run ``inject``
+   * - DR-17
+     - serious
+     - Core c sends ``CLEAN_EVICT`` of X and then a new ``RD_SHARED`` of X,
+       and the network delivers the read first. The read hits with c already
+       in the presence vector, and the eviction then removes c while c holds
+       a live copy.
+     - A rule for the mesh side says that a core does not request a line
+       again until its eviction of that line has had its final answer. The
+       message model treats the request network as unordered.
+     - Murphi message model. The testbench's mesh model keeps the rule, so no
+       testbench run can show the fault.

@@ -1,0 +1,403 @@
+Wimborne-SF floorplan and clocking
+==================================
+
+Wimborne-SF is a 5:1 strip between the mesh stop to the north and the LLC
+slice to the south. The four banks stand in one row, ``u_bank0`` to
+``u_bank3`` from west to east, placed R0, R0, MY and MY so that every bank
+faces the centre column between banks 1 and 2. The top's logic sits in that
+centre column, in a west region at the west edge and in a north channel
+above the banks. The sizes below rest on the plan's cell-area estimate and the
+abstract macro models, so they are estimates until the first synthesis
+replaces them.
+
+::
+
+   north edge: mesh_req_*, snp_*, rcl_ack_* above the centre column
+   +------+--------------------------------------------------------------+
+   |      |          north channel, about 12 um (buses, clock spine)     |
+   | west +---------+----+---------+--------+---------+----+------------+
+   |      | u_bank0 |    | u_bank1 | centre | u_bank2 |    | u_bank3    |
+   | reg  | R0    ->|chan| R0    ->| column |<-    MY |chan|<-    MY    |
+   | clk  |         |    |         | RQ x 2 |         |    |            |
+   | pins |         |    |         |        |         |    |            |
+   +------+---------+----+---------+--------+---------+----+------------+
+   south edge: llc_rsp_* below the centre column
+
+The arrows mark the edge that carries each bank's signal pins, and RQ marks
+the two recall-queue register files.
+
+Sizes
+-----
+
+Partition utilization is 54%, counted as standard cells plus macros over the
+partition's core. A bank's cell area follows from the planned 24,000 cells.
+Its 4,300 flip-flops are scan flip-flops of 0.36 um² (``SDFHx1``), and the
+other 19,700 cells average about 0.12 um², between a NAND2 at 0.06 um² and an
+XOR2 or AO22 at 0.13 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - area (um²)
+   * - 256x128 macros
+     - 4 at 16.72 x 84 um
+     - 5,618
+   * - flip-flops
+     - 4,300 at 0.36 um²
+     - 1,570
+   * - other cells
+     - 19,700 at about 0.12 um²
+     - 2,290
+   * - cell area
+     -
+     - 9,480
+   * - core at 54%
+     -
+     - 17,550
+   * - bank, first estimate
+     - 145 x 121 um
+     - 17,545
+
+The bank height is the 84 um macro plus a band of about 18.5 um above and
+below it, and the width follows from the area.
+
+The die is the bank row plus the north channel in height, and five times that
+in width. The plan's first estimate is about 655 x 131 um. Its width holds the
+four banks (580 um), two plain channels (24 um) and about 51 um for the centre
+column and the west region. The top's 15,000 cells (about 2,400 um²) and its
+two 8.36 x 33.6 um register files (562 um²) need about 5,500 um² at 54%, which
+the centre column and the west region (together about 51 x 121 um) hold.
+
+Note that 121 um banks under a 12 um channel need 133 um of height. Unless
+the first synthesis gives flatter banks (about 147 x 119 um at the same area),
+the die grows to about 665 x 133 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - span at 256 nm spacing
+   * - north, above the centre column
+     - ``mesh_req_*``, ``snp_*``, ``rcl_ack_*``
+     - 133
+     - 34 um
+   * - south, below the centre column
+     - ``llc_rsp_*``
+     - 46
+     - 12 um
+   * - west
+     - ``reg_*``, clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 119
+     - 30 um
+
+The port registers sit next to their pins, so the block's side of every port
+budget is a few micrometres of wire.
+
+Bank interior
+-------------
+
+The four macros stand as two pairs. The kit's macro has its pins on its west
+edge, so the western macro of each pair is mirrored (MY) and both pin edges
+face a pin channel between them. The first pair sits on the west edge of the
+core. The width left over is split equally between the pairs and east of the
+second pair, next to the bank's pins. Each pin channel holds the RD registers
+of its two macros (256 bits) and the tag compare, parity and
+population-count partial sums of its four ways. About 110 bits leave each pin
+channel and about 110 enter it. The merged cost compare, the pseudo-LRU
+flip-flops (about 1,800), the recall slots (about 1,000), the bank queue and
+the update logic lie in the two gaps and in the bands above and below the
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - reason
+   * - macros
+     - 4 x 16.72 um wide
+     - kit macro
+   * - pin channels
+     - 2 x 16 um wide
+     - The cells (256 RD flip-flops and the checks of four ways, about
+       220 um²) need about 5 um at 54% over the 84 um height. The rest is the
+       1.08 um macro halos, the routes of the 220 bits in and out and room
+       for hold buffers.
+   * - gaps between and beside the pairs
+     - 2 x about 23 um wide
+     - the rest of the 145 um width
+   * - bands above and below
+     - 2 x about 18.5 um high
+     - the 121 um height less the 84 um macro
+
+The signal pins are on the edge that faces the centre, in its northern part.
+They carry about 171 nets (request 47, result 116, credits and acknowledge 8)
+plus configuration, error logs, ``init_done``, reset and the bank's scan
+ports, about 205 in all. At two M4 tracks apart they would need about 20 um of
+the edge. We spread them from 40% to 97% of the edge height, in groups by
+interface, so that the routes leave the bank without crowding. Banks 2 and 3
+are mirrored, so their pins stand on the same tracks as those of banks 0
+and 1.
+
+North channel
+-------------
+
+Banks 1 and 2 connect straight into the centre column. Banks 0 and 3 run their
+nets north through their plain channel and then along the north channel to the
+centre. The top's M7 runs north to south only, so every east-west bus of the
+top uses M2, M4 and M6 in that channel. The worst point is above bank 1. It
+carries bank 0's 171 nets and about 110 nets between the west region and the
+rest of the top, about 280 in all.
+
+The track count below uses the pitches of the kit's technology LEF and the
+platform's track grid. The usable share is our estimate of what the rails,
+cell pin access, vias and power straps leave for through routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - pitch
+     - tracks in 12 um
+     - usable share
+     - usable tracks
+   * - M2
+     - horizontal
+     - 36 nm (7 tracks in each 270 nm row, 1 on the rail)
+     - 311 (266 off the rails)
+     - 60% of those off the rails
+     - 160
+   * - M4
+     - horizontal
+     - 48 nm
+     - 250
+     - 70%
+     - 175
+   * - M6
+     - horizontal
+     - 64 nm
+     - 187
+     - 55%
+     - 103
+   * - total
+     -
+     -
+     - 748
+     -
+     - 438
+
+The channel thus has about 440 usable tracks for its 280 nets and is about 64%
+full. A 10 um channel has about 370, too few for the 450 nets of the first
+plan, in which the bank pins were on the north edge. We keep the channel at
+about 12 um.
+
+The plain channels between banks 0 and 1 and between banks 2 and 3 are at most
+12 um wide. Each carries about 200 nets north on M3, M5 and M7, which give
+about 770 tracks in 12 um, together with one branch of the clock spine and the
+power straps.
+
+Routing layers and power
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - pitch
+     - ``wsf_bank``
+     - ``wsf_top``
+   * - M1
+     - vertical
+     - 36 nm
+     - cells, rails
+     - cells, rails
+   * - M2
+     - horizontal
+     - 36 nm
+     - signals, rails
+     - signals, rails
+   * - M3
+     - vertical
+     - 36 nm
+     - signals
+     - signals
+   * - M4
+     - horizontal
+     - 48 nm
+     - signals, macro pins, signal pins
+     - signals
+   * - M5
+     - vertical
+     - 48 nm
+     - signals, power straps, clock pin
+     - signals, power straps
+   * - M6
+     - horizontal
+     - 64 nm
+     - signals, power straps, supply pins
+     - signals, power straps
+   * - M7
+     - vertical
+     - 64 nm
+     - not used
+     - signals
+   * - M8
+     - horizontal
+     - 80 nm
+     - not used
+     - power
+   * - M9
+     - vertical
+     - 80 nm
+     - not used
+     - power
+
+The macros' supply rails are on M4, and the bank's M5 straps over each
+macro connect to them. M8 and M9 at the top connect down to each bank's M6
+straps.
+
+Static IR drop is limited to 3% per rail, and the drops of the two levels add.
+We give the top the larger share because its grid carries the current of all
+four banks as well as that of its own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of 3%
+     - measured from
+     - macro power
+   * - ``wsf_bank``
+     - 1.0%
+     - its M6 pins
+     - 4 x 4 mW (256x128)
+   * - ``wsf_top``
+     - 2.0%
+     - the feed points to the bank pins
+     - 2 x 2 mW (128x64)
+
+The standard-cell power for the analysis comes from the activity of the
+sustained workload run.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge and runs along the north channel to a
+root at the head of the centre column. From the root a designed spine runs
+west and east in the north channel to a branch point above each plain
+channel, and each branch point feeds the clock pins of the two banks on
+either side of it. Each bank's clock pin is at the middle of its north edge,
+so the two arms of a branch are equal, and every bank pin is about 250 um of
+spine from the root. The top's registers in the centre column, the west
+region and the channels are clocked by a tree whose delay is matched to the
+spine plus the insertion delay inside a bank.
+
+The skew target is 100 ps for ``core_clk`` across the hierarchy, from any
+bank register to any top register. It is measured by the project's flat
+timing across the hierarchy, because the timing of either level alone sees
+only one of the trees.
+
+``reg_clk`` enters on the west edge and stays in the west region, where it
+clocks the request register, the acknowledge synchronizer and the read-data
+and acknowledge output registers. In the ``shift`` mode both clocks run at
+10 ns.
+
+Stage timing
+------------
+
+The budget of a stage is what remains of the period after the uncertainty and
+the register overheads. The flip-flop figures are those of ``SDFHx1`` at LVT
+at the slow corner with 20 ps slews and about 3 fF of load. The macro figures
+come from the kit's abstract model, which has one corner only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget (ps)
+     - derivation
+   * - register to register
+     - 787
+     - 909 less 27 uncertainty, 73 clock to output and 22 setup
+   * - macro to register (RD)
+     - 642
+     - 909 less 27, 218 macro clock to output and 22
+   * - register to macro (issue, WR)
+     - 759
+     - 909 less 27, 73 and 50 macro setup
+   * - bank to top or top to bank
+     - 687
+     - register to register less the 100 ps skew target
+
+The critical bank stages are CHK and SEL. Without full-adder, half-adder and
+majority cells the 32-bit population-count check is a carry-save tree of XOR2
+and simple gates. The tree alone is eight carry-save levels of two XOR2
+delays each, about 720 ps at 45 ps per XOR2, and the final add and the
+compare with the stored count bring it to about 1,040 ps. That cannot fit one
+stage, and the check need not finish early because the stored count is used
+for scoring either way. We split it across CHK and SEL, about half in each
+(partial sums of 8-bit groups in CHK, their sum and the compare in SEL), and
+the result acts in UPD, which logs and corrects the count.
+
+SEL picks the hit way or the victim and forms the action and the response.
+Together with its run of about 130 um to the bank's pins we estimate it at
+about 910 ps. SEL is therefore registered beside its logic, and the run to
+the pins takes the next cycle, into the OUT register at the pins. SEL remains
+the tightest bank stage, and the placed timing at the slow corner is the
+first check of these figures.
+
+Threshold voltages
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - flavor
+   * - flip-flops and clock buffers
+     - LVT
+   * - hold buffers and logic with slack to spare
+     - RVT
+   * - logic that repair cannot close at LVT
+     - SLVT, at most 28% of the instances at each level
+
+Scan
+----
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous one. Chains never mix clocks, so no lockup
+latch is needed, and each bank has four chains through its scan ports.
+No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - chains
+     - ``scan_in`` and ``scan_out`` bits at the top
+   * - each ``wsf_bank``
+     - ``core_clk``
+     - 4
+     - 0 to 15, four per bank from ``u_bank0`` upwards
+   * - ``wsf_top``
+     - ``core_clk``
+     - 2
+     - 16 and 17
+   * - ``wsf_top``
+     - ``reg_clk``
+     - 1
+     - 18
+
+A bank's 4,300 flip-flops give chains of about 1,075, which shift in about
+11 us at 100 MHz.
