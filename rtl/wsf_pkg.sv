@@ -21,6 +21,7 @@ package wsf_pkg;
   // SIZES
   localparam int WAYS = 8;                 // 6 to 8
   localparam int MACROS = (WAYS + 1) / 2;
+  localparam int PLRU_NODES = 4 + (WAYS - 1) / 2;  // tree nodes above a present way
   localparam int CORES = 32;
   localparam int SETS = 256;
   localparam int TAG_BITS = 23;
@@ -38,6 +39,11 @@ package wsf_pkg;
   localparam int W_PRESENCE_LSB = 25;
   localparam int W_COUNT_LSB = 57;
   localparam int W_PARITY = 63;
+
+  // Bit of the pair (lower, upper) in a flat vector of all pairs of size items.
+  function automatic int pair_index(input int size, input int lower, input int upper);
+    return lower * size - lower * (lower + 1) / 2 + upper - lower - 1;
+  endfunction
 
   // Bank of a line address: A[1:0] XOR the tag folded two bits at a time.
   function automatic logic [1:0] bank_of(input logic [32:0] addr);
