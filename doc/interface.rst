@@ -45,11 +45,9 @@ Clocks and resets
      - out
      - scan chain outputs
 
-Every input of the ``core_clk`` ports is sampled by a flip-flop at its first
-clock edge, and every output leaves a flip-flop. ``reg_write``, ``reg_addr``
-and ``reg_wdata`` are held stable by the handshake and are sampled by
-``core_clk`` flip-flops once the synchronized request has arrived. All
-flip-flops have a synchronous reset or none. In shift mode both clocks run at
+Every input is sampled by a flip-flop of its own clock at its first edge, and
+every output leaves a flip-flop. All flip-flops have a synchronous reset or
+none. In shift mode both clocks run at
 10 ns, and each reset must be held low for at least two cycles of its clock.
 
 Mesh requests
@@ -279,7 +277,8 @@ A miss that needs a victim while its bank has no free slot (32 per bank) is
 answered ``RETRY``. Each recall is sent exactly once. Its snoop leaves no
 earlier than the response of the request that chose the victim.
 
-An acknowledge counts only for a recall that has been sent and not yet
+An acknowledge counts only for a recall that has been sent (its snoop was on
+``snp_valid`` in an earlier cycle or in the same cycle) and not yet
 acknowledged. Any other (a duplicate, a tag never sent, a recall still
 waiting for a credit) is dropped and counted in ``DROPS``. A counted
 acknowledge frees the slot. A request accepted in or after the cycle of the
@@ -293,7 +292,9 @@ Recall-queue occupancy is the number of recalls that have been chosen and not
 yet acknowledged (waiting for a credit or sent). A recall is counted from the
 cycle in which the response of its request is on ``llc_rsp``. An acknowledge on
 the port in cycle ``a`` removes its recall from the count seen in cycle
-``a + 2``.
+``a + 2``. A snoop credit is committed when the snoop is chosen, up to two
+cycles before ``snp_valid``, and an extra credit is judged against the count
+of credits not yet committed.
 
 ``mesh_req_ready`` in cycle ``t + 1`` is low whenever the occupancy seen in
 cycle ``t`` is greater than ``THRESHOLD``. It is also low until the array
@@ -354,8 +355,10 @@ Registers
 The handshake is four-phase on ``reg_clk``. The master raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds all four until
 ``reg_ack`` is high. It then lowers ``reg_req`` and may start the next access
-once ``reg_ack`` is low again. ``reg_rdata`` is stable while ``reg_ack`` is
-high. A round trip takes about three ``reg_clk`` cycles.
+once ``reg_ack`` is low again. ``reg_rdata`` loads the read data as ``reg_ack``
+rises after a read and holds it until the next read, so after a write it keeps
+the last value read. Only ``reg_wdata[7:0]`` is used, since no register field
+is wider. A round trip takes about three ``reg_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +388,7 @@ high. A round trip takes about three ``reg_clk`` cycles.
      - read
      - see fields
      - [0] initialization done, [1] ``mesh_req_ready``, [15:8] occupancy,
-       [19:16] snoop credits
+       [19:16] snoop credits not yet committed to a snoop
    * - 0x04
      - ``INJECT``
      - read, write
@@ -437,6 +440,12 @@ high. A round trip takes about three ``reg_clk`` cycles.
      - read
      - 0x00000000
      - recalls chosen, wrapping
+
+When several banks log an error in one cycle, the log keeps the lowest bank
+and the count grows by one for each request. A write to ``CLEAR`` takes
+precedence over an error or a drop in the same cycle, which is then lost. A
+write to ``INJECT`` takes precedence over the end of an injection in the same
+cycle, and writing 0 to its bit 0 disarms it.
 
 Reads of other addresses return zero, and writes to them or to read-only
 registers are ignored. ``STATUS`` after reset reads 0x00080003 once the

@@ -223,8 +223,8 @@ Recall slots and the recall queue
 Each bank owns 32 recall slots. A slot holds the victim's set and tag in
 flip-flops and stays busy until the top frees it through ``ack_``. The recall
 tag is ``{bank, slot}``, which is also the address of the entry in the
-recall queue (128 entries in two 128x64 register-file macros: address, dirty
-bit and parity in one, targets and parity in the other). The lowest free slot
+recall queue (128 entries in two 128x64 register-file macros: address and
+dirty bit in one, targets in the other). The lowest free slot
 is taken.
 
 The top keeps two 128-bit maps: waiting (written, no credit yet) and
@@ -246,18 +246,20 @@ Merge
 -----
 
 The top holds 6 merge entries per bank. In each cycle the merge takes the
-oldest bank result, sends its response to the response register and its recall
+oldest bank result (the lowest bank among results of one age), sends its response to the response register and its recall
 to the recall queue, and returns ``res_credit`` to that bank.
 
 Registers and clock domains
 ---------------------------
 
 The register block is in the ``core_clk`` domain, in the top's west region.
-The ``reg_clk`` side is a few flip-flops at the west edge: the request
-register (reset by ``reg_rst_n``), the acknowledge synchronizer and the read
-data and acknowledge output registers. The request crosses to ``core_clk`` by
-a two-flop synchronizer, and ``reg_write``, ``reg_addr`` and ``reg_wdata`` are
-held stable by the handshake until the acknowledge returns the same way. Every
+The ``reg_clk`` side is a few flip-flops at the west edge, all reset by
+``reg_rst_n``: the request register, a copy of ``reg_write``, ``reg_addr`` and
+``reg_wdata[7:0]`` taken in every cycle, the acknowledge synchronizer and the
+read data and acknowledge output registers. The request crosses to
+``core_clk`` by a two-flop synchronizer. The copy of the access fields is held
+stable by the handshake until the acknowledge returns the same way, so the
+core side reads it as qualified data. Every
 crossing path has a ``set_max_delay`` of one core period.
 
 Clock gates
