@@ -63,11 +63,11 @@ module wsf_reg_port (
   // READ DATA
   // The core-side read data is stable from before its acknowledge rises
   // until the request falls, so it is taken as the synchronized acknowledge
-  // rises.
+  // of a read rises. A write leaves the last value read in place.
   logic rdata_load;
   logic rdata_clk;
 
-  assign rdata_load = ack_sync & !reg_ack;
+  assign rdata_load = ack_sync & !reg_ack & !request_write;
 
   wsf_clock_gate u_rdata_gate (
     .clk      (reg_clk),
