@@ -205,7 +205,8 @@ The table gives the status and the filter's next state for a request of core
 A ``RD_SHARED`` answered ``MISS`` grants the line exclusive, and one answered
 ``HIT`` grants it shared. The home node uses ``state`` and ``sharers`` to
 downgrade or invalidate the other holders. The data of a ``WRITE_BACK`` is live
-only when it is answered ``HIT``.
+when it is answered ``HIT``, and in the one case of a ``MISS`` that the rules
+for the mesh side give.
 
 Allocation takes the lowest invalid way of the set. In a full set it evicts a
 victim, chosen as the Wimborne-SF design specification describes (cost,
@@ -514,7 +515,21 @@ obeys them.
 - Dirty data travels with the snoop response, from the cache or from the
   write-back buffer. A core keeps its write-back buffer until its
   ``WRITE_BACK`` has a final answer (``HIT`` or ``MISS``). A ``WRITE_BACK``
-  answered ``MISS`` carries no live data, since the recall took it.
+  answered ``MISS`` carries no live data, since a recall or an invalidation
+  took it, with one exception. While the home node still owes that core an
+  invalidation or a downgrade of the line, it keeps the data of such a
+  ``WRITE_BACK`` as that core's snoop data (the Murphi message model found the
+  loss of the only copy otherwise).
+- A core's snoop responses for one line reach the home node in the order they
+  were sent, so recall data is never overtaken by a later response without
+  data. ``snp_dirty`` is a hint only: an exclusive owner may hold dirty data
+  while the recall goes out with ``snp_dirty`` low.
+- Only a recall snoop waits behind a granted fill. A snoop of the home node
+  itself is answered at once, and a recall that finds the line gone is
+  answered at once without data.
+- The home node serves reads of one line one at a time, in the order they were
+  answered, and sends the snoops of the next read only after the previous fill
+  has landed.
 - A core must not request a line again until its eviction of that line
   (``CLEAN_EVICT`` or ``WRITE_BACK``) has had its final answer.
 - Acknowledges and credits never wait for ``mesh_req_ready``.
