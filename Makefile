@@ -1,0 +1,26 @@
+# Wimborne-SF build: library, synthesis, placement and checks
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_THREADS ?= 4
+export FLOW_HOME NUM_THREADS
+
+.PHONY: all ci signoff model clean
+all: place
+
+include flow/lib.mk
+include flow/synth.mk
+include flow/pnr.mk
+-include model/model.mk
+include flow/checks.mk
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+
+# FULL SIGN-OFF
+signoff:
+	scripts/signoff.sh
+
+clean:
+	rm -rf build/*

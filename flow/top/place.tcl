@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage $level power {slow fast} $bank_views
+read_constraints $sdc_func 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# A first pass without the pins places the cells. The scan chains are then
+# stitched by location, the pins move to the cells within their edges, and
+# the timing-driven pass places again around them. Synthesis buffers are
+# removed first so that repair can buffer by the placement.
+remove_buffers
+global_placement -skip_io -density $place_density
+stitch_scan_chains {{core_clk {16 17}} {reg_clk {18}}}
+constrain_top_pins
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_ties
+repair_design
+detailed_placement
+optimize_mirroring
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+save_stage $level place
+estimate_parasitics -placement
+report_stage_timing $level place
+report_design_area
+
+# CONGESTION
+global_route -congestion_report_file [file join $level_dir reports place.congestion.rpt] -allow_congestion
+save_stage $level global_route
+estimate_parasitics -global_routing
+report_stage_timing $level global_route

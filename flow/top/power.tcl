@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db [stage_db $level floorplan]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The top's own rows get the bank's pattern (rails, M5 and M6 straps). M7
+# straps run north to south over everything and meet the banks' M6 pins;
+# M8 and M9 carry the supply along and across the strip, and M9 holds the
+# top's supply pins.
+# Cut pitches keep the deck's via spacing above M6, which pdngen's default
+# arrays break: V6 and V7 cuts are 32 nm with 45 nm spacing (0.078 um), V8
+# cuts 40 nm with 57 nm spacing, rounded up to 0.114 um.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANK GRID
+# Each bank's M6 supply pins meet the M7 straps that pass over it.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells wsf_bank \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# RECALL QUEUE GRID
+define_pdn_grid -name recall_queue -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid recall_queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+add_pdn_connect -grid recall_queue -layers {M4 M5}
+add_pdn_connect -grid recall_queue -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage $level power
