@@ -55,16 +55,18 @@ set_input_delay {*}$outside -min 0 [get_ports rcl_ack_*]
 set_output_delay {*}$outside -max 365 [get_ports llc_rsp_*]
 set_output_delay {*}$outside -min 0 [get_ports llc_rsp_*]
 
-# Scan chains 0 to 17, whose input paths reach the scan flip-flops even with scan_en low
+# Scan chains 0 to 17
+# Their paths reach the SI pins even with scan_en low. The tester drives them from flip-flops beside the pins and
+# they carry nothing in functional operation, so they get 200 ps rather than the mesh ports' 410 ps.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside -max 410 [get_ports $core_scan_in]
+set_input_delay {*}$outside -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$outside -max 410 [get_ports $core_scan_out]
+set_output_delay {*}$outside -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 # REG_CLK INTERFACES

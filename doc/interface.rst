@@ -47,8 +47,9 @@ Clocks and resets
 
 Every input is sampled by a flip-flop of its own clock at its first edge, and
 every output leaves a flip-flop. All flip-flops have a synchronous reset or
-none. In shift mode both clocks run at
-10 ns, and each reset must be held low for at least two cycles of its clock.
+none. In shift mode both clocks run at 10 ns. ``reg_rst_n`` must be held low
+for at least two ``reg_clk`` cycles, and ``core_rst_n`` for at least 8 core
+cycles (see Resets).
 
 Mesh requests
 -------------
@@ -484,8 +485,14 @@ pseudo-LRU bits, the recall slots and queue, the credits and every register.
 Requests accepted before it get no response. The mesh stop's snoop buffer,
 credits and pending acknowledges are reset with it, and the cores' copies of
 lines that the filter tracked are invalidated by the system reset that asserts
-it. After ``core_rst_n`` is released each bank writes all 256 sets to invalid
-words with good parity, which takes 256 cycles. ``mesh_req_ready`` stays low
+it. ``core_rst_n`` must be held low for at least 8 cycles. It acts at once on the
+port flip-flops (``mesh_req_ready``, the request input register,
+``llc_rsp_valid``, ``snp_valid`` and the ``snp_credit`` and ``rcl_ack`` input
+registers), so no transfer is taken or given from its first cycle. The rest
+of the block sees it through a short register pipeline (the top's west edge,
+one register beside each bank and one inside it) and leaves reset 3 cycles
+after it is released. Each bank then writes all 256 sets to invalid words
+with good parity, which takes 256 cycles. ``mesh_req_ready`` stays low
 until then and rises in the first cycle that the block can accept a request.
 ``snp_credit`` and ``rcl_ack_valid`` are ignored while ``core_rst_n`` is low.
 

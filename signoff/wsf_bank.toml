@@ -1,0 +1,48 @@
+include = "signoff/wsf_bank.limits.toml"
+design = "designs/wsf_bank.json"
+
+[files]
+synth = "build/wsf_bank/synth.v"
+odb = "build/wsf_bank/final.odb"
+gds = "build/wsf_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wsf_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wsf_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flip-flops are swapped in at synthesis and stitched into chains in the flow"
+
+# PORT BUDGETS OF THE PARTITION
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
