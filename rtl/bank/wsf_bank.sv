@@ -51,6 +51,15 @@ module wsf_bank
   output logic [3:0]  scan_out
 );
 
+  // RESET REGISTER
+  // Every flip-flop of the bank is reset from this register, so that the
+  // reset pin has a single load and the reset tree gets a whole cycle.
+  logic rst_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
   // ISSUE
   logic        issue;
   logic [7:0]  issue_set;
@@ -61,7 +70,7 @@ module wsf_bank
 
   wsf_bank_queue u_queue (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .req_valid (req_valid),
     .req_set   (req_set),
@@ -89,7 +98,7 @@ module wsf_bank
 
   wsf_bank_array u_array (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .issue      (issue),
     .issue_set  (issue_set),
@@ -110,7 +119,7 @@ module wsf_bank
 
   wsf_bank_plru u_plru (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .read_set   (plru_set),
     .read_bits  (plru_bits),
@@ -133,7 +142,7 @@ module wsf_bank
 
   wsf_bank_slots u_slots (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_n),
     .test_mode     (test_mode),
     .ack_valid     (ack_valid),
     .ack_slot      (ack_slot),
@@ -173,7 +182,7 @@ module wsf_bank
 
   wsf_bank_lookup u_lookup (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_n),
     .test_mode          (test_mode),
     .issue              (issue),
     .issue_set          (issue_set),
@@ -244,7 +253,7 @@ module wsf_bank
 
   wsf_bank_select u_select (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_n),
     .test_mode          (test_mode),
     .chk_word           (chk_word),
     .sel_valid          (sel_valid),
@@ -307,7 +316,7 @@ module wsf_bank
   // UPD AND OUT
   wsf_bank_update u_update (
     .clk               (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (rst_n),
     .test_mode         (test_mode),
     .upd_valid         (upd_valid),
     .upd_set           (upd_set),

@@ -3,7 +3,8 @@ module wsf_ingress
   import wsf_pkg::*;
 (
   input  logic            core_clk,
-  input  logic            core_rst_n,
+  input  logic            port_rst_n,     // core_rst_n at the port, not pipelined
+  input  logic            rst_n,          // core_rst_n through the reset pipeline
   input  logic            test_mode,
   input  logic            ready,          // duplicate of mesh_req_ready
 
@@ -37,8 +38,10 @@ module wsf_ingress
 
   assign in_load = mesh_req_valid & ready;
 
+  // The valid flip-flop takes the port reset, so no request is taken from
+  // the first cycle of a reset.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= in_load;
@@ -77,7 +80,7 @@ module wsf_ingress
   logic dispatch_clk;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       req_valid <= '0;
     end else begin
       req_valid <= dispatch;
@@ -109,7 +112,7 @@ module wsf_ingress
 
   always_ff @(posedge core_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (!core_rst_n) begin
+      if (!rst_n) begin
         credits[bank] <= 4'(BANK_QUEUE_DEPTH);
       end else begin
         credits[bank] <= credits[bank] - 4'(dispatch[bank]) + 4'(req_credit[bank]);

@@ -3,7 +3,8 @@ module wsf_merge
   import wsf_pkg::*;
 (
   input  logic             core_clk,
-  input  logic             core_rst_n,
+  input  logic             port_rst_n,        // core_rst_n at the port, not pipelined
+  input  logic             rst_n,             // core_rst_n through the reset pipeline
   input  logic             test_mode,
 
   // BANK RESULTS
@@ -61,7 +62,7 @@ module wsf_merge
   logic [STAMP_BITS-1:0] now;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       now <= '0;
     end else begin
       now <= now + 1'b1;
@@ -110,7 +111,7 @@ module wsf_merge
 
   always_ff @(posedge core_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (!core_rst_n) begin
+      if (!rst_n) begin
         write_pointer[bank] <= '0;
         read_pointer[bank] <= '0;
         count[bank] <= '0;
@@ -162,7 +163,7 @@ module wsf_merge
   always_ff @(posedge core_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int entry = 0; entry < MERGE_DEPTH; entry++) begin
-        if (!core_rst_n) begin
+        if (!rst_n) begin
           take[bank][entry] <= 1'b0;
         end else begin
           take[bank][entry] <= pick_next[bank] & (next_read[bank] == 3'(entry));
@@ -172,7 +173,7 @@ module wsf_merge
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       res_credit <= '0;
     end else begin
       res_credit <= pick;
@@ -201,10 +202,12 @@ module wsf_merge
   assign rcl_dirty = chosen.rcl_dirty;
 
   // RESPONSE REGISTER
+  // The valid flip-flop takes the port reset, so that results still leaving
+  // the banks before the pipelined reset reaches the merge are not sent.
   logic response_clk;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       llc_rsp_valid <= 1'b0;
     end else begin
       llc_rsp_valid <= chosen_valid;
@@ -213,13 +216,13 @@ module wsf_merge
 
   wsf_clock_gate u_response_gate (
     .clk      (core_clk),
-    .enable   (chosen_valid | !core_rst_n),
+    .enable   (chosen_valid | !rst_n),
     .test_mode(test_mode),
     .gated_clk(response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       llc_rsp_txn <= '0;
       llc_rsp_status <= '0;
       llc_rsp_state <= '0;

@@ -3,7 +3,8 @@ module wsf_recall_queue
   import wsf_pkg::*;
 (
   input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        port_rst_n,     // core_rst_n at the port, not pipelined
+  input  logic        rst_n,          // core_rst_n through the reset pipeline
   input  logic        test_mode,
 
   // RECALLS FROM THE MERGE
@@ -40,12 +41,14 @@ module wsf_recall_queue
   localparam int GROUPS = ENTRIES / 8;
 
   // INPUT REGISTERS
+  // Both valid flip-flops take the port reset, so credits and acknowledges
+  // are ignored from the first cycle of a reset.
   logic       credit_in;
   logic       ack_in_valid;
   logic [6:0] ack_in_entry;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       credit_in <= 1'b0;
       ack_in_valid <= 1'b0;
     end else begin
@@ -59,52 +62,59 @@ module wsf_recall_queue
   end
 
   // ROUND-ROBIN PICK
-  // The search runs over the eligible entries twice, first above the last
-  // one issued and then from entry 0, so the lowest index found is the next
-  // in turn. An entry read in the previous cycle leaves the waiting map only
-  // now, so it is masked here, which keeps the map update off this path.
+  // The next entry to read is picked a cycle ahead and held in a register
+  // that drives the macros' read address. The search runs over the eligible
+  // entries twice, first above the entry picked last and then from entry 0,
+  // so the lowest index found is the next in turn. The held entry and the
+  // entry read in the previous cycle are still in the waiting map, so both
+  // are masked here, which keeps the map update off this path.
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] in_flight;
+  logic [ENTRIES-1:0] held;
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] after_last;
-  logic [6:0]         last_issued;
+  logic               held_valid;
+  logic [6:0]         held_entry;     // also the last entry picked
   logic               reading;
   logic [6:0]         read_entry;
   logic               found;
   logic [6:0]         pick;
 
-  // Both masks are built from decoded upper and lower index fields, so that
+  // The masks are built from decoded upper and lower index fields, so that
   // each map bit sees two levels of logic.
-  logic [3:0]        last_high;
-  logic [2:0]        last_low;
+  logic [3:0]        held_high;
+  logic [2:0]        held_low;
   logic [3:0]        read_high;
   logic [2:0]        read_low;
-  logic [GROUPS-1:0] last_above;
-  logic [GROUPS-1:0] last_group;
-  logic [7:0]        last_offset_above;
+  logic [GROUPS-1:0] held_above;
+  logic [GROUPS-1:0] held_group;
+  logic [7:0]        held_offset_above;
+  logic [7:0]        held_offset;
   logic [GROUPS-1:0] read_group;
   logic [7:0]        read_offset;
 
-  assign {last_high, last_low} = last_issued;
+  assign {held_high, held_low} = held_entry;
   assign {read_high, read_low} = read_entry;
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      last_above[group] = 4'(group) > last_high;
-      last_group[group] = 4'(group) == last_high;
+      held_above[group] = 4'(group) > held_high;
+      held_group[group] = 4'(group) == held_high;
       read_group[group] = reading & (4'(group) == read_high);
     end
     for (int offset = 0; offset < 8; offset++) begin
-      last_offset_above[offset] = 3'(offset) > last_low;
+      held_offset_above[offset] = 3'(offset) > held_low;
+      held_offset[offset] = held_valid & (3'(offset) == held_low);
       read_offset[offset] = 3'(offset) == read_low;
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
       in_flight[entry] = read_group[entry / 8] & read_offset[entry % 8];
-      after_last[entry] = last_above[entry / 8] | (last_group[entry / 8] & last_offset_above[entry % 8]);
+      held[entry] = held_group[entry / 8] & held_offset[entry % 8];
+      after_last[entry] = held_above[entry / 8] | (held_group[entry / 8] & held_offset_above[entry % 8]);
     end
   end
 
-  assign eligible = waiting & ~in_flight;
+  assign eligible = waiting & ~in_flight & ~held;
   assign {found, pick} = lowest_set({eligible, eligible & after_last});
 
   function automatic logic [7:0] lowest_set(input logic [2*ENTRIES-1:0] bits);
@@ -124,36 +134,42 @@ module wsf_recall_queue
   endfunction
 
   // ISSUE AND BYPASS
-  // A recall bypasses the store only when nothing waits and a credit is
-  // free. An entry stays in the waiting map until its read data loads the
-  // snoop register, so an empty map also means that no read is in flight.
-  // Whether the map will be empty is registered from this cycle's store and
-  // search, which keeps a 128-input OR off the bypass path.
+  // The held entry is read when a credit is free, and a new pick is held
+  // whenever the register is empty or being read. A recall bypasses the
+  // store only when nothing waits and a credit is free. An entry stays in
+  // the waiting map until its read data loads the snoop register, so an
+  // empty map also means that nothing is held and no read is in flight.
+  // Whether the map will be empty is registered from this cycle's store,
+  // search and held entry, which keeps a 128-input OR off the bypass path.
   logic credit_free;
   logic issue;
+  logic pick_load;
   logic bypass;
   logic store;
   logic waiting_empty;
 
   assign credit_free = snoop_credits != 4'd0;
-  assign issue = found & credit_free;
+  assign issue = held_valid & credit_free;
+  assign pick_load = !held_valid | issue;
   assign bypass = rcl_valid & waiting_empty & credit_free;
   assign store = rcl_valid & !bypass;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      last_issued <= 7'(ENTRIES - 1);
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_entry <= 7'(ENTRIES - 1);
       reading <= 1'b0;
       waiting_empty <= 1'b1;
     end else begin
-      last_issued <= issue ? pick : last_issued;
+      held_valid <= pick_load ? found : held_valid;
+      held_entry <= (pick_load & found) ? pick : held_entry;
       reading <= issue;
-      waiting_empty <= !store & !found;
+      waiting_empty <= !store & !found & !held_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    read_entry <= pick;
+    read_entry <= held_entry;
   end
 
   // ENTRY STORE
@@ -168,7 +184,7 @@ module wsf_recall_queue
   wsf_rf_128x64 u_address_store (
     .clk  (core_clk),
     .read (issue),
-    .raddr(pick),
+    .raddr(held_entry),
     .rdata(address_word),
     .write(store),
     .waddr(rcl_entry),
@@ -178,7 +194,7 @@ module wsf_recall_queue
   wsf_rf_128x64 u_target_store (
     .clk  (core_clk),
     .read (issue),
-    .raddr(pick),
+    .raddr(held_entry),
     .rdata(target_word),
     .write(store),
     .waddr(rcl_entry),
@@ -191,8 +207,10 @@ module wsf_recall_queue
 
   assign snoop_load = bypass | reading;
 
+  // The valid flip-flop takes the port reset, so no snoop leaves from the
+  // first cycle of a reset.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       snp_valid <= 1'b0;
     end else begin
       snp_valid <= snoop_load;
@@ -201,13 +219,13 @@ module wsf_recall_queue
 
   wsf_clock_gate u_snoop_gate (
     .clk      (core_clk),
-    .enable   (snoop_load | !core_rst_n),
+    .enable   (snoop_load | !rst_n),
     .test_mode(test_mode),
     .gated_clk(snoop_clk)
   );
 
   always_ff @(posedge snoop_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       snp_addr <= '0;
       snp_targets <= '0;
       snp_dirty <= 1'b0;
@@ -235,7 +253,7 @@ module wsf_recall_queue
   assign credit_drop = credit_in & !spend & credit_full;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       snoop_credits <= 4'(SNOOP_CREDITS);
     end else begin
       snoop_credits <= snoop_credits - 4'(spend) + 4'(credit_in & !credit_drop);
@@ -251,7 +269,7 @@ module wsf_recall_queue
 
   always_ff @(posedge core_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (!core_rst_n) begin
+      if (!rst_n) begin
         ack_valid[bank] <= 1'b0;
       end else begin
         ack_valid[bank] <= ack_hit & (ack_in_entry[6:5] == 2'(bank));
@@ -292,13 +310,13 @@ module wsf_recall_queue
 
     wsf_clock_gate u_waiting_gate (
       .clk      (core_clk),
-      .enable   (waiting_change | !core_rst_n),
+      .enable   (waiting_change | !rst_n),
       .test_mode(test_mode),
       .gated_clk(waiting_clk)
     );
 
     always_ff @(posedge waiting_clk) begin
-      if (!core_rst_n) begin
+      if (!rst_n) begin
         waiting_bits <= '0;
       end else begin
         waiting_bits <= (waiting_bits | waiting_set[group*8 +: 8]) & ~in_flight[group*8 +: 8];
@@ -307,13 +325,13 @@ module wsf_recall_queue
 
     wsf_clock_gate u_outstanding_gate (
       .clk      (core_clk),
-      .enable   (outstanding_change | !core_rst_n),
+      .enable   (outstanding_change | !rst_n),
       .test_mode(test_mode),
       .gated_clk(outstanding_clk)
     );
 
     always_ff @(posedge outstanding_clk) begin
-      if (!core_rst_n) begin
+      if (!rst_n) begin
         outstanding_bits <= '0;
       end else begin
         outstanding_bits <= (outstanding_bits | outstanding_set[group*8 +: 8]) & ~outstanding_clear[group*8 +: 8];
@@ -329,13 +347,13 @@ module wsf_recall_queue
 
   wsf_clock_gate u_occupancy_gate (
     .clk      (core_clk),
-    .enable   (rcl_valid | ack_hit | !core_rst_n),
+    .enable   (rcl_valid | ack_hit | !rst_n),
     .test_mode(test_mode),
     .gated_clk(occupancy_clk)
   );
 
   always_ff @(posedge occupancy_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       occupancy <= '0;
     end else begin
       occupancy <= occupancy + 8'(rcl_valid) - 8'(ack_hit);
@@ -344,7 +362,7 @@ module wsf_recall_queue
 
   // EVENTS
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       recalled <= 1'b0;
       drop_ack <= 1'b0;
       drop_credit <= 1'b0;

@@ -3,7 +3,7 @@ module wsf_regs
   import wsf_pkg::*;
 (
   input  logic            core_clk,
-  input  logic            core_rst_n,
+  input  logic            rst_n,          // core_rst_n through the reset pipeline
   input  logic            test_mode,
 
   // REGISTER ACCESS
@@ -64,7 +64,7 @@ module wsf_regs
 
   wsf_sync u_request_sync (
     .clk     (core_clk),
-    .rst_n   (core_rst_n),
+    .rst_n   (rst_n),
     .async_in(request),
     .sync_out(request_sync)
   );
@@ -72,7 +72,7 @@ module wsf_regs
   assign init_all = &init_done;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync & init_all;
@@ -88,7 +88,7 @@ module wsf_regs
   logic threshold_clk;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       cfg_penalty <= 6'd4;
     end else if (register_write & (address == ADDR_CONTROL)) begin
       cfg_penalty <= write_data[5:0];
@@ -97,13 +97,13 @@ module wsf_regs
 
   wsf_clock_gate u_threshold_gate (
     .clk      (core_clk),
-    .enable   ((register_write & (address == ADDR_THRESHOLD)) | !core_rst_n),
+    .enable   ((register_write & (address == ADDR_THRESHOLD)) | !rst_n),
     .test_mode(test_mode),
     .gated_clk(threshold_clk)
   );
 
   always_ff @(posedge threshold_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       threshold <= 8'h60;
     end else begin
       threshold <= write_data[7:0];
@@ -114,7 +114,7 @@ module wsf_regs
   logic [1:0] inject_bank;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       cfg_inject_arm <= '0;
       cfg_inject_count <= 1'b0;
       inject_bank <= '0;
@@ -137,7 +137,7 @@ module wsf_regs
   logic            seen_clk;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       parity_seen <= '0;
       count_seen <= '0;
     end else begin
@@ -192,13 +192,13 @@ module wsf_regs
 
   wsf_clock_gate u_parity_log_gate (
     .clk      (core_clk),
-    .enable   ((|parity_seen & !parity_log[0]) | clear | !core_rst_n),
+    .enable   ((|parity_seen & !parity_log[0]) | clear | !rst_n),
     .test_mode(test_mode),
     .gated_clk(parity_log_clk)
   );
 
   always_ff @(posedge parity_log_clk) begin
-    if (!core_rst_n || clear) begin
+    if (!rst_n || clear) begin
       parity_log <= '0;
     end else begin
       parity_log <= first_error(parity_seen, seen_set, seen_way);
@@ -207,13 +207,13 @@ module wsf_regs
 
   wsf_clock_gate u_parity_count_gate (
     .clk      (core_clk),
-    .enable   (|parity_seen | clear | !core_rst_n),
+    .enable   (|parity_seen | clear | !rst_n),
     .test_mode(test_mode),
     .gated_clk(parity_count_clk)
   );
 
   always_ff @(posedge parity_count_clk) begin
-    if (!core_rst_n || clear) begin
+    if (!rst_n || clear) begin
       parity_count <= '0;
     end else begin
       parity_count <= add_saturating(parity_count, ones(parity_seen));
@@ -222,13 +222,13 @@ module wsf_regs
 
   wsf_clock_gate u_count_log_gate (
     .clk      (core_clk),
-    .enable   ((|count_seen & !count_log[0]) | clear | !core_rst_n),
+    .enable   ((|count_seen & !count_log[0]) | clear | !rst_n),
     .test_mode(test_mode),
     .gated_clk(count_log_clk)
   );
 
   always_ff @(posedge count_log_clk) begin
-    if (!core_rst_n || clear) begin
+    if (!rst_n || clear) begin
       count_log <= '0;
     end else begin
       count_log <= first_error(count_seen, seen_set, seen_way);
@@ -237,13 +237,13 @@ module wsf_regs
 
   wsf_clock_gate u_count_count_gate (
     .clk      (core_clk),
-    .enable   (|count_seen | clear | !core_rst_n),
+    .enable   (|count_seen | clear | !rst_n),
     .test_mode(test_mode),
     .gated_clk(count_count_clk)
   );
 
   always_ff @(posedge count_count_clk) begin
-    if (!core_rst_n || clear) begin
+    if (!rst_n || clear) begin
       count_count <= '0;
     end else begin
       count_count <= add_saturating(count_count, ones(count_seen));
@@ -258,13 +258,13 @@ module wsf_regs
 
   wsf_clock_gate u_dropped_acks_gate (
     .clk      (core_clk),
-    .enable   (drop_ack | clear | !core_rst_n),
+    .enable   (drop_ack | clear | !rst_n),
     .test_mode(test_mode),
     .gated_clk(dropped_acks_clk)
   );
 
   always_ff @(posedge dropped_acks_clk) begin
-    if (!core_rst_n || clear) begin
+    if (!rst_n || clear) begin
       dropped_acks <= '0;
     end else begin
       dropped_acks <= add_saturating(dropped_acks, 3'd1);
@@ -273,13 +273,13 @@ module wsf_regs
 
   wsf_clock_gate u_dropped_credits_gate (
     .clk      (core_clk),
-    .enable   (drop_credit | clear | !core_rst_n),
+    .enable   (drop_credit | clear | !rst_n),
     .test_mode(test_mode),
     .gated_clk(dropped_credits_clk)
   );
 
   always_ff @(posedge dropped_credits_clk) begin
-    if (!core_rst_n || clear) begin
+    if (!rst_n || clear) begin
       dropped_credits <= '0;
     end else begin
       dropped_credits <= add_saturating(dropped_credits, 3'd1);
@@ -296,13 +296,13 @@ module wsf_regs
 
   wsf_clock_gate u_accepted_gate (
     .clk      (core_clk),
-    .enable   (accepted | !core_rst_n),
+    .enable   (accepted | !rst_n),
     .test_mode(test_mode),
     .gated_clk(accepted_clk)
   );
 
   always_ff @(posedge accepted_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       accepted_count <= '0;
     end else begin
       accepted_count <= accepted_count + 32'd1;
@@ -311,13 +311,13 @@ module wsf_regs
 
   wsf_clock_gate u_retried_gate (
     .clk      (core_clk),
-    .enable   (retried | !core_rst_n),
+    .enable   (retried | !rst_n),
     .test_mode(test_mode),
     .gated_clk(retried_clk)
   );
 
   always_ff @(posedge retried_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       retried_count <= '0;
     end else begin
       retried_count <= retried_count + 32'd1;
@@ -326,13 +326,13 @@ module wsf_regs
 
   wsf_clock_gate u_recalled_gate (
     .clk      (core_clk),
-    .enable   (recalled | !core_rst_n),
+    .enable   (recalled | !rst_n),
     .test_mode(test_mode),
     .gated_clk(recalled_clk)
   );
 
   always_ff @(posedge recalled_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       recalled_count <= '0;
     end else begin
       recalled_count <= recalled_count + 32'd1;

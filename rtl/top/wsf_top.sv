@@ -84,6 +84,8 @@ module wsf_top
   logic [3:0]       init_done;
 
   // INTERNAL SIGNALS
+  logic [3:0]       bank_rst_n;
+  logic             centre_rst_n;
   logic             ready;
   logic [3:0]       bank_room;
   logic             accepted;
@@ -107,10 +109,21 @@ module wsf_top
   logic             core_ack;
   logic [31:0]      core_rdata;
 
+  // RESET PIPELINE
+  // The port flip-flops take core_rst_n directly. Everything else sees it
+  // through these registers, and each bank registers it once more inside.
+  wsf_reset u_reset (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .bank_rst_n  (bank_rst_n),
+    .centre_rst_n(centre_rst_n)
+  );
+
   // INGRESS
   wsf_ingress u_ingress (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .port_rst_n    (core_rst_n),
+    .rst_n         (centre_rst_n),
     .test_mode     (test_mode),
     .ready         (ready),
     .mesh_req_valid(mesh_req_valid),
@@ -131,7 +144,7 @@ module wsf_top
 
   wsf_throttle u_throttle (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .port_rst_n    (core_rst_n),
     .init_done     (init_done),
     .bank_room     (bank_room),
     .occupancy     (occupancy),
@@ -143,7 +156,7 @@ module wsf_top
   // BANKS
   wsf_bank u_bank0 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (bank_rst_n[0]),
     .req_valid       (req_valid[0]),
     .req_set         (req_set),
     .req_tag         (req_tag),
@@ -183,7 +196,7 @@ module wsf_top
 
   wsf_bank u_bank1 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (bank_rst_n[1]),
     .req_valid       (req_valid[1]),
     .req_set         (req_set),
     .req_tag         (req_tag),
@@ -223,7 +236,7 @@ module wsf_top
 
   wsf_bank u_bank2 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (bank_rst_n[2]),
     .req_valid       (req_valid[2]),
     .req_set         (req_set),
     .req_tag         (req_tag),
@@ -263,7 +276,7 @@ module wsf_top
 
   wsf_bank u_bank3 (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (bank_rst_n[3]),
     .req_valid       (req_valid[3]),
     .req_set         (req_set),
     .req_tag         (req_tag),
@@ -304,7 +317,8 @@ module wsf_top
   // MERGE AND RESPONSES
   wsf_merge u_merge (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .port_rst_n     (core_rst_n),
+    .rst_n          (centre_rst_n),
     .test_mode      (test_mode),
     .res_valid      (res_valid),
     .res_txn        (res_txn),
@@ -337,7 +351,8 @@ module wsf_top
   // RECALL QUEUE AND SNOOPS
   wsf_recall_queue u_recall_queue (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .port_rst_n   (core_rst_n),
+    .rst_n        (centre_rst_n),
     .test_mode    (test_mode),
     .rcl_valid    (rcl_valid),
     .rcl_entry    (rcl_entry),
@@ -383,7 +398,7 @@ module wsf_top
 
   wsf_regs u_regs (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .rst_n           (centre_rst_n),
     .test_mode       (test_mode),
     .request         (request),
     .write           (request_write),
