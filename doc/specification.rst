@@ -229,8 +229,9 @@ is taken.
 
 The top keeps two 128-bit maps: waiting (written, no credit yet) and
 outstanding (sent, not acknowledged). Waiting entries are issued round robin
-when a snoop credit is free: the entry is read from the macros and the snoop
-register loads the read data one cycle later. A recall from the merge goes
+when a snoop credit is free. The round-robin pick loads a held register, which
+drives the macros' read address, and the snoop register loads the read data
+one cycle after the read. A recall from the merge goes
 straight to the snoop register (the bypass) only when no entry is waiting, no
 macro read is in flight and a credit is free. Otherwise it is written into the
 macros and marked waiting. An acknowledge counts only for an outstanding
@@ -259,7 +260,20 @@ The ``reg_clk`` side is a few flip-flops at the west edge, all reset by
 read data and acknowledge output registers. The request crosses to
 ``core_clk`` by a two-flop synchronizer. The copy of the access fields is held
 stable by the handshake until the acknowledge returns the same way, so the
-core side reads it as qualified data. Every
+core side takes it as qualified data into its own flip-flops beside the
+synchronizer, performs the access in the next cycle and then acknowledges.
+Only that short hop crosses the clocks.
+
+Resets
+------
+
+``core_rst_n`` reaches the port flip-flops directly. Every other flip-flop of
+the ``core_clk`` domain takes a registered copy: one stage at the top, one
+copy per bank (feeding that bank's ``core_rst_n`` pin) and one for the top's
+centre logic, and one more stage inside each bank. A three-cycle drain
+counter on the raw reset holds ready low until the copies have settled. The
+copies are kept apart in synthesis so that each can be placed beside its
+loads. Every
 crossing path has a ``set_max_delay`` of one core period.
 
 Clock gates

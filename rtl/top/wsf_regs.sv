@@ -8,9 +8,9 @@ module wsf_regs
 
   // REGISTER ACCESS
   input  logic            request,        // request register on reg_clk
-  input  logic            write,
-  input  logic [7:0]      address,
-  input  logic [7:0]      write_data,     // no register field is wider
+  input  logic            port_write,     // reg_clk copies, stable while requested
+  input  logic [7:0]      port_address,
+  input  logic [7:0]      port_data,      // no register field is wider
   output logic            acknowledge,
   output logic [31:0]     read_data,
 
@@ -54,13 +54,20 @@ module wsf_regs
 
   // HANDSHAKE
   // No access is performed or acknowledged until every bank has finished
-  // its initialization, so a request held through a core reset waits.
-  logic request_sync;
-  logic init_all;
-  logic perform;
-  logic register_write;
-  logic register_read;
-  logic clear;
+  // its initialization, so a request held through a core reset waits. The
+  // access fields are first taken into core_clk flip-flops beside the
+  // synchronizer, so that only that short hop crosses the clocks and the
+  // decode and read multiplexer get a whole core cycle.
+  logic       request_sync;
+  logic       init_all;
+  logic       captured;
+  logic       perform;
+  logic       register_write;
+  logic       register_read;
+  logic       clear;
+  logic       write;
+  logic [7:0] address;
+  logic [7:0] write_data;
 
   wsf_sync u_request_sync (
     .clk     (core_clk),
@@ -73,13 +80,23 @@ module wsf_regs
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      captured <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync & init_all;
+      captured <= request_sync & init_all;
+      acknowledge <= captured & request_sync;
     end
   end
 
-  assign perform = request_sync & init_all & !acknowledge;
+  always_ff @(posedge core_clk) begin
+    if (request_sync & !captured) begin
+      write <= port_write;
+      address <= port_address;
+      write_data <= port_data;
+    end
+  end
+
+  assign perform = captured & !acknowledge;
   assign register_write = perform & write;
   assign register_read = perform & !write;
   assign clear = register_write & (address == ADDR_CLEAR) & write_data[0];
