@@ -14,6 +14,7 @@ function_job=$!
 make lib
 make synth-wsf_bank
 make place-wsf_bank
+scripts/check_stage.sh wsf_bank place constraints/wsf_bank_func.sdc
 make check-floorplan-wsf_bank
 python3 scripts/count_excluded.py build/wsf_bank/place.odb
 python3 scripts/slvt_share.py build/wsf_bank/place.odb

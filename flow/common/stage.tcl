@@ -17,7 +17,10 @@ proc open_stage {level stage corners {extra_views {}}} {
   uplevel #0 [list source [file join $project_root flow common parasitics.tcl]]
 }
 
+# Cells added by repair, the tree and fill join the supplies here, before
+# every save.
 proc save_stage {level stage} {
+  global_connect
   write_db [stage_db $level $stage]
   puts "saved [stage_db $level $stage]"
 }
