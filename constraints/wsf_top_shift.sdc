@@ -80,10 +80,8 @@ set_input_delay {*}$outside -min 0 [get_ports reg_req]
 set_output_delay {*}$outside -max 5000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
-# Write, address and write data are sampled only by core_clk flip-flops, once the synchronized request has arrived,
-# and the handshake holds them stable. They count from the reg_clk edge, because the crossing bound below would
-# otherwise include the outside's 5 ns.
-set_input_delay {*}$outside -max 0 [get_ports {reg_write reg_addr* reg_wdata*}]
+# Register port access fields
+set_input_delay {*}$outside -max 5000 [get_ports {reg_write reg_addr* reg_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {reg_write reg_addr* reg_wdata*}]
 
 # Scan chain 18 gets 40% of the shift period outside
@@ -93,8 +91,8 @@ set_output_delay {*}$outside -max 4000 [get_ports {scan_out[18]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[18]}]
 
 # CLOCK DOMAIN CROSSINGS
-# The request crosses to core_clk by a two-flop synchronizer, and write, address and write data stay stable until
-# it has arrived, so only a bound of one core period is kept.
+# The request crosses to core_clk by a two-flop synchronizer, and the reg_clk copies of write, address and write
+# data stay stable until it has arrived, so only a bound of one core period is kept.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The acknowledge crosses back by a two-flop synchronizer and the read data is held until it arrives.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
