@@ -426,7 +426,7 @@ is wider. A round trip takes about three ``reg_clk`` cycles.
      - ``CLEAR``
      - write
      - none
-     - a write with bit 0 set clears registers 0x05 to 0x09
+     - a write with bit 0 set clears registers 0x05 to 0x09; reads as zero
    * - 0x0B
      - ``ACCEPTED``
      - read
@@ -472,6 +472,11 @@ normally with the stored count. The error is logged in ``COUNT_LOG`` and
 ``COUNT_COUNT``, and is corrected when that way's macro is next written (each
 write rewrites both ways of the macro with fresh counts). ``err`` is not set.
 
+A performed request writes the way that it hits or allocates, even when the
+word does not change. An eviction of a line that is not tracked writes
+nothing. Errors are logged and counted for every request that meets them,
+``RETRY`` included.
+
 ``INJECT`` corrupts the next array write of a performed request in the chosen
 bank. Parity mode inverts the parity bit of the changed way. Count mode stores
 the count plus one, modulo 64, with the parity recomputed. The armed bit clears
@@ -500,8 +505,11 @@ With ``core_rst_n`` alone asserted, a register request is not acknowledged
 until the core side has left reset and finished the initialization. The
 core-side read-data register has no reset and loads only on a read, so a read
 acknowledged just before a core reset returns the value read before it. A
-write acknowledged across a core reset is lost with the reset. A request still
-held by the master when the core leaves reset is performed then.
+write acknowledged across a core reset is lost with the reset. A core reset also
+clears the core-side acknowledge, so ``reg_ack`` can fall while ``reg_req`` is
+still high. The master then treats the access as not done, and a request
+still held when the core leaves reset is performed once the initialization
+has finished.
 
 ``reg_rst_n`` resets the ``reg_clk`` side only. While it is low the block
 accepts no register request and ``reg_ack`` and ``reg_rdata`` are zero. The

@@ -14,6 +14,10 @@ sdc = ["constraints/wsf_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/wsf_bank_shift.sdc"]
 
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]

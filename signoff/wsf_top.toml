@@ -22,6 +22,10 @@ gds = "build/wsf_bank/final.gds"
 lib = { slow = "build/wsf_bank/views/wsf_bank_slow.lib", typical = "build/wsf_bank/views/wsf_bank_typical.lib", fast = "build/wsf_bank/views/wsf_bank_fast.lib" }
 report = "build/signoff/wsf_bank/report.json"
 
+[power]
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
