@@ -58,6 +58,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/wsf_ref_model.sv",
   "macros": [
+    "wsf_bank",
     "fakeram_256x128",
     "fakeregfile_128x64"
   ],

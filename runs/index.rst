@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C)
+unless stated; hold is at the fast corner. Figures resting on the kit's typical-only SRAM
+models are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, bank at 6, 7 and 8 ways
+     - ``0502f2b``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,061 / 16,461 / 17,163 cells
+     - ``first_synthesis.rst``
+   * - wsf_bank placement
+     - ``26befbb``
+     - placement
+     - 0 (+31.7)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 8,693 um2, 55%
+     - ``bank_place.rst``
+   * - wsf_top placement, reset unregistered
+     - ``af6ad84``
+     - global route
+     - -247.4 (route -585.6)
+     - -47,688
+     - not run
+     - 0
+     - n/a
+     - 68,098 um2 with banks
+     - ``top_reset_pipeline.rst``
+   * - wsf_top placement, reset pipelined
+     - ``eb11b27``
+     - global route
+     - 0 (+2.5; route -353.4)
+     - 0
+     - not run
+     - 0
+     - n/a
+     - 68,096 um2 with banks
+     - ``top_reset_pipeline.rst``
