@@ -6,7 +6,7 @@ mkdir -p build/ci
 
 # FUNCTION CHECKS
 # The bench, its figures and the mutants run beside the flow.
-signoff run signoff/wsf_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/top_function \
+signoff run signoff/wsf_top.toml --only lock,design,bench,coverage,mutants -j ${SIGNOFF_CORES:-6} --out build/ci/top_function \
   > build/ci/top_function.log 2>&1 &
 function_job=$!
 
