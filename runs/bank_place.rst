@@ -56,3 +56,20 @@ What went unchecked
 - The read-data flip-flops of array 1 were placed east of their pin channel. Timing is met, but
   a region would be needed to hold the planned arrangement.
 - Hold and clock skew are judged only after the clock tree.
+
+Again at b06aeb8, in CI
+-----------------------
+
+The CI run of ``.ci/run`` on a clean checkout of ``b06aeb8`` (bank RTL with its reset register,
+4 threads) placed the bank again, with the stage check that now connects every supply::
+
+  wsf_bank: cells 2912.5 um2, macros 5617.9 um2, core 137.97 x 114.48 um, utilization 54.0%
+  wsf_bank place: slow corner WNS 0.0 ps, TNS 0.0 ps (worst slack 87.7 ps)
+  unconstrained endpoints: 0
+  unconnected supply pins: 0
+  check_floorplan wsf_bank: PASS
+  build/wsf_bank/place.odb: 20664 instances, 0 excluded
+  SLVT share       0.00% (within the 28% limit)
+
+The worst slack moved from +31.7 to +87.7 ps with the registered reset, which no longer counts
+its 450 ps input budget into every flip-flop's path.

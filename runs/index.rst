@@ -38,6 +38,16 @@ models are estimates.
      - n/a
      - 8,693 um2, 55%
      - ``bank_place.rst``
+   * - wsf_bank placement in CI
+     - ``b06aeb8``
+     - placement
+     - 0 (+87.7)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 8,712 um2, 55.2%
+     - ``bank_place.rst``
    * - wsf_top placement, reset unregistered
      - ``af6ad84``
      - global route

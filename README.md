@@ -25,11 +25,11 @@ not finished; nothing here has given SIGNOFF PASS.
 | hot line, one set | one request in 6 cycles (stated) | 166.7 per 1,000 | testbench `hotline`, `6778e77` |
 | bank size | about 24,000 cells | 17,163 cells at 8 ways | first synthesis, `0502f2b` |
 | top size | about 15,000 cells | 11,215 cells | first synthesis, `0502f2b` |
-| bank placed slack, slow corner | within about 5% of 909 ps | +31.7 ps | `runs/bank_place.rst`, `26befbb` |
+| bank placed slack, slow corner | within about 5% of 909 ps | +87.7 ps | `runs/bank_place.rst`, CI run of `b06aeb8` |
 | top placed slack, slow corner | within about 5% of 909 ps | +2.5 ps (after global route -353.4 ps) | `runs/top_reset_pipeline.rst`, `eb11b27` |
-| partition utilization | 54% | 54.0% sized, 55% placed | `runs/bank_place.rst`, `26befbb` |
-| excluded cells | 0 | 0 in both netlists and the placed bank | `26befbb` |
-| SLVT share | at most 28% per level | 0.0% bank, 1.1% top (placed) | `26befbb`, `eb11b27` |
+| partition utilization | 54% | 54.0% sized, 55.2% placed | `runs/bank_place.rst`, `b06aeb8` |
+| excluded cells | 0 | 0 in both netlists and the placed bank | CI run of `b06aeb8` |
+| SLVT share | at most 28% per level | 0.0% bank placed, 0.0% top netlist | CI run of `b06aeb8` |
 | core-domain skew | 100 ps across the hierarchy | not measured (bank tree alone 224 ps in a trial) | open |
 | setup and hold with parasitics, DRC, LVS, IR drop | as the specification's limits | not run | open |
 
