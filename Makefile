@@ -13,6 +13,7 @@ include flow/synth.mk
 include flow/pnr.mk
 -include model/model.mk
 include flow/checks.mk
+include flow/own_checks.mk
 
 # CONTINUOUS INTEGRATION
 ci:

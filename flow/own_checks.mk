@@ -1,0 +1,86 @@
+WSF_OWN_CHECKS := build/own_checks
+
+# The bank's views as a folder. The scripts take it as WSF_BANK_VIEWS, the
+# name the top's flow reads, which in make is the list of view files.
+WSF_CHECK_BANK_VIEWS ?= build/wsf_bank/views
+
+# SCAN SHIFT
+# Every chain of a level is traced in the netlist written from the given
+# stage's database and then shifted in simulation. At the top the bank
+# chains are only traced through the bank instances, since the banks are
+# shifted in their own run.
+WSF_SCAN_STAGE ?= place
+WSF_SCAN_INPUT_wsf_bank ?= build/wsf_bank/$(WSF_SCAN_STAGE).odb
+WSF_SCAN_INPUT_wsf_top ?= build/wsf_top/$(WSF_SCAN_STAGE).odb
+WSF_SCAN_FILES := scripts/scan_shift.sh scripts/scan_chains.py tests/scan/scan_shift_tb.sv tests/scan/asap7_icg.v
+
+define wsf_scan_shift
+.PHONY: scan-shift-$(1)
+scan-shift-$(1): $$(WSF_SCAN_INPUT_$(1)) $(WSF_SCAN_FILES)
+	WSF_BANK_VIEWS=$(WSF_CHECK_BANK_VIEWS) scripts/scan_shift.sh $(1) $$(WSF_SCAN_INPUT_$(1)) \
+	  $(WSF_OWN_CHECKS)/scan_$(1)
+endef
+
+$(foreach level,wsf_bank wsf_top,$(eval $(call wsf_scan_shift,$(level))))
+
+.PHONY: scan-shift
+scan-shift: scan-shift-wsf_bank scan-shift-wsf_top
+
+# FLAT TIMING
+# Both levels' netlists and parasitics, the bank's under each of its four
+# instances, with setup at the slow corner and hold at the fast one, each
+# corner in a run of its own.
+WSF_FLAT_TOP_NETLIST ?= build/wsf_top/final.v
+WSF_FLAT_BANK_NETLIST ?= build/wsf_bank/final.v
+WSF_FLAT_TOP_SPEF ?= build/wsf_top/route.spef
+WSF_FLAT_BANK_SPEF ?= build/wsf_bank/route.spef
+WSF_FLAT_SKEW_LIMIT ?= 100
+WSF_FLAT_CLOCKS ?= propagated
+
+# wsf_flat_corners TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF PARASITICS
+# Both corners run even when the first fails, and the worse status is kept.
+define wsf_flat_corners
+	@mkdir -p $(WSF_OWN_CHECKS)/flat_timing
+	@status=0; \
+	for corner in slow fast; do \
+	  WSF_FLAT_CORNER=$$corner WSF_FLAT_TOP_NETLIST=$(1) WSF_FLAT_BANK_NETLIST=$(2) WSF_FLAT_TOP_SPEF=$(3) \
+	    WSF_FLAT_BANK_SPEF=$(4) WSF_FLAT_PARASITICS=$(5) WSF_FLAT_SKEW_LIMIT=$(WSF_FLAT_SKEW_LIMIT) \
+	    WSF_FLAT_CLOCKS=$(WSF_FLAT_CLOCKS) WSF_FLAT_REPORTS=$(WSF_OWN_CHECKS)/flat_timing \
+	    timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(WSF_OWN_CHECKS)/flat_timing/$$corner.log 2>&1; \
+	  result=$$?; \
+	  grep -v "^Warning" $(WSF_OWN_CHECKS)/flat_timing/$$corner.log; \
+	  if ! grep -q "^FLAT TIMING" $(WSF_OWN_CHECKS)/flat_timing/$$corner.log; then \
+	    echo "FLAT TIMING FAIL: $$corner corner gave no verdict (exit $$result)"; \
+	    result=2; \
+	  fi; \
+	  [ $$result -le $$status ] || status=$$result; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: flat-timing
+flat-timing: scripts/flat_timing.tcl $(WSF_FLAT_TOP_NETLIST) $(WSF_FLAT_BANK_NETLIST) $(WSF_FLAT_TOP_SPEF) \
+  $(WSF_FLAT_BANK_SPEF)
+	$(call wsf_flat_corners,$(WSF_FLAT_TOP_NETLIST),$(WSF_FLAT_BANK_NETLIST),$(WSF_FLAT_TOP_SPEF),$(WSF_FLAT_BANK_SPEF),extracted)
+
+# FLAT TIMING BEFORE ROUTING
+# Netlists and placement-estimated parasitics written from the given
+# databases. Before the clock trees exist, WSF_FLAT_CLOCKS = ideal gives
+# the slack, and the skew is then not measured and fails.
+WSF_FLAT_BANK_DB ?= build/wsf_bank/place.odb
+WSF_FLAT_TOP_DB ?= build/wsf_top/global_route.odb
+WSF_FLAT_ESTIMATES := $(WSF_OWN_CHECKS)/flat
+
+.PHONY: flat-timing-estimated
+flat-timing-estimated: scripts/flat_timing.tcl $(WSF_FLAT_BANK_DB) $(WSF_FLAT_TOP_DB)
+	@mkdir -p $(WSF_FLAT_ESTIMATES)
+	@for level in wsf_bank wsf_top; do \
+	  database=$$([ $$level = wsf_bank ] && echo $(WSF_FLAT_BANK_DB) || echo $(WSF_FLAT_TOP_DB)); \
+	  WSF_FLAT_ESTIMATE_DB=$$database WSF_FLAT_ESTIMATE_OUT=$(WSF_FLAT_ESTIMATES)/$$level \
+	    WSF_BANK_VIEWS=$(WSF_CHECK_BANK_VIEWS) \
+	    openroad -no_init -no_splash -exit scripts/flat_timing.tcl > $(WSF_FLAT_ESTIMATES)/$$level.log 2>&1 \
+	    || { tail -5 $(WSF_FLAT_ESTIMATES)/$$level.log; exit 2; }; \
+	  tail -1 $(WSF_FLAT_ESTIMATES)/$$level.log; \
+	done
+	$(call wsf_flat_corners,$(WSF_FLAT_ESTIMATES)/wsf_top.v,$(WSF_FLAT_ESTIMATES)/wsf_bank.v,$(WSF_FLAT_ESTIMATES)/wsf_top.spef,$(WSF_FLAT_ESTIMATES)/wsf_bank.spef,estimated)
