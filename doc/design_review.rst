@@ -42,7 +42,7 @@ that is to cover each case.
        same cycle. One recall is lost and its slot stays busy for good.
      - A recall takes the bypass only when no entry is waiting, no macro read
        is in flight and a credit is free.
-     - testbench run ``credits``
+     - testbench run ``recalls``
    * - DR-3
      - minor
      - When 32 cores read one lock line, the requests to its set issue six
@@ -58,7 +58,7 @@ that is to cover each case.
        unexercised.
      - ``INJECT`` gained a count mode that stores the count plus one with the
        parity recomputed.
-     - testbench run ``inject``, both modes
+     - testbench run ``errors``, both modes
    * - DR-5
      - serious
      - ``core_rst_n`` alone is asserted in mid-traffic. Credits and
@@ -89,7 +89,7 @@ that is to cover each case.
      - The top keeps a waiting map and an outstanding map. An acknowledge
        counts only for an outstanding entry. Any other acknowledge, and any
        credit above the reset count, is dropped and counted in ``DROPS``.
-     - testbench run ``credits``
+     - testbench run ``recalls``
    * - DR-8
      - minor
      - The error count is a clock-gated register with a synchronous reset.
@@ -162,7 +162,7 @@ that is to cover each case.
      - A next-state table covers every operation and prior state. An
        exclusive owner may write silently, so the home node snoops exclusive
        and modified owners alike.
-     - testbench runs ``random`` and ``scoring``, Murphi message model
+     - testbench runs ``random`` and ``victims``, Murphi message model
    * - DR-16
      - serious
      - Way 3 of a set tracks line X for core c1 when one of its bits flips,
@@ -175,7 +175,7 @@ that is to cover each case.
        Every request to it is answered ``MISS`` with ``err`` and zero state
        and sharers, and the home node grants no line and keeps any write-back
        data.
-     - testbench run ``inject``
+     - testbench run ``errors``
    * - DR-17
      - serious
      - Core c sends ``CLEAN_EVICT`` of X and then a new ``RD_SHARED`` of X,

@@ -38,6 +38,7 @@ package wsf_mesh_model_pkg;
     // WITHHELD ACKNOWLEDGES AND CREDITS
     bit          hold_acks;
     int          ack_release;
+    int          release_tag;    // with hold_acks, the one tag to let through
     bit          hold_credits;
     int          credit_release;
 
@@ -71,6 +72,7 @@ package wsf_mesh_model_pkg;
       credits.delete();
       hold_acks = 0;
       ack_release = 0;
+      release_tag = -1;
       hold_credits = 0;
       credit_release = 0;
     endfunction
@@ -302,14 +304,18 @@ package wsf_mesh_model_pkg;
       due = 0;
       best = -1;
       foreach (acks[i]) begin
-        if (acks[i].due <= now) begin
+        if (acks[i].due <= now && (!hold_acks || release_tag < 0 || acks[i].tag == 7'(release_tag))) begin
           if (best < 0 || acks[i].due < acks[best].due) best = i;
         end
       end
       if (best < 0) return 0;
       if (hold_acks) begin
-        if (ack_release == 0) return 0;
-        ack_release--;
+        if (release_tag >= 0) begin
+          release_tag = -1;
+        end else begin
+          if (ack_release == 0) return 0;
+          ack_release--;
+        end
       end
       tag = acks[best].tag;
       due = acks[best].due;

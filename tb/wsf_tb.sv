@@ -170,6 +170,8 @@ module wsf_tb;
   logic [32:0]   victim_of [int];
   longint        snoop_cycle [logic [32:0]];
   logic          snoop_dirty_of [logic [32:0]];
+  logic [31:0]   snoop_targets_of [logic [32:0]];
+  logic [6:0]    snoop_tag_of [logic [32:0]];
   longint        ack_cycle_of [logic [32:0]];
 
   // SNOOP CREDITS AND ACKNOWLEDGES
@@ -532,6 +534,8 @@ module wsf_tb;
     end
     snoop_cycle[snp_addr] = cycle;
     snoop_dirty_of[snp_addr] = snp_dirty;
+    snoop_targets_of[snp_addr] = snp_targets;
+    snoop_tag_of[snp_addr] = snp_tag;
   endfunction
 
   // THROTTLE
@@ -978,6 +982,57 @@ module wsf_tb;
     end
   endtask
 
+  task automatic wait_retry(int id, int limit = 2000);
+    int n;
+    n = 0;
+    while (!retry_seen.exists(id)) begin
+      tick();
+      n++;
+      if (n > limit) fail($sformatf("test sequence: request %0d was not retried within %0d cycles", id, limit));
+    end
+  endtask
+
+  function void expect_response(int id, logic [1:0] status, logic [1:0] state, logic [31:0] sharers, string what);
+    response_t expected;
+    expected = '0;
+    expected.status = status;
+    expected.state = state;
+    expected.sharers = sharers;
+    if (!results.exists(id)) begin
+      fail($sformatf("%s: no response", what));
+    end else if (results[id] !== expected) begin
+      fail($sformatf("%s: expected %s, got %s", what, response_text(expected), response_text(results[id])));
+    end
+  endfunction
+
+  // The recall must leave with the response that chose it, since the
+  // directed cases start with every credit free.
+  function void expect_snoop(int id, logic [32:0] line, logic [31:0] targets, logic dirty, string what);
+    if (!victim_of.exists(id) || victim_of[id] != line) begin
+      fail($sformatf("test sequence: %s: line %09h was not the victim", what, line));
+    end else if (!snoop_cycle.exists(line) || snoop_cycle[line] != result_cycle[id]) begin
+      fail($sformatf("%s: the recall of %09h did not leave with the response in cycle %0d", what, line, result_cycle[id]));
+    end else if (snoop_targets_of[line] !== targets || snoop_dirty_of[line] !== dirty) begin
+      fail($sformatf("%s: expected targets %08h dirty %0d, got targets %08h dirty %0d",
+                     what, targets, dirty, snoop_targets_of[line], snoop_dirty_of[line]));
+    end
+  endfunction
+
+  // The set of a model case: WAYS - 2 ways read by cores 4 to 7, so that
+  // each costs 4 and is never the victim, and three new lines A, B and C.
+  task automatic case_set(int bank, int set, output logic [32:0] a, output logic [32:0] b, output logic [32:0] c);
+    int ids [$];
+    for (int w = 0; w < WAYS - 2; w++) begin
+      logic [32:0] line;
+      line = fresh_line(bank, set);
+      for (int k = 4; k < 8; k++) ids.push_back(send(line, RD_SHARED, k));
+    end
+    foreach (ids[i]) wait_final(ids[i]);
+    a = fresh_line(bank, set);
+    b = fresh_line(bank, set);
+    c = fresh_line(bank, set);
+  endtask
+
   // LATENCY OF ONE REQUEST ON AN IDLE BLOCK
   task automatic single(logic [32:0] addr, logic [1:0] op, int c, int phase, output int latency);
     int id;
@@ -1004,8 +1059,9 @@ module wsf_tb;
   task automatic test_workload();
     int warm;
     int window;
-    int blocks [8];
+    int accepted_by [$];
     int worst;
+    int worst_start;
     int unsigned recalls_before;
     real rate;
     warm = 10000;
@@ -1023,22 +1079,28 @@ module wsf_tb;
     recalls_before = model.recalled;
     measuring = 1;
     $display("FIGURE workload_window_start_ns %0.1f", $realtime);
+    // Every 1000 consecutive cycles of the window, not only its mean
     worst = 1000;
-    for (int k = 0; k < window / 1000; k++) begin
-      int block_start;
-      block_start = window_accepted;
-      tick(1000);
-      blocks[k] = window_accepted - block_start;
-      if (blocks[k] < worst) worst = blocks[k];
+    worst_start = 0;
+    accepted_by.push_back(0);
+    for (int k = 1; k <= window; k++) begin
+      tick();
+      accepted_by.push_back(window_accepted);
+      if (k >= 1000 && accepted_by[k] - accepted_by[k - 1000] < worst) begin
+        worst = accepted_by[k] - accepted_by[k - 1000];
+        worst_start = k - 1000;
+      end
     end
     measuring = 0;
     $display("FIGURE workload_window_end_ns %0.1f", $realtime);
     gen_mode = GEN_NONE;
     rate = window_accepted * 1000.0 / window;
     $display("FIGURE requests_per_kcycle %0.1f", rate);
-    $display("workload: %0d accepted in %0d cycles, worst block of 1000 cycles %0d, %0d recalls in the window, %0d hits, %0d misses, %0d retried",
+    $display("workload: %0d accepted in %0d cycles, worst 1000 cycles %0d, %0d recalls in the window, %0d hits, %0d misses, %0d retried",
              window_accepted, window, worst, model.recalled - recalls_before, model.hits, model.misses, model.retried);
-    if (rate < 998.0) fail($sformatf("sustained rate %0.1f requests per 1000 cycles is below 998", rate));
+    if (worst < 998) begin
+      fail($sformatf("%0d requests accepted in the 1000 cycles from cycle %0d of the window, fewer than 998", worst, worst_start));
+    end
     if (model.recalled - recalls_before < 200) fail("test sequence: the workload reached too few recalls");
   endtask
 
@@ -1221,6 +1283,7 @@ module wsf_tb;
       quiesce();
     end
     set_penalty(4);
+    case_back_to_back();
     $display("victims: %0d by cost, %0d by pseudo-LRU age, %0d by lowest way, %0d decided by the penalty",
              model.victims_by_cost, model.victims_by_age, model.victims_by_way, model.victims_by_penalty);
     if (model.victims_by_cost == 0 || model.victims_by_age == 0 || model.victims_by_way == 0 ||
@@ -1300,6 +1363,82 @@ module wsf_tb;
     quiesce();
     if (injected_acks_counted != 0) fail("test sequence: an injected acknowledge matched a recall");
     reg_expect(R_DROPS, {16'(credit_drops), 16'(ack_drops)}, "every tag acknowledged again");
+    set_threshold(THRESHOLD_RESET);
+  endtask
+
+  // One recall that waits alone for a credit and must leave on the next
+  // one. With free_tag set, that tag's acknowledge is let through first, so
+  // that its slot is the only free one of the bank.
+  task automatic lone_recall(int bank, int free_tag, output logic [6:0] tag);
+    int id;
+    int n;
+    logic [32:0] victim;
+    if (free_tag >= 0) begin
+      mesh.release_tag = free_tag;
+      n = 0;
+      while (mesh.release_tag >= 0) begin
+        tick();
+        n++;
+        if (n > 400) fail($sformatf("test sequence: the acknowledge of tag %02h was not let through", free_tag));
+      end
+      tick();
+    end
+    id = send(fresh_line(bank, 210 + bank), RD_SHARED, 20 + bank);
+    wait_final(id);
+    if (!victim_of.exists(id)) fail("test sequence: the miss chose no victim");
+    victim = victim_of[id];
+    tick(2);
+    if (model.waiting() != 1) fail($sformatf("test sequence: %0d recalls wait for a credit instead of one", model.waiting()));
+    mesh.credit_release = 1;
+    n = 0;
+    while (model.waiting() > 0) begin
+      tick();
+      n++;
+      if (n > 40) fail($sformatf("recall of %09h waited alone and did not leave within 40 cycles of a free credit", victim));
+    end
+    tag = snoop_tag_of[victim];
+    if (free_tag >= 0 && tag != 7'(free_tag)) begin
+      fail($sformatf("recall of %09h took tag %02h, but only tag %02h of its bank was free", victim, tag, free_tag));
+    end
+  endtask
+
+  // Every recall tag waits alone for a credit, first in the order the slots
+  // are taken and then in falling order, so that the round-robin pick meets
+  // each tag both after and before its last pick.
+  task automatic tag_sweep();
+    logic [32:0] lines [WAYS];
+    logic [6:0] tag;
+    bit seen [BANKS * SLOTS];
+    int ids [$];
+    for (int b = 0; b < BANKS; b++) fill_set(b, 210 + b, 4 * b, 1, lines);
+    quiesce();
+    set_threshold(255);
+
+    // Use up every snoop credit
+    mesh.hold_credits = 1;
+    for (int k = 0; k < SNOOP_CREDITS; k++) ids.push_back(send(fresh_line(k % BANKS, 210 + k % BANKS), RD_SHARED, 24 + k));
+    foreach (ids[i]) wait_final(ids[i]);
+    while (model.unacknowledged() > 0 || mesh.acks.size() > 0) tick();
+    mesh.hold_acks = 1;
+
+    // Rising
+    foreach (seen[t]) seen[t] = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        lone_recall(b, -1, tag);
+        seen[tag] = 1;
+      end
+    end
+    foreach (seen[t]) begin
+      if (!seen[t]) fail($sformatf("test sequence: tag %02h was never used", t));
+    end
+
+    // Falling
+    for (int t = BANKS * SLOTS - 1; t >= 0; t--) lone_recall(t / SLOTS, t, tag);
+
+    mesh.hold_acks = 0;
+    mesh.hold_credits = 0;
+    quiesce();
     set_threshold(THRESHOLD_RESET);
   endtask
 
@@ -1389,21 +1528,290 @@ module wsf_tb;
     // Every slot of every bank busy, most recalls waiting for credits
     slot_sweep(0);
     slot_sweep(1);
+    tag_sweep();
+    case_two_victims();
 
     quiesce();
     $display("recalls: %0d snoops, %0d retried for a full bank or a busy line, %0d outcomes in an acknowledge window",
              snoops_total, model.slot_retries + model.busy_retries, model.window_retries + model.window_performed);
   endtask
 
+  // MODEL CASES
+  // MC-1: a WRITE_BACK answered MISS while the home node still owes its core
+  // an invalidation. The write-back is offered right behind c0's RD_UNIQUE,
+  // so the mesh model's home node takes c1's buffer as its snoop data. The
+  // filter sees neither the invalidation nor the data, so the case checks
+  // the responses and that the MISS left the line with c0.
+  task automatic case_writeback_owed_invalidation();
+    logic [32:0] a;
+    logic [32:0] b;
+    logic [32:0] c;
+    int id;
+    int id_unique;
+    int id_wb;
+    case_set(2, 110, a, b, c);
+    id = send(a, RD_UNIQUE, 1);
+    wait_final(id);
+    expect_response(id, MISS, INVALID, 32'h0, "MC-1 c1 RD_UNIQUE A");
+    tick(mesh.fill_max + 2);
+    if (mesh.eviction_op(1, a) != WRITE_BACK) fail("test sequence: MC-1 c1 does not hold A dirty");
+
+    id_unique = send(a, RD_UNIQUE, 0);
+    id_wb = send(a, WRITE_BACK, 1);
+    wait_final(id_unique);
+    wait_final(id_wb);
+    expect_response(id_unique, HIT, MODIFIED, 32'h2, "MC-1 c0 RD_UNIQUE A");
+    expect_response(id_wb, MISS, MODIFIED, 32'h1, "MC-1 c1 WRITE_BACK A");
+
+    id = send(a, RD_SHARED, 2);
+    wait_final(id);
+    expect_response(id, HIT, MODIFIED, 32'h1, "MC-1 c2 RD_SHARED A after the write-back");
+  endtask
+
+  // MC-2: recall data overtaken by a later snoop response of the same core.
+  // The order of c0's snoop responses and the data that reaches c1 are the
+  // mesh side's, which the filter cannot see. The case checks the responses,
+  // the recall of C to both holders with snp_dirty low although c0 wrote C,
+  // and that the acknowledge, which waits for c1's late fill, is counted:
+  // c2's read of C is retried until it arrives and misses after it.
+  task automatic case_recall_overtaken();
+    logic [32:0] a;
+    logic [32:0] b;
+    logic [32:0] c;
+    int id;
+    int id_shared;
+    int id_probe;
+    case_set(2, 111, a, b, c);
+    for (int k = 1; k < 4; k++) begin
+      id = send(b, RD_SHARED, k);
+      wait_final(id);
+    end
+    expect_response(id, HIT, SHARED, 32'h6, "MC-2 c3 RD_SHARED B");
+    id = send(c, RD_UNIQUE, 0);
+    wait_final(id);
+    expect_response(id, MISS, INVALID, 32'h0, "MC-2 c0 RD_UNIQUE C");
+    mesh.fill_override[c] = 150;
+    id_shared = send(c, RD_SHARED, 1);
+    wait_final(id_shared);
+    expect_response(id_shared, HIT, MODIFIED, 32'h1, "MC-2 c1 RD_SHARED C");
+
+    id = send(a, RD_SHARED, 0);
+    wait_final(id);
+    expect_response(id, MISS, INVALID, 32'h0, "MC-2 c0 RD_SHARED A");
+    expect_snoop(id, c, 32'h3, 1'b0, "MC-2 recall of C");
+
+    id_probe = send(c, RD_SHARED, 2);
+    wait_final(id_probe);
+    expect_response(id_probe, MISS, INVALID, 32'h0, "MC-2 c2 RD_SHARED C after the acknowledge");
+    if (!retry_seen.exists(id_probe)) fail("test sequence: MC-2 c2's read of C did not meet the busy slot");
+    if (!ack_cycle_of.exists(c) || ack_cycle_of[c] <= result_cycle[id_shared] + 150) begin
+      fail("test sequence: MC-2 the acknowledge did not wait for c1's fill");
+    end
+  endtask
+
+  // MC-3 (DR-1): recall of a line whose fill is still owed. The fill is the
+  // mesh side's. The case checks that the filter counts the late
+  // acknowledge, and that c0's RD_UNIQUE of C meets the busy slot until then
+  // and misses after it, with c1 left holding nothing.
+  task automatic case_recall_owed_fill();
+    logic [32:0] a;
+    logic [32:0] b;
+    logic [32:0] c;
+    int id;
+    int id_fill;
+    int id_unique;
+    case_set(2, 112, a, b, c);
+    for (int k = 1; k < 3; k++) begin
+      id = send(b, RD_SHARED, k);
+      wait_final(id);
+    end
+    mesh.fill_override[c] = 300;
+    id_fill = send(c, RD_SHARED, 1);
+    wait_final(id_fill);
+    expect_response(id_fill, MISS, INVALID, 32'h0, "MC-3 c1 RD_SHARED C");
+
+    id = send(a, RD_SHARED, 0);
+    wait_final(id);
+    expect_response(id, MISS, INVALID, 32'h0, "MC-3 c0 RD_SHARED A");
+    expect_snoop(id, c, 32'h2, 1'b0, "MC-3 recall of C");
+
+    id_unique = send(c, RD_UNIQUE, 0);
+    wait_final(id_unique);
+    expect_response(id_unique, MISS, INVALID, 32'h0, "MC-3 c0 RD_UNIQUE C after the acknowledge");
+    if (!retry_seen.exists(id_unique)) fail("test sequence: MC-3 c0's RD_UNIQUE of C did not meet the busy slot");
+    if (!ack_cycle_of.exists(c) || ack_cycle_of[c] <= result_cycle[id_fill] + 300) begin
+      fail("test sequence: MC-3 the acknowledge came before c1's fill");
+    end
+    if (mesh.holds(1, c)) fail("test sequence: MC-3 c1 still holds C");
+  endtask
+
+  // MC-4: the recall finds its line already evicted. c1's CLEAN_EVICT of B
+  // meets the busy slot and is answered MISS, and c1 then acknowledges
+  // without data, which the filter cannot tell from any other acknowledge.
+  // The acknowledge is held so that c1's new read of B is seen retried
+  // before it and performed after it.
+  task automatic case_recall_after_eviction();
+    logic [32:0] a;
+    logic [32:0] b;
+    logic [32:0] c;
+    int id;
+    int id_evict;
+    int id_read;
+    case_set(2, 113, a, b, c);
+    id = send(b, RD_SHARED, 1);
+    wait_final(id);
+    expect_response(id, MISS, INVALID, 32'h0, "MC-4 c1 RD_SHARED B");
+    tick(mesh.fill_max + 2);
+    id = send(c, RD_SHARED, 0);
+    wait_final(id);
+    id = send(c, RD_SHARED, 2);
+    wait_final(id);
+    expect_response(id, HIT, EXCLUSIVE, 32'h1, "MC-4 c2 RD_SHARED C");
+
+    mesh.hold_acks = 1;
+    id = send(a, RD_SHARED, 1);
+    wait_final(id);
+    expect_response(id, MISS, INVALID, 32'h0, "MC-4 c1 RD_SHARED A");
+    expect_snoop(id, b, 32'h2, 1'b0, "MC-4 recall of B");
+    id_evict = send(b, CLEAN_EVICT, 1);
+    wait_final(id_evict);
+    expect_response(id_evict, MISS, INVALID, 32'h0, "MC-4 c1 CLEAN_EVICT B");
+
+    id_read = send(b, RD_SHARED, 1);
+    wait_retry(id_read);
+    expect_response(id_read, RETRY, INVALID, 32'h0, "MC-4 c1 RD_SHARED B before the acknowledge");
+    tick(30);
+    mesh.ack_release = 1;
+    wait_final(id_read);
+    mesh.hold_acks = 0;
+    expect_response(id_read, MISS, INVALID, 32'h0, "MC-4 c1 RD_SHARED B after the acknowledge");
+    if (!ack_cycle_of.exists(b) || accepted_cycle[id_read] < ack_cycle_of[b]) begin
+      fail("test sequence: MC-4 the read of B was performed without the acknowledge");
+    end
+  endtask
+
+  // MC-5: the home node's downgrade of c1 arrives after c1's newer read of A
+  // is answered, and c1 answers it at once. The filter sees none of the home
+  // node's snoops. The case checks the four responses in order, with c1's
+  // eviction offered right behind c0's read, and that both reads were
+  // granted their fills.
+  task automatic case_snoop_after_new_read();
+    logic [32:0] a;
+    logic [32:0] b;
+    logic [32:0] c;
+    int id;
+    int id_read;
+    int id_evict;
+    int silent;
+    case_set(2, 114, a, b, c);
+    silent = mesh.silent_write_percent;
+    mesh.silent_write_percent = 0;
+    id = send(a, RD_SHARED, 1);
+    wait_final(id);
+    expect_response(id, MISS, INVALID, 32'h0, "MC-5 c1 RD_SHARED A");
+    tick(mesh.fill_max + 2);
+
+    id_read = send(a, RD_SHARED, 0);
+    id_evict = send(a, CLEAN_EVICT, 1);
+    wait_final(id_read);
+    wait_final(id_evict);
+    expect_response(id_read, HIT, EXCLUSIVE, 32'h2, "MC-5 c0 RD_SHARED A");
+    expect_response(id_evict, HIT, SHARED, 32'h3, "MC-5 c1 CLEAN_EVICT A");
+    id = send(a, RD_SHARED, 1);
+    wait_final(id);
+    expect_response(id, HIT, SHARED, 32'h1, "MC-5 c1 RD_SHARED A again");
+    if (!mesh.holds(0, a) || !mesh.holds(1, a)) fail("test sequence: MC-5 c0 and c1 were not both granted A");
+    mesh.silent_write_percent = silent;
+  endtask
+
+  // MC-6: two misses of one bank that need victims, issued two cycles apart.
+  // With one slot free the first takes it and the second is retried; with
+  // two free they take different tags.
+  task automatic case_two_victims();
+    logic [32:0] lines [WAYS];
+    fill_set(2, 120, 0, 1, lines);
+    fill_set(2, 121, 8, 1, lines);
+    fill_set(2, 122, 16, 1, lines);
+    quiesce();
+    for (int free = 1; free <= 2; free++) begin
+      int ids [$];
+      int first;
+      int second;
+      bit busy [SLOTS];
+      logic [6:0] free_tag;
+      mesh.hold_acks = 1;
+      for (int k = 0; k < SLOTS - free; k++) ids.push_back(send(fresh_line(2, 120), RD_SHARED, 24 + k % 8));
+      foreach (ids[i]) wait_final(ids[i]);
+      while (model.waiting() > 0) tick();
+      if (model.unacknowledged() != SLOTS - free) fail("test sequence: MC-6 the planned recalls are not outstanding");
+      foreach (busy[k]) busy[k] = 0;
+      foreach (model.recalls[i]) begin
+        if (model.recalls[i].sent && !model.recalls[i].acked) busy[model.recalls[i].tag[4:0]] = 1;
+      end
+      free_tag = '0;
+      for (int k = SLOTS - 1; k >= 0; k--) begin
+        if (!busy[k]) free_tag = {2'd2, 5'(k)};
+      end
+
+      first = send(fresh_line(2, 121), RD_SHARED, 30);
+      second = send(fresh_line(2, 122), RD_SHARED, 31);
+      wait_final(first);
+      if (free == 1) wait_retry(second);
+      else wait_final(second);
+      if (accepted_cycle[second] != accepted_cycle[first] + 1) fail("test sequence: MC-6 the two misses were not accepted on consecutive cycles");
+      expect_response(first, MISS, INVALID, 32'h0, "MC-6 first miss");
+      if (!victim_of.exists(first) || !snoop_tag_of.exists(victim_of[first])) fail("test sequence: MC-6 the first miss sent no recall");
+      if (free == 1) begin
+        if (snoop_tag_of[victim_of[first]] != free_tag) begin
+          fail($sformatf("MC-6: the recall took tag %02h, but the free tag is %02h", snoop_tag_of[victim_of[first]], free_tag));
+        end
+        expect_response(second, RETRY, INVALID, 32'h0, "MC-6 second miss with no slot free");
+      end else begin
+        expect_response(second, MISS, INVALID, 32'h0, "MC-6 second miss");
+        if (!victim_of.exists(second) || !snoop_tag_of.exists(victim_of[second])) fail("test sequence: MC-6 the second miss sent no recall");
+        if (snoop_tag_of[victim_of[first]] == snoop_tag_of[victim_of[second]]) begin
+          fail($sformatf("MC-6: both recalls took tag %02h", snoop_tag_of[victim_of[first]]));
+        end
+      end
+      mesh.hold_acks = 0;
+      wait_final(second);
+      quiesce();
+    end
+  endtask
+
+  // MC-7: two reads of one line on consecutive cycles. The second must see
+  // the first one's write, so it is performed no sooner than six cycles
+  // after the first. Both read slot phases are tried.
+  task automatic case_back_to_back();
+    for (int phase = 0; phase < 2; phase++) begin
+      logic [32:0] a;
+      logic [1:0] op;
+      int first;
+      int second;
+      op = (phase == 0) ? RD_SHARED : RD_UNIQUE;
+      quiesce();
+      while (((cycle + 1) % 2) != longint'(phase)) tick();
+      a = fresh_line(3, 130 + phase);
+      first = send(a, op, 0);
+      second = send(a, op, 1);
+      wait_final(second);
+      if (accepted_cycle[second] != accepted_cycle[first] + 1) fail("test sequence: MC-7 the two reads were not accepted on consecutive cycles");
+      expect_response(first, MISS, INVALID, 32'h0, "MC-7 c0 read of A");
+      expect_response(second, HIT, (phase == 0) ? EXCLUSIVE : MODIFIED, 32'h1, "MC-7 c1 read of A on the next cycle");
+      if (result_cycle[second] < result_cycle[first] + 6) begin
+        fail($sformatf("MC-7: the second %s of %09h was answered %0d cycles after the first, less than six",
+                       op_name(op), a, result_cycle[second] - result_cycle[first]));
+      end
+    end
+  endtask
+
   // TEST: RACES OF FILLS, WRITE-BACKS AND READS WITH RECALLS
   task automatic test_races();
     logic [32:0] lines [WAYS];
-    logic [32:0] x;
     logic [32:0] yw;
     logic [32:0] yc;
     logic [32:0] z;
     logic [32:0] v;
-    int id_x;
     int id;
     int id_read;
     int id_wb;
@@ -1412,30 +1820,20 @@ module wsf_tb;
     response_t got;
     int ids [$];
 
-    // Recall of a line whose fill is outstanding
-    for (int w = 0; w < WAYS - 1; w++) begin
-      lines[w] = fresh_line(0, 100);
-      request(lines[w], RD_SHARED, w, got);
-      request(lines[w], RD_SHARED, w + 8, got);
-    end
-    x = fresh_line(0, 100);
-    mesh.fill_override[x] = 300;
-    id_x = send(x, RD_SHARED, 1);
-    wait_final(id_x);
-    id = send(fresh_line(0, 100), RD_SHARED, 9);
-    wait_final(id);
-    if (!victim_of.exists(id) || victim_of[id] != x) fail("test sequence: the line with its fill outstanding was not the victim");
-    id_read = send(x, RD_SHARED, 2);
-    wait_final(id_read);
-    if (!ack_cycle_of.exists(x) || ack_cycle_of[x] < result_cycle[id_x] + 300) begin
-      fail("test sequence: the recall was acknowledged before the fill completed");
-    end
-    if (!retry_seen.exists(id_read)) fail("test sequence: the read of the recalled line was not retried");
-    request(x, RD_UNIQUE, 3, got);
+    // Model cases, with the dirty-owner penalty at 0
+    set_penalty(0);
+    case_writeback_owed_invalidation();
+    quiesce();
+    case_recall_overtaken();
+    quiesce();
+    case_recall_owed_fill();
+    quiesce();
+    case_recall_after_eviction();
+    quiesce();
+    case_snoop_after_new_read();
     quiesce();
 
     // Write-back and clean eviction that meet recalls not yet sent
-    set_penalty(0);
     for (int w = 0; w < WAYS - 1; w++) begin
       request(fresh_line(1, 101), RD_SHARED, w, got);
     end
@@ -1497,7 +1895,7 @@ module wsf_tb;
       request(z, RD_SHARED, 4, got);
       if (round == 1) begin
         mesh.hold_credits = 1;
-        for (int k = 0; k < SNOOP_CREDITS; k++) ids.push_back(send(fresh_line(0, 100), RD_SHARED, 24 + k));
+        for (int k = 0; k < SNOOP_CREDITS; k++) ids.push_back(send(fresh_line(3, 103), RD_SHARED, 24 + k));
         foreach (ids[i]) wait_final(ids[i]);
         ids.delete();
         while (snoops_used - credits_returned < SNOOP_CREDITS) tick();
@@ -1701,7 +2099,11 @@ module wsf_tb;
     int reset_delays [8];
     int parity_before;
     int count_before;
+    int inject_kept;
+    int inject_lost;
+    int inject_delays [14];
     reset_delays = '{0, 12, 18, 22, 26, 30, 40, 60};
+    inject_delays = '{0, 6, 10, 12, 13, 14, 15, 16, 17, 18, 20, 24, 30, 40};
 
     // Core reset in mid-traffic, with a register read held across it
     set_threshold(8'h35);
@@ -1784,17 +2186,69 @@ module wsf_tb;
     request(fresh_line(1, 70), RD_SHARED, 7, got);
     if (model.parity_count != 0 || model.count_count != 0) fail("an injection armed before the core reset survived it");
 
-    // Injection in every bank right after the reset
+    // Injection in every bank right after the reset. It is armed ahead of
+    // writes to four sets on consecutive read slots, and only the first of
+    // them may be corrupted.
     parity_before = model.parity_hits;
     count_before = model.count_hits;
     for (int b = 0; b < BANKS; b++) begin
-      set_inject(b, b[0]);
-      request(fresh_line(b, 71), RD_UNIQUE, 8 + b, got);
-      request(fresh_line(b, 71), RD_SHARED, 12 + b, got);
+      for (int mode = 0; mode < 2; mode++) begin
+        int ids [$];
+        int first_set;
+        first_set = 71 + 4 * (mode ^ b[0]);
+        set_inject(b, 1'(mode ^ b[0]));
+        for (int k = 0; k < 4; k++) ids.push_back(send(fresh_line(b, first_set + k), RD_UNIQUE, 8 + k));
+        foreach (ids[i]) wait_final(ids[i]);
+        for (int k = 0; k < 4; k++) request(fresh_line(b, first_set + k), RD_SHARED, 12 + k, got);
+      end
     end
-    if (model.parity_hits != parity_before + 2 || model.count_hits != count_before + 2) begin
+    reg_expect(R_PARITY_COUNT, 32'(model.parity_count), "parity count after one injection of each mode in every bank");
+    reg_expect(R_COUNT_COUNT, 32'(model.count_count), "count count after one injection of each mode in every bank");
+    if (model.parity_hits != parity_before + BANKS || model.count_hits != count_before + BANKS) begin
       fail("test sequence: injection after the reset was not met in every bank");
     end
+
+    // INJECT written across a core reset. The write is lost with the reset
+    // or performed after the initialization, and the next write in bank 1
+    // must be corrupted exactly when INJECT then reads armed.
+    inject_kept = 0;
+    inject_lost = 0;
+    foreach (inject_delays[k]) begin
+      logic [3:0] field;
+      field = {2'd1, k[0], 1'b1};
+      fork
+        begin
+          reg_write_value(R_INJECT, {28'h0, field});
+        end
+        begin
+          @(negedge reg_clk);
+          tick(inject_delays[k]);
+          core_reset(8);
+        end
+      join
+      wait_init();
+      reg_read(R_INJECT, data);
+      if (data === {28'h0, field}) begin
+        inject_kept++;
+        model.inject_armed = 1;
+        model.inject_count_mode = k[0];
+        model.inject_bank = 1;
+        inject_field = field;
+      end else if (data === 32'h0) begin
+        inject_lost++;
+      end else begin
+        fail($sformatf("INJECT written across a core reset reads %08h", data));
+      end
+      request(fresh_line(1, 80 + k), RD_SHARED, 1, got);
+      request(fresh_line(1, 80 + k), RD_SHARED, 2, got);
+      inject_field[0] = model.inject_armed;
+      reg_expect(R_INJECT, {28'h0, inject_field}, "INJECT after the write that followed a core reset");
+      reg_expect(R_PARITY_COUNT, 32'(model.parity_count), "parity count after an INJECT write across a core reset");
+      reg_expect(R_COUNT_COUNT, 32'(model.count_count), "count count after an INJECT write across a core reset");
+    end
+    $display("resets: an INJECT write across a core reset was lost %0d times and performed %0d times",
+             inject_lost, inject_kept);
+    if (inject_lost == 0 || inject_kept == 0) fail("test sequence: the core reset did not sweep across the INJECT write");
 
     // Register read just before a core reset
     pre_seen = 0;

@@ -1,0 +1,391 @@
+Wimborne-SF verification notes
+==============================
+
+The testbench ``wsf_tb`` checks ``wsf_top`` at its ports and registers
+against the Wimborne-SF interface specification. It is written from that
+specification, with the line hashes and victim rules of the Wimborne-SF
+design specification, and not from the RTL. It drives both clocks and both
+resets itself. Sign-off builds it with Verilator and runs it once for each
+plusargs entry of the bench in ``design.json``, on the RTL and on the
+netlists, and runs it again for coverage and mutants.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/wsf_tb.sv``
+     - clocks, port drivers, request generators, the checks made in every
+       cycle, the register master and one task per run
+   * - ``tb/wsf_ref_model.sv``
+     - the reference model of the filter, the line hashes and a seeded
+       random generator
+   * - ``tb/wsf_mesh_model.sv``
+     - the mesh stop and the 32 cores, as the rules for the mesh side
+       describe them
+
+The reference model holds every way of every set (tag, state, presence
+vector, stored count and a parity flag), the pseudo-LRU bits of each set and
+a list of recalls with the cycles in which each was chosen, sent and
+acknowledged. It performs the requests in the order of their responses and
+compares every response in full. Where the interface leaves two outcomes
+open, it accepts either and holds to the one seen afterwards. This happens
+when the acknowledge of a recall falls between a request's acceptance and
+its response, for the recall of its own line or for the last busy slot of
+its bank.
+
+The mesh model keeps, for each line and core, whether the core holds the
+line, owns it, has written it, has a request pending and has live data in
+its write-back buffer. Fills land after a random delay, and a recall target
+with a granted fill acknowledges only after it has landed. A dirty line's
+buffer lives until the eviction's final answer, and a core does not request a
+line again before that answer. Acknowledges and credits return after random
+delays. A test can hold them, release a number of them, or let through the
+acknowledge of one tag. The home node's own snoops act at once when the
+response that causes them is seen. The model is reset with ``core_rst_n``.
+
+Checks in every cycle
+---------------------
+
+The bench samples the core ports at the falling edge of ``core_clk`` and
+the register port at the falling edge of ``reg_clk``.
+
+- ``mesh_req_ready``, ``llc_rsp_valid`` and ``snp_valid`` are never unknown,
+  nor are the fields of a valid response or snoop.
+- While ``core_rst_n`` is low, ready, ``llc_rsp_valid`` and ``snp_valid``
+  stay low. Ready stays low for 259 cycles after the release and rises
+  within 400.
+- Every response carries the tag of an outstanding request, no earlier
+  request of its line is still unanswered, and it matches the reference
+  model. The mesh model also rejects a read answered ``MISS`` while another
+  core holds the line, a holder missing from ``sharers``, and a
+  ``WRITE_BACK`` answered ``MISS`` while its live data was never taken.
+- A request that has had no response after 4,000 cycles fails the run.
+- Every snoop has a credit (8 after reset, and a returned credit counts from
+  two cycles after it was on ``snp_credit``). It matches a recall chosen and
+  not yet sent, leaves no earlier than that recall's response, carries the
+  victim's presence vector and modified state, carries its own bank in
+  ``snp_tag[6:5]``, and reuses no tag of an unacknowledged recall. No core
+  outside its targets holds the line.
+- Every acknowledge from the mesh model must count in the reference model.
+  Injected ones (duplicates, tags never sent, recalls still waiting) are
+  expected to be dropped and counted in ``DROPS``.
+- Ready is low whenever the previous cycle's occupancy is above
+  ``THRESHOLD``, and high whenever it is not and no bank has more than 4
+  requests in flight.
+- While ready is low the bench offers a request with a tag that has nothing
+  outstanding, so a transfer taken without ready fails on its response.
+- On the register port, ``reg_ack`` and ``reg_rdata`` are zero while
+  ``reg_rst_n`` is low. ``reg_ack`` rises only for a request and never while
+  the core side is in reset or initialization. ``reg_rdata`` changes only on
+  a read, and ``reg_ack`` does not fall under a held request except through
+  a core reset.
+- Every run ends by reading all registers against the expected values,
+  including two unmapped addresses, and has its own cycle watchdog.
+
+Runs
+----
+
+Cycle counts are from the sign-off run named under Results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 16 10
+
+   * - run
+     - what it does
+     - cases
+     - cycles
+   * - ``workload``
+     - Uniformly spread reads and evictions over three times the filter's
+       capacity with prompt acknowledges and credits. After 10,000 cycles
+       it measures 8,000 and fails if any 1,000 consecutive cycles accept
+       fewer than 998 requests. Its window gives the activity for power.
+     - DR-12
+     - 19,772
+   * - ``latency``
+     - Single requests of every operation on an idle block, in both read
+       slot phases of every bank, each answered within 12 cycles, and a
+       recall leaving with its response.
+     - DR-10
+     - 3,600
+   * - ``random`` seed 1
+     - Random operations over two sets per bank with ``WAYS`` + 3 lines
+       each, fast acknowledges and credits.
+     - DR-1, DR-15
+     - 7,000
+   * - ``random`` seed 2, slow
+     - The same with slow fills, acknowledges and credits, and credits held
+       back at random.
+     - DR-15
+     - 7,858
+   * - ``victims``
+     - Every set of every bank filled and read in its own order, then
+       victims chosen by cost, pseudo-LRU age and way number with penalties
+       0, 1, 9 and 63. Two reads of one line on consecutive cycles.
+     - DR-15, MC-7
+     - 17,055
+   * - ``recalls``
+     - Credits returning on consecutive cycles while recalls wait and a new
+       one arrives. Dropped acknowledges and credits. All 128 slots busy,
+       twice with complemented sets and tags. Every tag waiting alone for a
+       credit, in rising and then in falling order. Two victims of one bank
+       two cycles apart.
+     - DR-2, DR-7, MC-6
+     - 17,726
+   * - ``races``
+     - The model cases of the message model. A ``WRITE_BACK`` and a
+       ``CLEAN_EVICT`` meeting recalls not yet sent. A ``RD_UNIQUE`` of a
+       line being recalled from its own core. A read sent only after the
+       core's eviction was answered.
+     - DR-1, DR-13, DR-14, DR-17, MC-1 to MC-5
+     - 5,075
+   * - ``throttle``
+     - ``THRESHOLD`` at 3, 0 and 5 with acknowledges released one at a time,
+       so that occupancy crosses it in both directions.
+     - none
+     - 4,811
+   * - ``hotline``
+     - One line read and dropped by every core in turn, ingress measured.
+     - DR-3
+     - 5,416
+   * - ``errors``
+     - Parity and count injection, the logs and counts, ``CLEAR``,
+       disarming, the unused write-data bits and writes to read-only
+       registers.
+     - DR-4, DR-16
+     - 5,944
+   * - ``resets``
+     - ``core_rst_n`` in mid-traffic with a register read held across it and
+       a request waiting in the first ready cycle. Acknowledges of recalls
+       sent before the reset. Every register after a reset that follows
+       errors and drops. Injection of both modes in every bank after the
+       reset. An ``INJECT`` write and a register read swept across a core
+       reset. ``reg_rst_n`` alone cutting a read at several points, and an
+       access in its first cycle after reset.
+     - DR-5, DR-6, DR-8
+     - 25,020
+
+DR-9 and DR-11 are physical and are not the bench's. For DR-17 the mesh model
+keeps the rule, so no run can show the fault itself.
+
+Model cases
+-----------
+
+Cases MC-1 to MC-7 are the traces of the Wimborne-SF protocol models
+(section Findings). MC-1 to MC-5 each use a set whose other ``WAYS`` - 2
+ways are read by cores 4 to 7, with the dirty-owner penalty at 0. Each case
+states its expected responses and snoops itself, on top of the reference
+model. Each was seen to fail once with one expectation changed in a scratch
+copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 44 38
+
+   * - case
+     - run
+     - checked at the ports
+     - not visible to the filter
+   * - MC-1
+     - ``races``
+     - c1's ``WRITE_BACK`` offered right behind c0's ``RD_UNIQUE`` hit is
+       answered ``MISS``, M, {c0}, and a later read still finds A modified
+       at c0.
+     - the owed invalidation and the data handed to c0
+   * - MC-2
+     - ``races``
+     - C is recalled from {c0, c1} with ``snp_dirty`` low, the acknowledge
+       waits for c1's fill and counts, and c2's read of C is retried until
+       the acknowledge and misses after it.
+     - the order of c0's snoop responses and the data at c1
+   * - MC-3
+     - ``races``
+     - the recall of C to c1 with its fill owed, a late acknowledge that
+       counts, and c0's ``RD_UNIQUE`` of C retried and then answered
+       ``MISS``, I, {}.
+     - the fill itself
+   * - MC-4
+     - ``races``
+     - c1's ``CLEAN_EVICT`` of B in a busy slot is answered ``MISS``, and its
+       new read of B is ``RETRY`` before the acknowledge and ``MISS``, I, {}
+       after it.
+     - that the recall finds no copy
+   * - MC-5
+     - ``races``
+     - the four responses in order, with the eviction offered right behind
+       c0's read, and both reads granted.
+     - the home node's downgrade of c1
+   * - MC-6
+     - ``recalls``
+     - with 31 recalls of bank 2 outstanding, two victim misses on
+       consecutive cycles give one snoop with the free tag and one
+       ``RETRY``. With 30 outstanding they take two different tags.
+     - none
+   * - MC-7
+     - ``victims``
+     - two reads of one line on consecutive cycles, in both phases, give
+       ``MISS`` then ``HIT``, the second answered at least six cycles after
+       the first.
+     - none
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - printed line
+     - run
+     - value
+   * - ``FIGURE requests_per_kcycle``
+     - ``workload``
+     - 1000.0 (the worst 1,000 cycles also 1,000)
+   * - ``FIGURE workload_window_start_ns``, ``workload_window_end_ns``
+     - ``workload``
+     - 9338.6 and 16610.6
+   * - ``FIGURE lookup_latency_cycles``
+     - ``latency``
+     - 11
+   * - hot line ingress
+     - ``hotline``
+     - 166.7 per 1,000 cycles against the stated 166.7
+   * - victims by cost, by age, by way, decided by the penalty
+     - ``victims``
+     - 20, 2343, 7 and 18
+   * - throttle cycles checked low and high, at ``THRESHOLD`` + 1 and at
+       ``THRESHOLD``
+     - ``throttle``
+     - 1292, 1162, 394 and 492
+   * - ``INJECT`` write across a core reset lost and performed
+     - ``resets``
+     - 9 and 5
+   * - register read across a core reset returning the old and the reset
+       value
+     - ``resets``
+     - 6 and 2
+
+Every run also prints its cycles, requests, responses, snoops and worst
+latency.
+
+Results
+-------
+
+Except where a mutant build is named, the figures in this note come from one
+run of signoff 1.6d on the RTL of commit ``b06aeb8`` with this testbench::
+
+    signoff run signoff/wsf_top.toml --only lock,design,bench,coverage,mutants -j 4
+
+Its lines:
+
+.. code-block:: text
+
+    PASS  bench        15 of 15 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 167 s
+    PASS  mutants      2 of 2 items passed, 627 s
+            note: survivor 107 (control): rtl/top/wsf_recall_queue.sv:130: bit 30 of 'eligible & after_last' stuck at 0 ...
+            note: survivor 108 (control): rtl/top/wsf_recall_queue.sv:130: 'any[2 * node] | any[2 * node + 1]' stuck at 0 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - lines
+     - 100%, 743 of 743
+     - 90%
+   * - branches
+     - 99.5%, 205 of 206
+     - 90%
+   * - mutants, all
+     - 30 of 30 caught, 1 more proved equivalent
+     - 85%
+   * - mutants, control
+     - 18 of 20 caught, 2 more proved equivalent
+     - 70%
+
+The eleven runs took 14.5 s together in that run, on a shared machine, and
+simulated 119,277 core cycles.
+
+The one branch not reached is the saturation of a 16-bit error or drop
+count, which needs 65,535 events.
+
+Mutants
+-------
+
+We rebuilt the bench on the mutant netlist that sign-off writes (selected
+with ``+signoff_mutant``) to try tests against single mutants. With the
+testbench of commit ``6778e77`` none of mutants 3, 7, 20, 93, 107 and 108
+failed any of the eleven runs. Four of them are now caught by a check of
+something that the interface states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 45 15
+
+   * - mutant
+     - change
+     - test that catches it
+     - run
+   * - 3
+     - reset value of ``inject_block`` in bank 1 stuck at 0
+     - ``INJECT`` armed after a core reset, ahead of writes to four sets on
+       consecutive read slots. Only the first write may be corrupted, and
+       the mutant corrupts a second one.
+     - ``resets``
+   * - 20
+     - ``eligible[56]`` stuck at 0 in the recall queue's pick
+     - every tag waiting alone for a credit, in rising and falling order.
+       The mutant sends a snoop that matches no waiting recall.
+     - ``recalls``
+   * - 7, 93
+     - a bit of the merge's age stamps inverted or stuck
+     - every 1,000 consecutive cycles of the workload must accept 998
+       requests. Both mutants fall to 995 in the mutant build.
+     - ``workload``
+
+The order of responses across lines stays free, so the merge's choice itself
+is not checked. The age stamps show only through the sustained rate that
+they keep.
+
+Two mutants survive, both in ``found``, the recall queue's search for a
+waiting recall to send. With 107 the search after the last pick misses tag
+30, and with 108 one node of the search always reads as empty. The interface
+promises that each recall is sent exactly once and never before its response,
+but neither an order among waiting recalls nor a bound on the wait. We ran
+both mutants in the mutant build on all eleven runs, with a copy of the bench
+that prints every response, snoop and ready value, and compared the traces
+with the RTL's. With 107 no trace differs. With 108 the traces of
+``recalls`` and ``victims`` differ, and every check passes, so every recall
+still leaves and only the order among waiting ones changes. Only a check of
+the round-robin order itself could catch them, and that order is a choice of
+the design specification, not of the interface.
+
+What the bench cannot see
+-------------------------
+
+- Line data never passes through the filter. The data losses of MC-1 and
+  MC-2 are shown only by the protocol models.
+- The home node's downgrades and invalidations are not ports. The mesh model
+  applies them when it sees the response, so their races with later
+  requests are exercised only in the protocol models.
+- The order of responses across lines and of recalls waiting for credits
+  is free, and the bench checks neither. The merge and the recall queue are
+  checked through latency, throughput, the one-response rule and the bounds
+  below.
+- The bench uses bounds that the interface does not give: 4,000 cycles for a
+  response, 40 cycles for a recall waiting alone after a credit returns, 200
+  cycles for waiting recalls after their credits, and 400 cycles for ready
+  after a core reset.
+- Where an acknowledge falls between a request's acceptance and its
+  response, either outcome is accepted.
+- The mesh model keeps every rule for the mesh side, so no run shows what a
+  mesh stop that breaks one would do (DR-17).
+- The throughput is measured in one 8,000-cycle window of one seed, and the
+  random runs use two seeds.
+- ``scan_en`` and ``test_mode`` stay low. Scan is checked by the scan shift
+  simulation, not by this bench.
