@@ -68,3 +68,13 @@ models are estimates.
      - n/a
      - 68,096 um2 with banks
      - ``top_reset_pipeline.rst``
+   * - wsf_top placement and global route, scan pins and post-route repair
+     - ``2ff5eb1``
+     - global route
+     - 0 (+9.7; route +1.2)
+     - 0
+     - not run
+     - 0
+     - n/a
+     - 68,195 um2 with banks
+     - ``top_place.rst``

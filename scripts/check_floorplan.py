@@ -15,6 +15,7 @@ BANK_PIN_SOUTH_LIMIT = 1.0 / 3.0   # bank pins lie above this share of the east 
 TOP_LAYER = {"wsf_bank": "M6", "wsf_top": "M7"}
 TOP_NORTH_PREFIXES = ("mesh_req_", "snp_", "rcl_ack_")
 TOP_SOUTH_PREFIXES = ("llc_rsp_",)
+TOP_BANK_SCAN_PREFIXES = ("scan_in[", "scan_out[")   # on the south edge under the bank they reach
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
@@ -261,6 +262,25 @@ def bank_instances(block):
     return sorted(banks, key=lambda inst: inst.getBBox().xMin())
 
 
+def port_bank(bterm):
+    """The bank instance that a port reaches through buffers and inverters, or None."""
+    pending = [bterm.getNet()]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if inst.getMaster().getName() == "wsf_bank":
+                return inst
+            if re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                pending.append(inst.findITerm("A").getNet())
+                pending.append(inst.findITerm("Y").getNet())
+    return None
+
+
 def check_top_pins(report, block, banks):
     die = block.getDieArea()
     centre_west = banks[1].getBBox().xMax()
@@ -273,16 +293,20 @@ def check_top_pins(report, block, banks):
             continue
         edge = edge_of(box, die)
         over_centre = box.xMin() >= centre_west and box.xMax() <= centre_east
+        bank = port_bank(block.findBTerm(name)) if name.startswith(TOP_BANK_SCAN_PREFIXES) else None
         if name.startswith(TOP_NORTH_PREFIXES):
             good = edge == "north" and over_centre
         elif name.startswith(TOP_SOUTH_PREFIXES):
             good = edge == "south" and over_centre
+        elif bank is not None:
+            good = edge == "south" and bank.getBBox().xMin() <= box.xMin() and box.xMax() <= bank.getBBox().xMax()
         else:
             good = edge == "west"
         if not good:
             wrong.append(f"{name} on {edge} at ({box.xMin() / 1000:.2f}, {box.yMin() / 1000:.2f})")
     report.check(not wrong, "pin sides",
-                 f"{len(boxes)} pins; mesh north and LLC south over the centre column, the rest west"
+                 f"{len(boxes)} pins; mesh north and LLC south over the centre column, bank scan ports south "
+                 f"under their bank, the rest west"
                  + (f"; {len(wrong)} wrong, first {wrong[0]}" if wrong else ""))
 
 

@@ -16,8 +16,11 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ELECTRICAL REPAIR
+# The port buffers are named, since the smallest buffer left free is an HB
+# delay cell.
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_channel_repeaters $repeater_buffer
 repair_ties
 repair_design
 detailed_placement
@@ -34,8 +37,3 @@ estimate_parasitics -placement
 report_stage_timing $level place
 report_design_area
 
-# CONGESTION
-global_route -congestion_report_file [file join $level_dir reports place.congestion.rpt] -allow_congestion
-save_stage $level global_route
-estimate_parasitics -global_routing
-report_stage_timing $level global_route

@@ -7,8 +7,19 @@ file mkdir [file join $level_dir reports]
 
 set netlist [file join $level_dir synth.v]
 set sdc_func [file join $project_root constraints wsf_top_func.sdc]
-set bank_lef [file join $build_root wsf_bank views wsf_bank.lef]
-set bank_views [list wsf_bank [file join $build_root wsf_bank views wsf_bank_CORNER.lib]]
+# The bank's views can be taken from another build with WSF_BANK_VIEWS.
+if {[info exists ::env(WSF_BANK_VIEWS)]} {
+  set bank_view_dir [file normalize $::env(WSF_BANK_VIEWS)]
+} else {
+  set bank_view_dir [file join $build_root wsf_bank views]
+}
+set bank_lef [file join $bank_view_dir wsf_bank.lef]
+set bank_views [list wsf_bank [file join $bank_view_dir wsf_bank_CORNER.lib]]
+if {[info exists ::env(WSF_BANK_GDS)]} {
+  set bank_gds [file normalize $::env(WSF_BANK_GDS)]
+} else {
+  set bank_gds [file join $build_root wsf_bank final.gds]
+}
 
 set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 
@@ -30,6 +41,8 @@ set pin_layer_vertical M5
 
 # PLACEMENT
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
+set repeater_buffer BUFx4_ASAP7_75t_R
 
 # BANKS
 # The four bank instances, west to east, found by master name.
@@ -53,8 +66,28 @@ proc bank_instances {} {
 # PINS
 # Mesh ports on the north edge and the LLC response on the south edge, both
 # over the centre column between bank1 and bank2. The register port,
-# clocks, resets and test are on the west edge.
+# clocks, resets, test controls and the top's own scan chains are on the
+# west edge.
+# A bank's scan ports go on the south edge under that bank, next to the edge
+# that carries its pins, because from the west edge the chains of the far
+# banks miss their 200 ps budget.
+set scan_pin_span 10.0             ;# um of the south edge under a bank for its scan ports
+
+proc scan_port_bank {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "wsf_bank"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc constrain_top_pins {} {
+  global scan_pin_span
   set banks [bank_instances]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set centre_west [expr {double([[[lindex $banks 1] getBBox] xMax]) / $dbu}]
@@ -63,6 +96,7 @@ proc constrain_top_pins {} {
   set north {}
   set south {}
   set west {}
+  set bank_scan [dict create]
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name eq "core_clk"} {
@@ -71,6 +105,8 @@ proc constrain_top_pins {} {
       lappend north $name
     } elseif {[regexp {^llc_rsp_} $name]} {
       lappend south $name
+    } elseif {[regexp {^scan_(in|out)\[} $name] && [set iterm [scan_port_bank $name]] ne "NULL"} {
+      dict lappend bank_scan [[$iterm getInst] getName] $name
     } else {
       lappend west $name
     }
@@ -79,6 +115,24 @@ proc constrain_top_pins {} {
   set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $centre_west $centre_east] -pin_names $south
   set_io_pin_constraint -region left:* -pin_names $west
 
+  foreach bank $banks {
+    set name [$bank getName]
+    if {![dict exists $bank_scan $name]} {
+      error "no scan port of the top reaches $name"
+    }
+    set box [$bank getBBox]
+    set pin_box [[scan_port_bank [lindex [dict get $bank_scan $name] 0]] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {$pin_x - [$box xMin] > [$box xMax] - $pin_x} {
+      set edge [expr {double([$box xMax]) / $dbu}]
+      set span [list [expr {$edge - $scan_pin_span}] $edge]
+    } else {
+      set edge [expr {double([$box xMin]) / $dbu}]
+      set span [list $edge [expr {$edge + $scan_pin_span}]]
+    }
+    set_io_pin_constraint -region [format "bottom:%.3f-%.3f" {*}$span] -pin_names [dict get $bank_scan $name]
+  }
+
   # The clock enters level with the north channel, where its spine runs.
   set bank_top [expr {double([[[lindex $banks 0] getBBox] yMax]) / $dbu}]
   set core_top [expr {double([[[ord::get_db_block] getCoreArea] yMax]) / $dbu}]
@@ -86,9 +140,64 @@ proc constrain_top_pins {} {
     -pin_names core_clk
 }
 
+# CHANNEL REPEATERS
+# A net between an outer bank and the centre column runs up the plain
+# channel, along the north channel and down again, about 300 um. Repair
+# cannot buffer it, because its Steiner tree crosses the inner bank, so each
+# gets a repeater in the north channel halfway between the bank's pin edge
+# and the centre column.
+proc insert_channel_repeaters {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set banks [bank_instances]
+  set centre_west [[[lindex $banks 1] getBBox] xMax]
+  set centre_east [[[lindex $banks 2] getBBox] xMin]
+  set bank_top [[[lindex $banks 0] getBBox] yMax]
+  set channel_y [expr {($bank_top + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
+  set count 0
+  foreach bank [list [lindex $banks 0] [lindex $banks 3]] edge [list [[[lindex $banks 0] getBBox] xMax] \
+      [[[lindex $banks 3] getBBox] xMin]] centre_edge [list $centre_west $centre_east] {
+    set repeater_x [expr {($edge + $centre_edge) / 2.0 / $dbu}]
+    foreach iterm [$bank getITerms] {
+      set net [$iterm getNet]
+      set pin [get_pins "[$bank getName]/[[$iterm getMTerm] getName]"]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [get_property $pin is_clock]} {
+        continue
+      }
+      set far 0
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $bank} {
+          lassign [$other getAvgXY] found x y
+          set far [expr {$far || abs($x - $edge) > abs($centre_edge - $edge)}]
+        }
+      }
+      if {!$far} {
+        continue
+      }
+      incr count
+      set name channel_repeater_$count
+      if {[$iterm isInputSignal]} {
+        insert_buffer -load_pins $pin -buffer_cell $cell -location [list $repeater_x $channel_y] \
+          -buffer_name $name -net_name $name
+      } else {
+        insert_buffer -net [$net getName] -buffer_cell $cell -location [list $repeater_x $channel_y] \
+          -buffer_name $name -net_name $name
+      }
+    }
+  }
+  puts "channel repeaters: $count"
+}
+
 # CLOCK SPINE
-set spine_buffer BUFx12_ASAP7_75t_L
-set tap_buffer BUFx4_ASAP7_75t_L
+# The spine uses the f variant, since the tree builder skips a net driven by
+# a cell of its own buffer list (CTS-0105) and left the register tap's 187
+# flip-flops and 70 clock gates without a tree.
+set spine_buffer BUFx12f_ASAP7_75t_L
+set tap_buffer BUFx4f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 24.0                ;# ps of a delay buffer with its wire at the slow corner
 set trunk_pitch 90.0               ;# um between trunk repeaters
-set register_tap_delay_cells 0     ;# matches the top's registers to the banks' internal latency
+set recall_clock_buffer BUFx8_ASAP7_75t_L
+set recall_buffer_delay 25.0       ;# ps of that buffer at the slow corner
+set recall_clock_lead 50.0         ;# ps that the register files are clocked ahead of the registers

@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_stage $level place {slow fast} $bank_views
+read_constraints $sdc_func 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set congestion_report [file join $level_dir reports global_route.congestion.rpt]
+
+# REPAIR ON ROUTED WIRES
+# Long nets of the top route partly on M2 and M3, whose resistance is above
+# the placement estimate's, and the raw core_rst_n runs over 300 um to the
+# port flip-flops. Both are repaired on the routed parasitics, and each
+# repair is followed by an incremental route of the cells it moved.
+proc repair_on_routes {} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -resistance_aware
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -resistance_aware
+}
+
+# GLOBAL ROUTE
+# Resistance-aware layer assignment puts the long nets between the banks and
+# the centre column on the upper layers where the channels leave room.
+global_route -congestion_report_file $congestion_report -allow_congestion -resistance_aware -verbose
+estimate_parasitics -global_routing
+report_stage_timing $level global_route_unrepaired
+repair_on_routes
+
+# FINAL ROUTE
+# Routed again from scratch without allowing congestion, so that the stage
+# stops on any overflow and its log has the router's own report. The long
+# channel nets can land on other layers this time, so they are repaired
+# once more.
+global_route -congestion_report_file $congestion_report -resistance_aware -verbose
+estimate_parasitics -global_routing
+report_stage_timing $level global_route_rerouted
+repair_on_routes
+check_placement -verbose
+
+save_stage $level global_route
+estimate_parasitics -global_routing
+report_stage_timing $level global_route
+report_design_area

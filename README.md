@@ -9,8 +9,9 @@ four 256x128 SRAMs each) and a top (`wsf_top`: ingress, merge, a 128-entry recal
 
 ![wsf_top placed: four banks, the centre column and the north channel](runs/wsf_top_place.png)
 
-The picture is the placement density of `wsf_top` (656 x 131 um) from the run of commit
-`eb11b27` recorded in `runs/top_reset_pipeline.rst`.
+The picture is the placement density of `wsf_top` (656 x 131 um) from the run on the RTL of
+commit `2ff5eb1` recorded in `runs/top_place.rst`; its congestion map after global route is
+`runs/wsf_top_congestion.png`.
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the flow through
 placement are in place at both levels. Clock trees, routing, GDS and the full `signoff` runs are
@@ -26,10 +27,10 @@ not finished; nothing here has given SIGNOFF PASS.
 | bank size | about 24,000 cells | 17,163 cells at 8 ways | first synthesis, `0502f2b` |
 | top size | about 15,000 cells | 11,215 cells | first synthesis, `0502f2b` |
 | bank placed slack, slow corner | within about 5% of 909 ps | +87.7 ps | `runs/bank_place.rst`, CI run of `b06aeb8` |
-| top placed slack, slow corner | within about 5% of 909 ps | +2.5 ps (after global route -353.4 ps) | `runs/top_reset_pipeline.rst`, `eb11b27` |
+| top placed slack, slow corner | within about 5% of 909 ps | +9.7 ps, +1.2 ps after global route (no overflow) | `runs/top_place.rst`, RTL of `2ff5eb1` |
 | partition utilization | 54% | 54.0% sized, 55.2% placed | `runs/bank_place.rst`, `b06aeb8` |
 | excluded cells | 0 | 0 in both netlists and the placed bank | CI run of `b06aeb8` |
-| SLVT share | at most 28% per level | 0.0% bank placed, 0.0% top netlist | CI run of `b06aeb8` |
+| SLVT share | at most 28% per level | 0.0% bank placed, 0.12% top after global route | CI run of `b06aeb8`, `runs/top_place.rst` |
 | core-domain skew | 100 ps across the hierarchy | not measured (bank tree alone 224 ps in a trial) | open |
 | setup and hold with parasitics, DRC, LVS, IR drop | as the specification's limits | not run | open |
 
@@ -50,8 +51,6 @@ Closed:
 Open:
 - Clock trees (the bank's trial tree has 224 ps of skew), routing, GDS and hand-off views of
   both levels.
-- Timing after global route at the top (-353.4 ps on the register read path, now changed in the
-  RTL, on the cross-strip scan inputs and on the unrepaired reset net).
 - Every `signoff` check beyond lock, design, bench, coverage and mutants, and the early runs.
 
 ## Building and testing
