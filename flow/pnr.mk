@@ -1,7 +1,7 @@
 NUM_THREADS ?= 4
 WSF_OPENROAD := openroad -no_init -no_splash -exit
 WSF_FLOW_COMMON := $(addprefix flow/common/,library.tcl parasitics.tcl scan.tcl stage.tcl)
-WSF_BANK_ABSTRACT_STAGE ?= place
+WSF_BANK_ABSTRACT_STAGE ?= route
 export NUM_THREADS
 
 # STAGES
@@ -28,7 +28,7 @@ build/$(1)/$(2).sha256: $(3) $(WSF_LIB_STAMP) wsf-always
 	  echo "$(1): $(2)"; \
 	  $(WSF_OPENROAD) $(call wsf_script_dir,$(1))/$(2).tcl > build/$(1)/$(2).log 2>&1 \
 	    || { tail -20 build/$(1)/$(2).log; rm -f $$@.new; exit 1; }; \
-	  grep -h "WNS\|utilization\|scan chain" build/$(1)/$(2).log || true; \
+	  grep -h "WNS\|hold worst\|skew\|markers\|utilization\|scan chain" build/$(1)/$(2).log || true; \
 	  mv $$@.new $$@; \
 	fi
 endef
@@ -37,7 +37,51 @@ endef
 $(eval $(call wsf_stage,wsf_bank,floorplan,build/wsf_bank/synth.v constraints/wsf_bank_func.sdc))
 $(eval $(call wsf_stage,wsf_bank,power,build/wsf_bank/floorplan.odb))
 $(eval $(call wsf_stage,wsf_bank,place,build/wsf_bank/power.odb constraints/wsf_bank_func.sdc))
-$(eval $(call wsf_stage,wsf_bank,clock,build/wsf_bank/place.odb constraints/wsf_bank_func.sdc))
+$(eval $(call wsf_stage,wsf_bank,clock,build/wsf_bank/place.odb constraints/wsf_bank_func.sdc flow/common/clock.tcl))
+$(eval $(call wsf_stage,wsf_bank,route,build/wsf_bank/clock.odb constraints/wsf_bank_func.sdc flow/common/clock.tcl))
+
+# The routing stage also writes the filled database, its DEF and netlist, and
+# the extracted parasitics.
+WSF_BANK_FINAL := $(addprefix build/wsf_bank/,final.odb final.def final.v route.spef)
+$(WSF_BANK_FINAL): build/wsf_bank/route.sha256 ;
+
+.PHONY: final-wsf_bank
+final-wsf_bank: $(WSF_BANK_FINAL)
+
+# BANK GDS
+# KLayout streams the DEF with the platform's layer map and merges the kit's
+# cell layouts, keeping every cell as an instance. The arrays have no layout
+# in the kit and stay empty cells, which GDS_ALLOW_EMPTY lets through. The
+# technology file names its LEFs relative to the DEF's folder.
+WSF_PLATFORM := $(FLOW_HOME)/platforms/asap7
+WSF_GDS_LEFS := $(WSF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix build/lib/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef) \
+  $(WSF_PLATFORM)/lef/fakeram_256x128.lef
+WSF_GDS_CELLS := $(addprefix $(WSF_PLATFORM)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+WSF_GDS_TOOLS := $(WSF_PLATFORM)/KLayout/asap7.lyt $(FLOW_HOME)/util/generate_klayout_tech.py \
+  $(FLOW_HOME)/util/def2stream.py
+
+.PHONY: gds-wsf_bank
+gds-wsf_bank: build/wsf_bank/gds.sha256
+
+build/wsf_bank/final.gds: build/wsf_bank/gds.sha256 ;
+
+build/wsf_bank/gds.sha256: build/wsf_bank/final.def $(WSF_GDS_LEFS) $(WSF_GDS_CELLS) wsf-always
+	@{ sha256sum build/wsf_bank/final.def $(WSF_GDS_LEFS) $(WSF_GDS_CELLS) $(WSF_GDS_TOOLS); \
+	    klayout -v 2>&1; } > $@.new
+	@if cmp -s $@.new $@ && [ -f build/wsf_bank/final.gds ]; then \
+	  rm $@.new; \
+	else \
+	  echo "wsf_bank: gds"; \
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(WSF_PLATFORM)/KLayout/asap7.lyt \
+	    --output build/wsf_bank/klayout.lyt --reference-dir build/wsf_bank --lef-files $(WSF_GDS_LEFS) \
+	  && GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=wsf_bank -rd in_def=build/wsf_bank/final.def \
+	    -rd in_files="$(WSF_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=build/wsf_bank/klayout.lyt \
+	    -rd out_file=build/wsf_bank/final.gds -r $(FLOW_HOME)/util/def2stream.py > build/wsf_bank/gds.log 2>&1 \
+	  || { tail -20 build/wsf_bank/gds.log; rm -f $@.new; exit 1; }; \
+	  grep -h "WARNING\|ERROR" build/wsf_bank/gds.log || true; \
+	  mv $@.new $@; \
+	fi
 
 # BANK VIEWS
 # The abstract LEF and one timing model for each corner, each corner in a
@@ -70,10 +114,48 @@ build/wsf_bank/views.sha256: $(WSF_BANK_VIEW_INPUTS) $(WSF_LIB_STAMP) wsf-always
 $(eval $(call wsf_stage,wsf_top,floorplan,build/wsf_top/synth.v constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS)))
 $(eval $(call wsf_stage,wsf_top,power,build/wsf_top/floorplan.odb))
 $(eval $(call wsf_stage,wsf_top,place,build/wsf_top/power.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS)))
-$(eval $(call wsf_stage,wsf_top,clock,build/wsf_top/place.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS)))
+$(eval $(call wsf_stage,wsf_top,global_route,build/wsf_top/place.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS)))
+$(eval $(call wsf_stage,wsf_top,clock,build/wsf_top/global_route.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS) flow/common/clock.tcl))
+$(eval $(call wsf_stage,wsf_top,route,build/wsf_top/clock.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS) flow/common/clock.tcl))
 
-# The top's placement stage also writes its global route for the congestion map.
-build/wsf_top/global_route.odb: build/wsf_top/place.sha256 ;
+WSF_TOP_FINAL := $(addprefix build/wsf_top/,final.odb final.def final.v route.spef)
+$(WSF_TOP_FINAL): build/wsf_top/route.sha256 ;
+
+.PHONY: final-wsf_top
+final-wsf_top: $(WSF_TOP_FINAL)
+
+# TOP GDS
+# As the bank's, with the bank's own layout merged in. The register files
+# have no layout in the kit and stay empty cells.
+WSF_TOP_GDS_LEFS := $(WSF_GDS_LEFS) $(WSF_PLATFORM)/lef/fakeregfile_128x64.lef build/wsf_bank/views/wsf_bank.lef
+WSF_TOP_GDS_CELLS := $(WSF_GDS_CELLS) build/wsf_bank/final.gds
+
+.PHONY: gds-wsf_top
+gds-wsf_top: build/wsf_top/gds.sha256
+
+build/wsf_top/final.gds: build/wsf_top/gds.sha256 ;
+
+build/wsf_top/gds.sha256: build/wsf_top/final.def $(WSF_TOP_GDS_LEFS) $(WSF_TOP_GDS_CELLS) wsf-always
+	@{ sha256sum build/wsf_top/final.def $(WSF_TOP_GDS_LEFS) $(WSF_TOP_GDS_CELLS) $(WSF_GDS_TOOLS); \
+	    klayout -v 2>&1; } > $@.new
+	@if cmp -s $@.new $@ && [ -f build/wsf_top/final.gds ]; then \
+	  rm $@.new; \
+	else \
+	  echo "wsf_top: gds"; \
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(WSF_PLATFORM)/KLayout/asap7.lyt \
+	    --output build/wsf_top/klayout.lyt --reference-dir build/wsf_top --lef-files $(WSF_TOP_GDS_LEFS) \
+	  && GDS_ALLOW_EMPTY='fakeram_.*|fakeregfile_.*' klayout -zz -rd design_name=wsf_top \
+	    -rd in_def=build/wsf_top/final.def -rd in_files="$(WSF_TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=build/wsf_top/klayout.lyt -rd out_file=build/wsf_top/final.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > build/wsf_top/gds.log 2>&1 \
+	  || { tail -20 build/wsf_top/gds.log; rm -f $@.new; exit 1; }; \
+	  grep -h "WARNING\|ERROR" build/wsf_top/gds.log || true; \
+	  mv $@.new $@; \
+	fi
+
+route: route-wsf_top
+final: final-wsf_top
+gds: gds-wsf_top
 
 # PICTURES
 # A layout picture of each placed level and the top's congestion map, drawn
@@ -82,6 +164,11 @@ build/%/place.png: build/%/place.odb flow/common/image.tcl
 	IMAGE_LEVEL=$* IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen \
 	  $(WSF_OPENROAD) -gui -no_settings flow/common/image.tcl > build/$*/image.log 2>&1 \
 	  || { tail -20 build/$*/image.log; exit 1; }
+
+build/wsf_bank/route.png: build/wsf_bank/route.odb flow/common/image.tcl
+	IMAGE_LEVEL=wsf_bank IMAGE_STAGE=route QT_QPA_PLATFORM=offscreen \
+	  $(WSF_OPENROAD) -gui -no_settings flow/common/image.tcl > build/wsf_bank/image_route.log 2>&1 \
+	  || { tail -20 build/wsf_bank/image_route.log; exit 1; }
 
 build/wsf_top/global_route.png: build/wsf_top/global_route.odb flow/common/image.tcl
 	IMAGE_LEVEL=wsf_top IMAGE_STAGE=global_route QT_QPA_PLATFORM=offscreen \
@@ -107,3 +194,8 @@ power: power-wsf_bank power-wsf_top
 place: place-wsf_bank views-wsf_bank place-wsf_top build/wsf_bank/place.png build/wsf_top/place.png \
   build/wsf_top/global_route.png
 clock: clock-wsf_bank clock-wsf_top
+
+.PHONY: route final gds
+route: route-wsf_bank
+final: final-wsf_bank
+gds: gds-wsf_bank

@@ -1,9 +1,19 @@
 source [file join [file dirname [info script]] setup.tcl]
-open_stage $level place {slow fast} $bank_views
+source [file join $project_root flow common clock.tcl]
+open_stage $level global_route {slow fast} $bank_views
 read_constraints $sdc_func 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK GATES AND MACROS
+# As in the bank, gates with more than 16 registers get a tree of their own
+# and the rest drive their registers directly. The recall-queue register
+# files are taken off the tree and hung on it after the balance, so that
+# the builder does not give them a macro branch of their own.
+set gated_tree_nets [size_clock_gates 16]
+set recall_clock_pins [concat [detach_clock_pins fakeregfile_128x64 wclk] \
+  [detach_clock_pins fakeregfile_128x64 rclk]]
 
 # SPINE GEOMETRY
 # core_clk enters on the west edge and runs east along the north channel to
@@ -27,6 +37,15 @@ set root_x [expr {([lindex $bank_x 1] + [lindex $bank_x 2]) / 2}]
 set west_branch_x [expr {([lindex $bank_x 0] + [lindex $bank_x 1]) / 2}]
 set east_branch_x [expr {([lindex $bank_x 2] + [lindex $bank_x 3]) / 2}]
 
+# Inserts a spine buffer, records it and returns the net that it drives.
+# The tool appends a number to the names given.
+proc insert_spine_buffer {args} {
+  global spine_cells
+  set inst [insert_buffer {*}$args]
+  lappend spine_cells [get_full_name $inst]
+  return [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+}
+
 # TRUNK
 # Repeaters at most trunk_pitch apart from the clock pin to the root. Each
 # drives every load of the net, so the last one is the root.
@@ -35,76 +54,230 @@ set pin_x [expr {double([[[lindex [[$block findBTerm core_clk] getBPins] 0] getB
 set trunk_length [expr {$root_x - $pin_x}]
 set repeaters [expr {int(ceil($trunk_length / $trunk_pitch))}]
 set net [$source_net getName]
+set spine_cells {}
 for {set index 1} {$index <= $repeaters} {incr index} {
   set x [expr {$pin_x + $trunk_length * $index / $repeaters}]
   set name [expr {$index == $repeaters ? "clock_root" : "clock_trunk_$index"}]
-  insert_buffer -net $net -buffer_cell $spine_buffer -location [list $x $spine_y] \
-    -buffer_name $name -net_name $name
-  set net $name
+  set net [insert_spine_buffer -net $net -buffer_cell $spine_buffer -location [list $x $spine_y] \
+    -buffer_name $name -net_name $name]
 }
+set root_net $net
 
 # REGISTER TAP
-# Every other load of the root (the top's flip-flops, clock gates and the
-# recall-queue macros) moves to its own tap, whose tree is built below.
-# The tap can be delayed to match the banks' internal latency. The macros
-# stay on the builder's macro branch of that tree, as in the bank.
+# Every other load of the root (the top's flip-flops and clock gates) moves
+# to its own tap, whose tree is built below and then delayed to meet the
+# banks' registers.
 set register_loads {}
-foreach pin [get_pins -of_objects [get_nets clock_root] -filter "direction == input"] {
-  if {[get_full_name $pin] ni $bank_pins && [get_full_name [get_cells -of_objects $pin]] ne "clock_root"} {
+foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
+  if {[get_full_name $pin] ni $bank_pins} {
     lappend register_loads $pin
   }
 }
-insert_buffer -net clock_root -load_pins $register_loads -buffer_cell $spine_buffer \
-  -location [list $root_x [expr {$spine_y - 2}]] -buffer_name clock_registers -net_name clock_registers
-set register_net clock_registers
-for {set index 1} {$index <= $register_tap_delay_cells} {incr index} {
-  insert_buffer -net $register_net -buffer_cell $delay_buffer \
-    -location [list $root_x [expr {$spine_y - 2}]] -buffer_name clock_registers_delay_$index \
-    -net_name clock_registers_delay_$index
-  set register_net clock_registers_delay_$index
-}
+set register_net [insert_spine_buffer -net $root_net -load_pins $register_loads -buffer_cell $spine_buffer \
+  -location [list $root_x [expr {$spine_y - 2}]] -buffer_name clock_registers -net_name clock_registers]
+set register_tap_net $register_net
 
 # BRANCHES AND TAPS
-insert_buffer -net clock_root -load_pins [get_pins [lrange $bank_pins 0 1]] -buffer_cell $spine_buffer \
-  -location [list $west_branch_x $spine_y] -buffer_name clock_branch_west -net_name clock_branch_west
-insert_buffer -net clock_root -load_pins [get_pins [lrange $bank_pins 2 3]] -buffer_cell $spine_buffer \
-  -location [list $east_branch_x $spine_y] -buffer_name clock_branch_east -net_name clock_branch_east
-foreach bank $banks pin $bank_pins x $bank_x branch {west west east east} {
+set branch_west [insert_spine_buffer -net $root_net -load_pins [get_pins [lrange $bank_pins 0 1]] \
+  -buffer_cell $spine_buffer -location [list $west_branch_x $spine_y] -buffer_name clock_branch_west \
+  -net_name clock_branch_west]
+set branch_east [insert_spine_buffer -net $root_net -load_pins [get_pins [lrange $bank_pins 2 3]] \
+  -buffer_cell $spine_buffer -location [list $east_branch_x $spine_y] -buffer_name clock_branch_east \
+  -net_name clock_branch_east]
+foreach bank $banks pin $bank_pins x $bank_x {
   set name "clock_tap_[$bank getName]"
-  insert_buffer -net clock_branch_$branch -load_pins [get_pins $pin] -buffer_cell $tap_buffer \
+  insert_spine_buffer -load_pins [get_pins $pin] -buffer_cell $tap_buffer \
     -location [list $x $tap_y] -buffer_name $name -net_name $name
 }
-set spine_cells [get_cells {clock_trunk_* clock_root clock_branch_* clock_tap_* clock_registers*}]
-set_dont_touch $spine_cells
+detailed_placement
+set_dont_touch [get_cells $spine_cells]
 foreach cell $spine_cells {
-  [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus FIRM
+  [$block findInst $cell] setPlacementStatus FIRM
 }
 
 # REGISTER TREES
-# Only the nets listed get a tree, so the spine is not buffered again. Gated
-# nets are listed too, since a net behind a clock gate left out of the list
-# gets no tree.
-set tree_roots [list $register_net]
-set pending $tree_roots
-while {$pending ne {}} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      set gated [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
-      lappend tree_roots $gated
-      lappend pending $gated
+# Only the nets listed get a tree, so the spine is not buffered again. The
+# builder's own repair of long clock nets is left out, because it would
+# buffer the spine nets, whose cells are fixed.
+set tree_roots [concat $register_net $gated_tree_nets [[[$block findBTerm reg_clk] getNet] getName]]
+clock_tree_synthesis -clk_nets [join $tree_roots " "] -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
+  -sink_clustering_enable -dont_use_dummy_load
+
+# BALANCE
+# Register groups of the top are first balanced among themselves, as in the
+# bank, with latencies at the slow corner and propagated clocks. Each pass
+# takes the latest group as its target afresh. With one target for all
+# rounds, a later round found the whole tree early and tried to delay the
+# fixed trunk.
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  balance_clock_tree core_clk $delay_buffer $delay_step 1
+  if {$::clock_balance_inserted == 0} {
+    break
+  }
+}
+
+# GROUPS BESIDE LATER GATES
+# A group whose net also feeds a later clock gate cannot be delayed at its
+# driver, so its registers get a delay chain of their own. The chain ends
+# in a stronger buffer that drives the group.
+estimate_parasitics -placement
+set ::clock_balance_children [dict create]
+set ::clock_balance_means [dict create]
+clock_tree_scan [[$block findBTerm core_clk] getNet] ""
+set target [tcl::mathfunc::max {*}[dict values $::clock_balance_means]]
+set group_delays 0
+dict for {node group_mean} $::clock_balance_means {
+  set count [expr {int(floor(($target - $group_mean) / $delay_step))}]
+  if {$count <= 0} {
+    continue
+  }
+  set inst [$block findInst $node]
+  set net [[$inst findITerm [lindex [clock_cell_pins $inst] 1]] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+    }
+  }
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set delay [insert_buffer -load_pins $pins -buffer_cell $recall_clock_buffer -location $location \
+    -buffer_name clock_group_delay -net_name clock_group_delay]
+  for {set index 1} {$index < $count} {incr index} {
+    set input [get_pins -of_objects $delay -filter "direction == input"]
+    set delay [insert_buffer -load_pins $input -buffer_cell $delay_buffer -location $location \
+      -buffer_name clock_group_delay -net_name clock_group_delay]
+  }
+  incr group_delays $count
+}
+puts "group delays: $group_delays delay buffers before registers beside later gates"
+
+# BANK MATCH
+# A bank's registers are clocked at its pin's arrival plus its own insertion
+# delay, which the bank's slow view gives as max_clock_tree_path. Delay
+# buffers after the register tap or after the bank taps bring the two means
+# together, which keeps the skew across the hierarchy within its 100 ps.
+proc bank_clock_insertion {liberty} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  set arc [string first max_clock_tree_path $text $start]
+  if {$start < 0 || $arc < 0 ||
+      ![regexp -start $arc {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text match insertion]} {
+    error "$liberty gives no max_clock_tree_path for core_clk"
+  }
+  return $insertion
+}
+
+# The common procedures count every scan flip-flop, and the top's reg_clk
+# flip-flops must stay out of these means.
+proc core_register_arrivals {property} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set pin [get_pins "[$inst getName]/CLK"]
+      if {[get_full_name [get_property $pin clocks]] eq "core_clk"} {
+        lappend arrivals [get_property $pin $property]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc bank_register_mean {bank_pins insertion} {
+  set total 0.0
+  foreach pin $bank_pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise] + $insertion}]
+  }
+  return [expr {$total / [llength $bank_pins]}]
+}
+
+set insertion [bank_clock_insertion [string map {CORNER slow} [lindex $bank_views 1]]]
+set match_count 0
+for {set round 1} {$round <= 16} {incr round} {
+  estimate_parasitics -placement
+  set bank_mean [bank_register_mean $bank_pins $insertion]
+  set register_mean [mean [core_register_arrivals arrival_max_rise]]
+  set difference [expr {$bank_mean - $register_mean}]
+  puts [format "bank match %d: bank registers %.1f ps (insertion %.1f ps), top registers %.1f ps" \
+    $round $bank_mean $insertion $register_mean]
+  if {abs($difference) < $delay_step / 2} {
+    break
+  }
+
+  # The top's registers are delayed after their tap by a spine buffer, which
+  # drives the whole register tree. The banks are delayed after their taps.
+  incr match_count
+  set name bank_match_$match_count
+  if {$difference > 0} {
+    set loads [get_pins -of_objects [get_nets $register_net] -filter "direction == input"]
+    set register_net [insert_spine_buffer -load_pins $loads -buffer_cell $spine_buffer \
+      -location [list $root_x [expr {$spine_y - 2}]] -buffer_name $name -net_name $name]
+    set_dont_touch [get_cells [lindex $spine_cells end]]
+  } else {
+    foreach pin $bank_pins x $bank_x {
+      insert_spine_buffer -load_pins [get_pins $pin] -buffer_cell $delay_buffer \
+        -location [list $x $tap_y] -buffer_name $name -net_name $name
+      set_dont_touch [get_cells [lindex $spine_cells end]]
     }
   }
 }
-lappend tree_roots [get_full_name [get_nets -of_objects [get_ports reg_clk]]]
-clock_tree_synthesis -clk_nets $tree_roots -root_buf $spine_buffer \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# RECALL QUEUE
+# Each register-file clock pin gets a buffer of its own at the pin, fed from
+# the ungated register-tree buffer whose output arrives closest to the
+# registers' mean less the lead, weighing 1 ps for each um of distance. The
+# lead covers the files' 50 ps hold time with few hold buffers.
+estimate_parasitics -placement
+set target [expr {[mean [core_register_arrivals arrival_max_rise]] - $recall_clock_lead}]
+set sources {}
+foreach node [ungated_clock_nodes [$block findNet $register_tap_net]] {
+  set inst [$block findInst $node]
+  if {$node ni $spine_cells && [regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] match drive] && $drive >= 4} {
+    lassign [$inst getLocation] x y
+    set arrival [get_property [get_pins $node/Y] arrival_max_rise]
+    lappend sources [list $inst $x $y $arrival]
+  }
+}
+foreach entry $recall_clock_pins {
+  lassign $entry name pin net_name
+  set iterm [[$block findInst $name] findITerm $pin]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach source $sources {
+    lassign $source inst x y arrival
+    set cost [expr {abs($arrival + $recall_buffer_delay - $target) + double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "no register-tree buffer to clock $name/$pin"
+  }
+  set source [lindex $best 1]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $recall_clock_buffer] "${name}_${pin}_buffer"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+  set net [odb::dbNet_create $block "${name}_${pin}"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "clock pin $name/$pin from [$source getName]"
+}
 detailed_placement
 
 # TIMING REPAIR
+# Budgets at the ports count from the registers' mean latency, so the SDC is
+# read again now that the tree is final.
 read_constraints $sdc_func 1
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
@@ -114,5 +287,12 @@ check_placement -verbose
 
 save_stage $level clock
 estimate_parasitics -placement
-report_clock_latency -clocks core_clk
+set late [core_register_arrivals arrival_max_rise]
+set early [core_register_arrivals arrival_min_rise]
+puts [format "core_clk registers, slow corner late: %.1f to %.1f ps, mean %.1f ps" \
+  [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [mean $late]]
+puts [format "core_clk registers, fast corner early: %.1f to %.1f ps, mean %.1f ps" \
+  [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] [mean $early]]
+puts [format "bank registers, slow corner late: mean %.1f ps" [bank_register_mean $bank_pins $insertion]]
 report_stage_timing $level clock
+report_hold $level clock

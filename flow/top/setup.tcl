@@ -144,8 +144,10 @@ proc constrain_top_pins {} {
 # A net between an outer bank and the centre column runs up the plain
 # channel, along the north channel and down again, about 300 um. Repair
 # cannot buffer it, because its Steiner tree crosses the inner bank, so each
-# gets a repeater in the north channel halfway between the bank's pin edge
-# and the centre column.
+# gets a repeater. A bank input gets it in the north channel halfway between
+# the bank's pin edge and the centre column. A bank output gets it beside
+# the pin, because the bank's output delay grows by about 180 ps from 1 fF
+# to 23 fF of load.
 proc insert_channel_repeaters {cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -180,7 +182,9 @@ proc insert_channel_repeaters {cell} {
         insert_buffer -load_pins $pin -buffer_cell $cell -location [list $repeater_x $channel_y] \
           -buffer_name $name -net_name $name
       } else {
-        insert_buffer -net [$net getName] -buffer_cell $cell -location [list $repeater_x $channel_y] \
+        lassign [$iterm getAvgXY] found x y
+        set beside_x [expr {($edge + ($centre_edge > $edge ? 1 : -1) * $dbu) / double($dbu)}]
+        insert_buffer -net [$net getName] -buffer_cell $cell -location [list $beside_x [expr {double($y) / $dbu}]] \
           -buffer_name $name -net_name $name
       }
     }

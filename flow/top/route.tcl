@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $project_root flow common clock.tcl]
+open_stage $level clock {slow fast} $bank_views
+read_constraints $sdc_func 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set congestion_report [file join $level_dir reports route_congestion.rpt]
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $congestion_report -resistance_aware -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Wire parasitics from the global routes replace the placement estimate, and
+# each repair is followed by an incremental route of the cells it moved.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $congestion_report
+check_placement -verbose
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this finds nothing today.
+# It stays so that a rule added to the LEF gets repaired.
+repair_antennas -iterations 5
+check_antennas
+
+# DETAILED ROUTE
+# Signals stay on M1 to M7, and M8 and M9 carry only the supply.
+set drc_report [file join $level_dir reports route_drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer M1 \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter 64 -verbose 1
+save_stage $level route
+
+# FILL
+# Plain filler cells only: decap cells placed after routing can break
+# spacing to the wires. Taps stay where the floorplan put them.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+save_stage $level final
+write_def [file join $level_dir final.def]
+write_verilog [file join $level_dir final.v]
+
+# ROUTER MARKERS
+set markers 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "$level route: $markers router DRC markers"
+
+# PARASITICS AND TIMING
+# One set of extraction rules serves every corner. The SPEF is read for each
+# corner on its own, or the fast corner keeps the slow one's wires.
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $level_dir route.spef]
+read_spef -corner slow [file join $level_dir route.spef]
+read_spef -corner fast [file join $level_dir route.spef]
+report_stage_timing $level route
+report_hold $level route
+report_design_area
+
+if {$markers > 0} {
+  error "$markers router DRC markers remain in $drc_report"
+}
