@@ -5,7 +5,7 @@ PYTHON ?= python3
 NUM_THREADS ?= 4
 export FLOW_HOME NUM_THREADS
 
-.PHONY: all ci signoff model clean
+.PHONY: all ci model clean
 all: place
 
 include flow/lib.mk
@@ -18,10 +18,6 @@ include flow/own_checks.mk
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
-
-# FULL SIGN-OFF
-signoff:
-	scripts/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -45,13 +45,21 @@ Closed:
   `doc/models.rst` and the interface's rules for the mesh side.
 - Full-size RTL of both levels, the reference model and an eleven-run self-checking testbench.
 - The restricted library built at build time, with its list of removed cells, and the
-  excluded-cell, SLVT, four-state and stage checks.
+  excluded-cell, SLVT, four-state, stage, floorplan and scan-shift checks (`doc/own_checks.rst`).
+  The flat-timing script runs end to end on placed databases with estimated parasitics.
 - Placement of both levels on their designed floorplans within the timing target.
 
 Open:
-- Clock trees (the bank's trial tree has 224 ps of skew), routing, GDS and hand-off views of
-  both levels.
-- Every `signoff` check beyond lock, design, bench, coverage and mutants, and the early runs.
+- Clock trees of both levels: the bank's trial tree had 224 ps of skew and its balancing is
+  being reworked; the top's `core_clk` spine has not converged. Skew across the hierarchy
+  (target 100 ps) is not measured yet.
+- Routing, GDS and the views of the routed bank. The stage scripts and make targets are
+  committed (`route`, `final`, `gds`), but no run of them has finished.
+- Every `signoff` check beyond lock, design, bench, coverage and mutants and the early runs;
+  `make signoff` does not exist yet, and `signoff/pending` has no measured rows.
+- The RTL is not frozen.
+- The scan stitcher recognizes a synchronizer's first stage only through buffers and
+  inverters; today's chains avoid both synchronizers, which the scan-shift script checks.
 
 ## Building and testing
 
