@@ -78,3 +78,13 @@ models are estimates.
      - n/a
      - 68,195 um2 with banks
      - ``top_place.rst``
+   * - wsf_bank clock tree, routing, fill and GDS (first pass)
+     - ``ce9bef3``
+     - detailed route
+     - -38.7 (tree +39.6)
+     - -40.2
+     - +0.2
+     - 0
+     - 0
+     - 9,253 um2, 59%
+     - ``bank_route.rst``

@@ -31,7 +31,8 @@ not finished; nothing here has given SIGNOFF PASS.
 | partition utilization | 54% | 54.0% sized, 55.2% placed | `runs/bank_place.rst`, `b06aeb8` |
 | excluded cells | 0 | 0 in both netlists and the placed bank | CI run of `b06aeb8` |
 | SLVT share | at most 28% per level | 0.0% bank placed, 0.12% top after global route | CI run of `b06aeb8`, `runs/top_place.rst` |
-| core-domain skew | 100 ps across the hierarchy | not measured (bank tree alone 224 ps in a trial) | open |
+| core-domain skew | 100 ps across the hierarchy | bank alone 50.6 ps routed; across the hierarchy not measured | `runs/bank_route.rst`, `ce9bef3` |
+| bank routed, first pass | no setup or hold miss, no DRC marker | setup -38.7 ps (2 endpoints), hold +0.2 ps, 0 router markers | `runs/bank_route.rst`, `ce9bef3` |
 | setup and hold with parasitics, DRC, LVS, IR drop | as the specification's limits | not run | open |
 
 Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
@@ -50,11 +51,10 @@ Closed:
 - Placement of both levels on their designed floorplans within the timing target.
 
 Open:
-- Clock trees of both levels: the bank's trial tree had 224 ps of skew and its balancing is
-  being reworked; the top's `core_clk` spine has not converged. Skew across the hierarchy
-  (target 100 ps) is not measured yet.
-- Routing, GDS and the views of the routed bank. The stage scripts and make targets are
-  committed (`route`, `final`, `gds`), but no run of them has finished.
+- The bank has a first routed pass (`runs/bank_route.rst`): 0 router markers and hold met, but
+  two SEL endpoints miss setup by up to 38.7 ps, and its GDS and views were not yet judged.
+- The top's `core_clk` spine has not converged, so the top has no tree or routing yet. Skew
+  across the hierarchy (target 100 ps) is not measured.
 - Every `signoff` check beyond lock, design, bench, coverage and mutants and the early runs;
   `make signoff` does not exist yet, and `signoff/pending` has no measured rows.
 - The RTL is not frozen.
