@@ -165,9 +165,11 @@ build/%/place.png: build/%/place.odb flow/common/image.tcl
 	  $(WSF_OPENROAD) -gui -no_settings flow/common/image.tcl > build/$*/image.log 2>&1 \
 	  || { tail -20 build/$*/image.log; exit 1; }
 
-build/wsf_bank/route.png: build/wsf_bank/route.odb flow/common/image.tcl
-	IMAGE_LEVEL=wsf_bank IMAGE_STAGE=route QT_QPA_PLATFORM=offscreen \
-	  $(WSF_OPENROAD) -gui -no_settings flow/common/image.tcl > build/wsf_bank/image_route.log 2>&1 \
+# The routed bank is drawn from its GDS, where KLayout shows the wires of
+# each layer.
+build/wsf_bank/route.png: build/wsf_bank/final.gds flow/common/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd gds=build/wsf_bank/final.gds -rd out=$@ \
+	  -rd width=700 -rd height=584 -r flow/common/layout_image.py > build/wsf_bank/image_route.log 2>&1 \
 	  || { tail -20 build/wsf_bank/image_route.log; exit 1; }
 
 build/wsf_top/global_route.png: build/wsf_top/global_route.odb flow/common/image.tcl

@@ -23,10 +23,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -macro_clustering_size 10 -macro_clustering_max_diameter 30 \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# BALANCE
+# LEAVES AND BALANCE
 # Latencies are read at the slow corner with propagated clocks. The delay
 # step is a BUFx2 with its wire at the slow corner, taken a little long so
 # that no branch passes the latest one.
+center_clock_leaves 8
+detailed_placement
 set_propagated_clock [all_clocks]
 balance_clock_tree core_clk BUFx2_ASAP7_75t_L 24 8
 

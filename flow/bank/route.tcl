@@ -8,18 +8,39 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file [file join $level_dir reports route_congestion.rpt] -verbose
 
+# CLOCK BALANCE ON GLOBAL ROUTES
+# Clock latencies from the global routes follow the extracted ones far more
+# closely than the placement estimate does (on this bank a correlation of
+# 0.89 over the 623 register groups, against 0.60), so the branches are
+# balanced once more here. Each round routes the new delay buffers before it
+# measures.
+proc refresh_global_routes {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+balance_clock_tree core_clk BUFx2_ASAP7_75t_L 24 6 refresh_global_routes
+detailed_placement
+global_route -end_incremental
+
 # REPAIR ON GLOBAL ROUTES
 # Wire parasitics from the global routes replace the placement estimate, and
-# each repair is followed by an incremental route of the cells it moved.
+# each repair is followed by an incremental route of the cells it moved. The
+# margins cover the change from global routes to extracted wires. On the
+# first routed run, which had none, two paths met timing at global route and
+# missed by up to 38.7 ps after extraction, and ten pins that met the 320 ps
+# slew limit reached 401 ps.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -44,6 +44,53 @@ proc size_clock_gates {tree_fanout} {
   return $tree_nets
 }
 
+# LEAF BUFFERS
+# The builder leaves some tree buffers that drive registers directly from
+# tens of micrometres away (up to 46 um on this bank), and their registers
+# saw 75 ps of clock slew at the typical corner once routed. A tree buffer
+# whose loads are all registers and whose registers' centre lies further
+# than the limit is moved to that centre.
+proc center_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [clock_cell_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $driver} {
+        continue
+      }
+      if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set loads 0
+        break
+      }
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    if {$loads == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set center_x [expr {round($sum_x / $loads)}]
+    set center_y [expr {round($sum_y / $loads)}]
+    lassign [$driver getLocation] x y
+    if {abs($x - $center_x) + abs($y - $center_y) > $limit * $dbu} {
+      $driver setLocation $center_x $center_y
+      $driver setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "clock leaf buffers moved to their registers: $moved"
+}
+
 # MACRO CLOCK PINS
 # Detached before the tree is built and hung on it afterwards, so that the
 # builder does not put the macros on a tree of their own.
@@ -137,13 +184,15 @@ proc clock_register_mean {} {
 # every branch is delayed towards the latest register group of the tree: a
 # group is the registers on one net, and delay buffers go on the input of the
 # highest clock cell whose whole subtree is early by at least one step.
-proc balance_clock_tree {port delay_cell step rounds} {
+# Each round starts with the refresh command, which brings the parasitics
+# up to date.
+proc balance_clock_tree {port delay_cell step rounds {refresh {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set root [[$block findBTerm $port] getNet]
   set target ""
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    uplevel #0 $refresh
     set ::clock_balance_children [dict create]
     set ::clock_balance_means [dict create]
     clock_tree_scan $root ""
@@ -211,7 +260,7 @@ proc clock_tree_delay {node added delay_cell step dbu} {
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $node/$input] -location $location \
-        -buffer_name clock_delay -net_name clock_delay
+        -buffer_name clock_delay -net_name clock_delay_net
     }
     incr ::clock_balance_inserted $count
     set added [expr {$added + $count * $step}]

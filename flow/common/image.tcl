@@ -12,19 +12,14 @@ set height [expr {double([$die dy]) / $dbu}]
 
 # PICTURE
 # Macros and pins over a heat map: cell density after placement, routing
-# congestion after global routing. A routed stage shows its signal wires
-# instead. At the 0.3 to 0.6 um a pixel that keeps the file under 300 KB the
-# viewer no longer draws single cells.
+# congestion after global routing. At the 0.3 to 0.6 um a pixel that keeps
+# the file under 300 KB the viewer no longer draws single cells.
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 if {$stage eq "global_route"} {
   set heat_map Routing
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-} elseif {$stage in {route final}} {
-  set heat_map ""
-  gui::set_display_controls "Nets/Signal" visible true
-  gui::set_display_controls "Nets/Clock" visible true
 } else {
   set heat_map Placement
   gui::set_display_controls "Heat Maps/Placement Density" visible true
@@ -32,9 +27,7 @@ if {$stage eq "global_route"} {
   gui::set_heatmap Placement GridX $grid
   gui::set_heatmap Placement GridY $grid
 }
-if {$heat_map ne ""} {
-  gui::set_heatmap $heat_map ShowLegend 0
-}
+gui::set_heatmap $heat_map ShowLegend 0
 
 # The area is given explicitly: without it the picture stays empty when the
 # database is read in a session without a window.

@@ -106,9 +106,9 @@ clock_tree_synthesis -clk_nets [join $tree_roots " "] -root_buf [lindex $tree_bu
 # BALANCE
 # Register groups of the top are first balanced among themselves, as in the
 # bank, with latencies at the slow corner and propagated clocks. Each pass
-# takes the latest group as its target afresh. With one target for all
-# rounds, a later round found the whole tree early and tried to delay the
-# fixed trunk.
+# takes the latest group as its target afresh, because with one target for
+# all rounds a later round can find the whole tree early and try to delay
+# the fixed trunk.
 set_propagated_clock [all_clocks]
 for {set pass 1} {$pass <= 6} {incr pass} {
   balance_clock_tree core_clk $delay_buffer $delay_step 1
@@ -117,47 +117,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
 }
 
-# GROUPS BESIDE LATER GATES
-# A group whose net also feeds a later clock gate cannot be delayed at its
-# driver, so its registers get a delay chain of their own. The chain ends
-# in a stronger buffer that drives the group.
-estimate_parasitics -placement
-set ::clock_balance_children [dict create]
-set ::clock_balance_means [dict create]
-clock_tree_scan [[$block findBTerm core_clk] getNet] ""
-set target [tcl::mathfunc::max {*}[dict values $::clock_balance_means]]
-set group_delays 0
-dict for {node group_mean} $::clock_balance_means {
-  set count [expr {int(floor(($target - $group_mean) / $delay_step))}]
-  if {$count <= 0} {
-    continue
-  }
-  set inst [$block findInst $node]
-  set net [[$inst findITerm [lindex [clock_cell_pins $inst] 1]] getNet]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
-    }
-  }
-  lassign [$inst getLocation] x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set delay [insert_buffer -load_pins $pins -buffer_cell $recall_clock_buffer -location $location \
-    -buffer_name clock_group_delay -net_name clock_group_delay]
-  for {set index 1} {$index < $count} {incr index} {
-    set input [get_pins -of_objects $delay -filter "direction == input"]
-    set delay [insert_buffer -load_pins $input -buffer_cell $delay_buffer -location $location \
-      -buffer_name clock_group_delay -net_name clock_group_delay]
-  }
-  incr group_delays $count
-}
-puts "group delays: $group_delays delay buffers before registers beside later gates"
-
 # BANK MATCH
 # A bank's registers are clocked at its pin's arrival plus its own insertion
 # delay, which the bank's slow view gives as max_clock_tree_path. Delay
 # buffers after the register tap or after the bank taps bring the two means
-# together, which keeps the skew across the hierarchy within its 100 ps.
+# together, to keep the skew across the hierarchy under its 100 ps.
 proc bank_clock_insertion {liberty} {
   set channel [open $liberty]
   set text [read $channel]

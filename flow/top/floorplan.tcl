@@ -67,6 +67,21 @@ set locations [list \
   [expr {$core_east - $bank_width}]]
 foreach inst $banks orientation {R0 R0 MY MY} x $locations {
   place_macro -macro_name [$inst getName] -location [list $x $core_margin] -orientation $orientation
+}
+
+# place_macro puts the M4 signal pins on their tracks but leaves the M5
+# clock pin off its own. The bank blocks M5 and M6 around that pin, so the
+# router reaches it only along a track (DRT-0073 otherwise), and each bank
+# moves by less than half a track pitch to put it there.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] track_origin track_count \
+  track_pitch
+foreach inst $banks {
+  set pin_box [[$inst findITerm core_clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set track_x [expr {$track_origin + round(double($pin_x - $track_origin) / $track_pitch) * $track_pitch}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $track_x - $pin_x}] $y
   $inst setPlacementStatus FIRM
 }
 set centre_west [expr {double([[[lindex $banks 1] getBBox] xMax]) / $dbu}]

@@ -32,10 +32,10 @@ repair_antennas -iterations 5
 check_antennas
 
 # DETAILED ROUTE
-# Signals stay on M1 to M7, and M8 and M9 carry only the supply.
+# The router takes its layers from set_routing_layers, so signals stay at
+# M7 and below, and M8 and M9 carry only the supply.
 set drc_report [file join $level_dir reports route_drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 save_stage $level route
 
 # FILL

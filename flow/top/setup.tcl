@@ -15,11 +15,6 @@ if {[info exists ::env(WSF_BANK_VIEWS)]} {
 }
 set bank_lef [file join $bank_view_dir wsf_bank.lef]
 set bank_views [list wsf_bank [file join $bank_view_dir wsf_bank_CORNER.lib]]
-if {[info exists ::env(WSF_BANK_GDS)]} {
-  set bank_gds [file normalize $::env(WSF_BANK_GDS)]
-} else {
-  set bank_gds [file join $build_root wsf_bank final.gds]
-}
 
 set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 
@@ -194,8 +189,8 @@ proc insert_channel_repeaters {cell} {
 
 # CLOCK SPINE
 # The spine uses the f variant, since the tree builder skips a net driven by
-# a cell of its own buffer list (CTS-0105) and left the register tap's 187
-# flip-flops and 70 clock gates without a tree.
+# a cell of its own buffer list (CTS-0105). With the plain BUFx12 it left
+# 187 flip-flops and the clock gates on the register tap without a tree.
 set spine_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx4f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
