@@ -22,6 +22,7 @@
     "top": "wsf_tb",
     "files": [
       "rtl/top/*.sv",
+      "macros/fakeregfile_128x64.v",
       "tb/wsf_ref_model.sv",
       "tb/wsf_mesh_model.sv",
       "tb/wsf_tb.sv"

@@ -86,19 +86,19 @@ build/wsf_bank/gds.sha256: build/wsf_bank/final.def $(WSF_GDS_LEFS) $(WSF_GDS_CE
 # BANK VIEWS
 # The abstract LEF and one timing model for each corner, each corner in a
 # session of its own.
-WSF_BANK_VIEWS := $(addprefix build/wsf_bank/views/,wsf_bank.lef wsf_bank_slow.lib wsf_bank_typical.lib wsf_bank_fast.lib)
+WSF_BANK_VIEW_FILES := $(addprefix build/wsf_bank/views/,wsf_bank.lef wsf_bank_slow.lib wsf_bank_typical.lib wsf_bank_fast.lib)
 WSF_BANK_VIEW_INPUTS := build/wsf_bank/$(WSF_BANK_ABSTRACT_STAGE).odb constraints/wsf_bank_func.sdc
 
 .PHONY: views-wsf_bank
 views-wsf_bank: build/wsf_bank/views.sha256
 
-$(WSF_BANK_VIEWS): build/wsf_bank/views.sha256 ;
+$(WSF_BANK_VIEW_FILES): build/wsf_bank/views.sha256 ;
 
 build/wsf_bank/views.sha256: $(WSF_BANK_VIEW_INPUTS) $(WSF_LIB_STAMP) wsf-always
 	@mkdir -p build/wsf_bank/views
 	@{ sha256sum $(WSF_FLOW_COMMON) flow/bank/setup.tcl flow/bank/abstract.tcl $(WSF_BANK_VIEW_INPUTS) \
 	    $(WSF_LIB_STAMP); echo "stage $(WSF_BANK_ABSTRACT_STAGE)"; openroad -version 2>&1 | tail -1; } > $@.new
-	@if cmp -s $@.new $@ && ls $(WSF_BANK_VIEWS) > /dev/null 2>&1; then \
+	@if cmp -s $@.new $@ && ls $(WSF_BANK_VIEW_FILES) > /dev/null 2>&1; then \
 	  rm $@.new; \
 	else \
 	  for corner in slow typical fast; do \
@@ -111,12 +111,12 @@ build/wsf_bank/views.sha256: $(WSF_BANK_VIEW_INPUTS) $(WSF_LIB_STAMP) wsf-always
 	fi
 
 # TOP
-$(eval $(call wsf_stage,wsf_top,floorplan,build/wsf_top/synth.v constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS)))
+$(eval $(call wsf_stage,wsf_top,floorplan,build/wsf_top/synth.v constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
 $(eval $(call wsf_stage,wsf_top,power,build/wsf_top/floorplan.odb))
-$(eval $(call wsf_stage,wsf_top,place,build/wsf_top/power.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS)))
-$(eval $(call wsf_stage,wsf_top,global_route,build/wsf_top/place.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS)))
-$(eval $(call wsf_stage,wsf_top,clock,build/wsf_top/global_route.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS) flow/common/clock.tcl))
-$(eval $(call wsf_stage,wsf_top,route,build/wsf_top/clock.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEWS) flow/common/clock.tcl))
+$(eval $(call wsf_stage,wsf_top,place,build/wsf_top/power.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
+$(eval $(call wsf_stage,wsf_top,global_route,build/wsf_top/place.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
+$(eval $(call wsf_stage,wsf_top,clock,build/wsf_top/global_route.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
+$(eval $(call wsf_stage,wsf_top,route,build/wsf_top/clock.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
 
 WSF_TOP_FINAL := $(addprefix build/wsf_top/,final.odb final.def final.v route.spef)
 $(WSF_TOP_FINAL): build/wsf_top/route.sha256 ;

@@ -88,3 +88,13 @@ models are estimates.
      - 0
      - 9,253 um2, 59%
      - ``bank_route.rst``
+   * - wsf_bank clock tree, routing, fill and GDS (second pass), full sign-off run
+     - ``64b1e5b``
+     - GDS, ``SIGNOFF PASS``
+     - 0 (+39.6)
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 9,290 um2, 59%
+     - ``bank_route_2.rst``

@@ -25,8 +25,8 @@ model = ["macros/fakeram_256x128.v"]
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flip-flops are swapped in at synthesis and stitched into chains in the flow"
+stage = "layout"
+reason = "synthesis swaps in the scan flip-flops with their inputs tied, and the flow stitches them into chains after placement, so the chains exist only in the layout"
 
 # PORT BUDGETS OF THE PARTITION
 [[timing.port]]

@@ -37,8 +37,8 @@ model = ["macros/fakeregfile_128x64.v"]
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flip-flops are swapped in at synthesis and stitched into chains in the flow"
+stage = "layout"
+reason = "synthesis swaps in the scan flip-flops with their inputs tied, and the flow stitches them into chains after placement, so the chains exist only in the layout"
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 [[timing.port]]

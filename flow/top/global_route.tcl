@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage $level place {slow fast} $bank_views
 read_constraints $sdc_func 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# A quarter of each layer's tracks is held back from the global router, as
+# in the bank. Without it the router filled the north channel's cells to
+# their last track, and the detailed router of the first routed pass left
+# 10,044 violations after its first iteration and was still at 3,369 after
+# an hour. With it, global route of the same database has no overflow.
+set_global_routing_layer_adjustment $signal_layers 0.25
 set congestion_report [file join $level_dir reports global_route.congestion.rpt]
 
 # REPAIR ON ROUTED WIRES

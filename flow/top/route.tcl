@@ -3,6 +3,12 @@ source [file join $project_root flow common clock.tcl]
 open_stage $level clock {slow fast} $bank_views
 read_constraints $sdc_func 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# A quarter of each layer's tracks is held back from the global router, as
+# in the bank. Without it the router filled the north channel's cells to
+# their last track, and the detailed router of the first routed pass left
+# 10,044 violations after its first iteration and was still at 3,369 after
+# an hour. With it, global route of the same database has no overflow.
+set_global_routing_layer_adjustment $signal_layers 0.25
 set congestion_report [file join $level_dir reports route_congestion.rpt]
 
 # GLOBAL ROUTE
