@@ -68,6 +68,12 @@ between issue and write waits in the bank queue (the same-set interlock). There
 is no bypass of array data and no other stall inside a bank, so one set takes
 at most one request every six cycles.
 
+With nothing else in flight, a request is answered 10 cycles after it is
+accepted when it reaches the bank on a read slot, and 11 cycles after when it
+waits one cycle for the next read slot. The slot phase of each bank is fixed
+from the end of core reset, and the testbench holds every such request to the
+latency of its bank's phase.
+
 Array word
 ----------
 
@@ -248,7 +254,9 @@ Merge
 
 The top holds 6 merge entries per bank. In each cycle the merge takes the
 oldest bank result (the lowest bank among results of one age), sends its response to the response register and its recall
-to the recall queue, and returns ``res_credit`` to that bank.
+to the recall queue, and returns ``res_credit`` to that bank. Age counts from
+the result's arrival at the merge, not from the request's acceptance, so a later
+request to a lower bank can delay an earlier one by a cycle.
 
 Registers and clock domains
 ---------------------------

@@ -63,6 +63,14 @@ the register port at the falling edge of ``reg_clk``.
   model. The mesh model also rejects a read answered ``MISS`` while another
   core holds the line, a holder missing from ``sharers``, and a
   ``WRITE_BACK`` answered ``MISS`` while its live data was never taken.
+- A request that is alone in the block, with no other request outstanding
+  from its acceptance to its response, is answered exactly as the pipeline
+  of the Wimborne-SF design specification gives: 10 cycles after acceptance
+  when it reaches issue on a read slot of its bank, and 11 when it meets a
+  write slot and waits one. The first such request of a bank after a core
+  reset gives that bank's slot phase, and every later one must match it. A
+  later request to a lower bank can reach the merge in the same cycle and
+  win it, so a request with company is held only to the bounds below.
 - A request that has had no response after 4,000 cycles fails the run.
 - Every snoop has a credit (8 after reset, and a returned credit counts from
   two cycles after it was on ``snp_credit``). It matches a recall chosen and
@@ -89,7 +97,7 @@ the register port at the falling edge of ``reg_clk``.
 Runs
 ----
 
-Cycle counts are from the sign-off run named under Results.
+Cycle counts are from the sign-off runs named under Results, which agree.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +116,8 @@ Cycle counts are from the sign-off run named under Results.
      - 19,772
    * - ``latency``
      - Single requests of every operation on an idle block, in both read
-       slot phases of every bank, each answered within 12 cycles, and a
-       recall leaving with its response.
+       slot phases of every bank, each answered in the 10 or 11 cycles that
+       its slot phase gives, and a recall leaving with its response.
      - DR-10
      - 3,600
    * - ``random`` seed 1
@@ -155,9 +163,11 @@ Cycle counts are from the sign-off run named under Results.
    * - ``errors``
      - Parity and count injection, the logs and counts, ``CLEAR``,
        disarming, the unused write-data bits and writes to read-only
-       registers.
+       registers. Then one error of each kind planted alone in every way,
+       each bank taking two ways of each kind, and the log read after the
+       first request that meets it.
      - DR-4, DR-16
-     - 5,944
+     - 11,576
    * - ``resets``
      - ``core_rst_n`` in mid-traffic with a register read held across it and
        a request waiting in the first ready cycle. Acknowledges of recalls
@@ -250,6 +260,10 @@ Figures
    * - ``FIGURE lookup_latency_cycles``
      - ``latency``
      - 11
+   * - requests alone in the block held to the pipeline latency
+     - all
+     - 623 (282 in ``recalls``, 135 in ``races``, 72 in ``latency``, 68 in
+       ``resets``, 65 in ``errors``, 1 in ``throttle``)
    * - hot line ingress
      - ``hotline``
      - 166.7 per 1,000 cycles against the stated 166.7
@@ -274,48 +288,108 @@ latency.
 Results
 -------
 
-Except where a mutant build is named, the figures in this note come from one
-run of signoff 1.6d on the RTL of commit ``b06aeb8`` with this testbench::
+Except where a mutant build is named, the figures in this note come from two
+runs of signoff 1.6d on the RTL of commit ``4d166fd`` with this testbench, one
+for each level. The bank's run uses the same bench with the bank tested as
+``dut.u_bank0`` to ``dut.u_bank3``::
 
-    signoff run signoff/wsf_top.toml --only lock,design,bench,coverage,mutants -j 4
+    signoff run signoff/wsf_top.toml --only design,bench,coverage,mutants -j 4
+    signoff run signoff/wsf_bank.toml --only design,bench,coverage,mutants -j 4
 
-Its lines:
+Their lines:
 
 .. code-block:: text
 
-    PASS  bench        15 of 15 items passed, 157 s
-    PASS  coverage     3 of 3 items passed, 167 s
-    PASS  mutants      2 of 2 items passed, 627 s
+    wsf_top
+    PASS  bench        15 of 15 items passed, 148 s
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  mutants      2 of 2 items passed, 616 s
             note: survivor 107 (control): rtl/top/wsf_recall_queue.sv:130: bit 30 of 'eligible & after_last' stuck at 0 ...
             note: survivor 108 (control): rtl/top/wsf_recall_queue.sv:130: 'any[2 * node] | any[2 * node + 1]' stuck at 0 ...
+
+    wsf_bank
+    PASS  coverage     3 of 3 items passed, 227 s
+    PASS  bench        14 of 14 items passed, 230 s
+    PASS  mutants      2 of 2 items passed, 308 s
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
+     - ``wsf_top``
+     - ``wsf_bank``
      - bar
    * - lines
      - 100%, 743 of 743
+     - 100%, 361 of 361
      - 90%
    * - branches
      - 99.5%, 205 of 206
+     - 100%, 90 of 90
      - 90%
    * - mutants, all
      - 30 of 30 caught, 1 more proved equivalent
+     - 30 of 30 caught
      - 85%
    * - mutants, control
      - 18 of 20 caught, 2 more proved equivalent
+     - 20 of 20 caught
      - 70%
 
-The eleven runs took 14.5 s together in that run, on a shared machine, and
-simulated 119,277 core cycles.
+The eleven runs simulated 124,909 core cycles and took 12.2 s together in
+the top's run and 13.4 s in the bank's, on a shared machine.
 
 The one branch not reached is the saturation of a 16-bit error or drop
 count, which needs 65,535 events.
 
 Mutants
 -------
+
+Bank
+~~~~
+
+The bank's sign-off run with the testbench of commit ``4d166fd`` left three
+survivors. We rebuilt the bench on the mutant netlist of that run to try each
+new test against them, and all three are now caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 45 15
+
+   * - mutant
+     - change
+     - test that catches it
+     - run
+   * - 10
+     - bit 1 of one way's number inverted where the lookup picks the lowest
+       way with a parity error
+     - a parity error planted alone in every way, with ``PARITY_LOG`` read
+       after each. The mutant logs way 7 for an error in way 5. Before, only
+       ways 0 and 2 were planted, and the log kept the first.
+     - ``errors``
+   * - 96
+     - the population-count compare of one way stuck at equal
+     - a count error planted alone in every way, with ``COUNT_LOG`` read
+       after each. The mutant never logs an error in way 3. Before, only
+       ways 0 and 7 were planted.
+     - ``errors``
+   * - 103
+     - the direct issue from the bank's input register stuck off, so that
+       every request passes through the bank queue
+     - the exact latency of every request alone in the block. The mutant
+       answers 12 cycles after acceptance where the pipeline gives 10.
+     - ``latency``, also ``recalls``, ``races``, ``errors`` and ``resets``
+
+Mutant 103 keeps every promise of the interface. Its worst latency without
+contention is 12 cycles, which is the interface's bound, and the sustained
+rate (1,000 per 1,000 cycles) and the hot-line pace (166.7) do not change,
+because the queue still issues in every read slot. The check that catches it
+is therefore taken from the pipeline table of the Wimborne-SF design
+specification, which is the bank's own specification. It is tighter than the
+interface, so a change of that pipeline needs the same change in the bench.
+
+Top
+~~~
 
 We rebuilt the bench on the mutant netlist that sign-off writes (selected
 with ``+signoff_mutant``) to try tests against single mutants. With the
@@ -380,7 +454,8 @@ What the bench cannot see
 - The bench uses bounds that the interface does not give: 4,000 cycles for a
   response, 40 cycles for a recall waiting alone after a credit returns, 200
   cycles for waiting recalls after their credits, and 400 cycles for ready
-  after a core reset.
+  after a core reset. The exact latency of a request alone in the block
+  comes from the design specification's pipeline, not from the interface.
 - Where an acknowledge falls between a request's acceptance and its
   response, either outcome is accepted.
 - The mesh model keeps every rule for the mesh side, so no run shows what a

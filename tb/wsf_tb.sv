@@ -119,6 +119,7 @@ module wsf_tb;
     int       id;
     longint   accepted;
     longint   seq;
+    bit       alone;   // nothing else outstanding from acceptance to response
   } outstanding_t;
 
   // MODELS
@@ -198,6 +199,9 @@ module wsf_tb;
   bit            measuring;
   int            window_accepted;
   int            max_latency;
+  int            read_phase [BANKS];
+  int            alone_txn;
+  int            alone_checked;
   int            throttle_low_checks;
   int            throttle_high_checks;
   int            throttle_edge_low;
@@ -323,6 +327,10 @@ module wsf_tb;
     occupancy_previous = 0;
     occupancy_now = 0;
     max_bank_previous = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      read_phase[b] = -1;
+    end
+    alone_txn = -1;
     init_seen = 0;
     flushed = 1;
   endfunction
@@ -440,6 +448,32 @@ module wsf_tb;
     return 1;
   endfunction
 
+  // LATENCY OF A REQUEST ALONE IN THE BLOCK
+  // A request with no other outstanding from its acceptance to its response
+  // follows the pipeline of the design specification exactly. It is answered
+  // 10 cycles after acceptance when it reaches issue on a read slot of its
+  // bank, and 11 when it meets a write slot and waits one. The slots
+  // alternate, so the first such request after a core reset gives the bank's
+  // phase and every later one must match it.
+  function void check_alone_latency(int bank, outstanding_t entry, int latency);
+    int phase;
+    int expected;
+    phase = int'(entry.accepted % 2);
+    if (read_phase[bank] < 0) begin
+      if (latency != 10 && latency != 11) begin
+        fail($sformatf("%s of %09h accepted in cycle %0d alone in the block was answered after %0d cycles, not 10 or 11",
+                       op_name(entry.req.op), entry.req.addr, entry.accepted, latency));
+      end
+      read_phase[bank] = (latency == 10) ? phase : 1 - phase;
+    end
+    expected = (phase == read_phase[bank]) ? 10 : 11;
+    if (latency != expected) begin
+      fail($sformatf("%s of %09h accepted in cycle %0d alone in the block was answered after %0d cycles, expected %0d from the slot phase of bank %0d",
+                     op_name(entry.req.op), entry.req.addr, entry.accepted, latency, expected, bank));
+    end
+    alone_checked++;
+  endfunction
+
   // RESPONSES
   function void process_response();
     outstanding_t entry;
@@ -497,6 +531,7 @@ module wsf_tb;
     end
     if (int'(cycle - entry.accepted) > max_latency) max_latency = int'(cycle - entry.accepted);
     b = line_bank(entry.req.addr);
+    if (entry.alone) check_alone_latency(b, entry, int'(cycle - entry.accepted));
     outstanding[llc_rsp_txn].valid = 0;
     outstanding_count--;
     bank_outstanding[b]--;
@@ -631,6 +666,11 @@ module wsf_tb;
         entry.id = current.id;
         entry.accepted = cycle;
         entry.seq = accept_seq++;
+        // A later request may win the merge over this one, so only a
+        // request that stays alone until its response has an exact latency.
+        entry.alone = (outstanding_count == 0);
+        if (alone_txn >= 0 && outstanding[alone_txn].valid) outstanding[alone_txn].alone = 0;
+        alone_txn = entry.alone ? int'(t) : -1;
         outstanding[t] = entry;
         outstanding_count++;
         b = line_bank(current.req.addr);
@@ -1993,6 +2033,41 @@ module wsf_tb;
     if (rate < stated - 1.0 || rate > stated + 1.0) fail($sformatf("hot-line ingress %0.1f is not one request in six cycles", rate));
   endtask
 
+  // One error planted in the given way of a fresh set. A read of the set's
+  // first line then meets it, and the log must name that way and set.
+  task automatic plant_error(int bank, int set, int way, bit count_mode);
+    logic [32:0] line;
+    logic [32:0] first;
+    logic [31:0] expected;
+    response_t got;
+    int ids [$];
+    string what;
+    for (int w = 0; w < way; w++) begin
+      line = fresh_line(bank, set);
+      if (w == 0) first = line;
+      ids.push_back(send(line, RD_SHARED, w));
+    end
+    foreach (ids[i]) wait_final(ids[i]);
+    set_inject(bank, count_mode);
+    line = fresh_line(bank, set);
+    if (way == 0) first = line;
+    request(line, RD_SHARED, way, got);
+    clear_logs();
+    request(first, RD_SHARED, 16 + way, got);
+
+    expected = {18'h0, 3'(way), 8'(set), 2'(bank), 1'b1};
+    what = $sformatf("error planted in bank %0d set %0d way %0d", bank, set, way);
+    if (count_mode) begin
+      what = {"count ", what};
+      if (got.err || model.count_log != expected) fail($sformatf("test sequence: %s was not met alone", what));
+      reg_expect(R_COUNT_LOG, expected, what);
+    end else begin
+      what = {"parity ", what};
+      if (!got.err || model.parity_log != expected) fail($sformatf("test sequence: %s was not met alone", what));
+      reg_expect(R_PARITY_LOG, expected, what);
+    end
+  endtask
+
   // TEST: ERROR INJECTION
   task automatic test_errors();
     logic [32:0] x;
@@ -2085,6 +2160,13 @@ module wsf_tb;
     reg_write_value(R_ACCEPTED, 32'hFFFF_FFFF);
     reg_write_value(8'h3C, 32'hFFFF_FFFF);
     reg_expect(8'h3C, 32'h0, "unmapped address after a write");
+
+    // Both kinds of error in every way, each bank taking two ways of each
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int w = 0; w < WAYS; w++) plant_error((w + mode) % BANKS, 160 + 8 * mode + w, w, 1'(mode));
+    end
+    reg_expect(R_PARITY_COUNT, 32'(model.parity_count), "parity count after errors in every way");
+    reg_expect(R_COUNT_COUNT, 32'(model.count_count), "count count after errors in every way");
   endtask
 
   // TEST: RESETS OF EACH DOMAIN
@@ -2372,6 +2454,7 @@ module wsf_tb;
     measuring = 0;
     window_accepted = 0;
     max_latency = 0;
+    alone_checked = 0;
     throttle_low_checks = 0;
     throttle_high_checks = 0;
     throttle_edge_low = 0;
@@ -2434,8 +2517,8 @@ module wsf_tb;
     gen_mode = GEN_NONE;
     quiesce();
     check_registers("end of run");
-    $display("%s: %0d cycles, %0d requests accepted, %0d responses, %0d snoops, worst latency %0d",
-             test_name, cycle, accepted_total, responses_total, snoops_total, max_latency);
+    $display("%s: %0d cycles, %0d requests accepted, %0d responses, %0d snoops, worst latency %0d, %0d latencies of requests alone checked",
+             test_name, cycle, accepted_total, responses_total, snoops_total, max_latency, alone_checked);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
