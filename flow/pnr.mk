@@ -118,11 +118,20 @@ $(eval $(call wsf_stage,wsf_top,global_route,build/wsf_top/place.odb constraints
 $(eval $(call wsf_stage,wsf_top,clock,build/wsf_top/global_route.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
 $(eval $(call wsf_stage,wsf_top,route,build/wsf_top/clock.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
 
-WSF_TOP_FINAL := $(addprefix build/wsf_top/,final.odb final.def final.v route.spef)
-$(WSF_TOP_FINAL): build/wsf_top/route.sha256 ;
+# TOP FILL AND EXTRACTION
+# Fill, supply connection, the DEF, netlist and parasitics of the routed top.
+$(eval $(call wsf_stage,wsf_top,final,build/wsf_top/route.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
 
-.PHONY: final-wsf_top
-final-wsf_top: $(WSF_TOP_FINAL)
+WSF_TOP_FINAL := $(addprefix build/wsf_top/,final.def final.v route.spef)
+$(WSF_TOP_FINAL): build/wsf_top/final.sha256 ;
+
+# TOP ECO
+# Repairs what the extracted wires still miss on the routed database, and
+# writes its database, DEF, netlist and SPEF in any case.
+$(eval $(call wsf_stage,wsf_top,eco,build/wsf_top/final.odb build/wsf_top/route.spef constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
+
+WSF_TOP_ECO := $(addprefix build/wsf_top/,eco.def eco.v eco.spef)
+$(WSF_TOP_ECO): build/wsf_top/eco.sha256 ;
 
 # TOP GDS
 # As the bank's, with the bank's own layout merged in. The register files
@@ -135,8 +144,8 @@ gds-wsf_top: build/wsf_top/gds.sha256
 
 build/wsf_top/final.gds: build/wsf_top/gds.sha256 ;
 
-build/wsf_top/gds.sha256: build/wsf_top/final.def $(WSF_TOP_GDS_LEFS) $(WSF_TOP_GDS_CELLS) wsf-always
-	@{ sha256sum build/wsf_top/final.def $(WSF_TOP_GDS_LEFS) $(WSF_TOP_GDS_CELLS) $(WSF_GDS_TOOLS); \
+build/wsf_top/gds.sha256: build/wsf_top/eco.def $(WSF_TOP_GDS_LEFS) $(WSF_TOP_GDS_CELLS) wsf-always
+	@{ sha256sum build/wsf_top/eco.def $(WSF_TOP_GDS_LEFS) $(WSF_TOP_GDS_CELLS) $(WSF_GDS_TOOLS); \
 	    klayout -v 2>&1; } > $@.new
 	@if cmp -s $@.new $@ && [ -f build/wsf_top/final.gds ]; then \
 	  rm $@.new; \
@@ -145,7 +154,7 @@ build/wsf_top/gds.sha256: build/wsf_top/final.def $(WSF_TOP_GDS_LEFS) $(WSF_TOP_
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(WSF_PLATFORM)/KLayout/asap7.lyt \
 	    --output build/wsf_top/klayout.lyt --reference-dir build/wsf_top --lef-files $(WSF_TOP_GDS_LEFS) \
 	  && GDS_ALLOW_EMPTY='fakeram_.*|fakeregfile_.*' klayout -zz -rd design_name=wsf_top \
-	    -rd in_def=build/wsf_top/final.def -rd in_files="$(WSF_TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	    -rd in_def=build/wsf_top/eco.def -rd in_files="$(WSF_TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= \
 	    -rd tech_file=build/wsf_top/klayout.lyt -rd out_file=build/wsf_top/final.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > build/wsf_top/gds.log 2>&1 \
 	  || { tail -20 build/wsf_top/gds.log; rm -f $@.new; exit 1; }; \
@@ -171,6 +180,11 @@ build/wsf_bank/route.png: build/wsf_bank/final.gds flow/common/layout_image.py
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd gds=build/wsf_bank/final.gds -rd out=$@ \
 	  -rd width=700 -rd height=584 -r flow/common/layout_image.py > build/wsf_bank/image_route.log 2>&1 \
 	  || { tail -20 build/wsf_bank/image_route.log; exit 1; }
+
+build/wsf_top/route.png: build/wsf_top/final.gds flow/common/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd gds=build/wsf_top/final.gds -rd out=$@ \
+	  -rd width=1000 -rd height=200 -r flow/common/layout_image.py > build/wsf_top/image_route.log 2>&1 \
+	  || { tail -20 build/wsf_top/image_route.log; exit 1; }
 
 build/wsf_top/global_route.png: build/wsf_top/global_route.odb flow/common/image.tcl
 	IMAGE_LEVEL=wsf_top IMAGE_STAGE=global_route QT_QPA_PLATFORM=offscreen \
@@ -201,3 +215,8 @@ clock: clock-wsf_bank clock-wsf_top
 route: route-wsf_bank
 final: final-wsf_bank
 gds: gds-wsf_bank
+
+# EVERY RESULT
+# Both levels to GDS, the bank's views and every picture.
+.PHONY: layout
+layout: gds-wsf_bank views-wsf_bank gds-wsf_top place build/wsf_bank/route.png build/wsf_top/route.png

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/wsf_top/synth.v"
-odb = "build/wsf_top/final.odb"
+odb = "build/wsf_top/eco.odb"
 gds = "build/wsf_top/final.gds"
 
 [[mode]]

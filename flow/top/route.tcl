@@ -44,16 +44,6 @@ set drc_report [file join $level_dir reports route_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 save_stage $level route
 
-# FILL
-# Plain filler cells only: decap cells placed after routing can break
-# spacing to the wires. Taps stay where the floorplan put them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
-save_stage $level final
-write_def [file join $level_dir final.def]
-write_verilog [file join $level_dir final.v]
-
 # ROUTER MARKERS
 set markers 0
 if {[file exists $drc_report]} {
@@ -66,18 +56,6 @@ if {[file exists $drc_report]} {
   close $channel
 }
 puts "$level route: $markers router DRC markers"
-
-# PARASITICS AND TIMING
-# One set of extraction rules serves every corner. The SPEF is read for each
-# corner on its own, or the fast corner keeps the slow one's wires.
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $level_dir route.spef]
-read_spef -corner slow [file join $level_dir route.spef]
-read_spef -corner fast [file join $level_dir route.spef]
-report_stage_timing $level route
-report_hold $level route
-report_design_area
-
 if {$markers > 0} {
   error "$markers router DRC markers remain in $drc_report"
 }
