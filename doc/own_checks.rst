@@ -1,10 +1,117 @@
-Scan shift and flat timing checks
-=================================
+Sign-off run and own checks
+===========================
 
-The sign-off command neither traces scan chains nor times the block flat
-across its hierarchy, so we cover both with scripts of our own. Each exits
-0 on a pass, 1 on a violation and 2 when it cannot run to its end. Exit 2 is
-a failure as well, so a check that could not run never passes.
+The sign-off command judges most targets of the specification, but it
+neither counts the restricted cells and the SLVT share, nor holds the routed
+floorplan to its targets, nor traces scan chains, nor times the block flat
+across its hierarchy. We cover those with scripts of our own. Each exits 0
+on a pass, 1 on a violation and 2 when it cannot run to its end. Exit 2 is a
+failure as well, so a check that could not run never passes.
+
+Sign-off run
+------------
+
+``make signoff`` runs ``scripts/signoff.sh``, which builds both levels to
+GDS, runs the sign-off command on each level and then our own checks on the
+routed results. It takes hours, so it runs outside CI. Each step writes its
+log to ``build/signoff_run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - log
+   * - library and netlists
+     - ``make lib``, ``make synth-wsf_bank synth-wsf_top``
+     - ``build_lib.log``, ``build_synth.log``
+   * - bank
+     - ``make final-wsf_bank gds-wsf_bank views-wsf_bank``
+     - ``build_wsf_bank.log``
+   * - top
+     - ``make final-wsf_top eco-wsf_top gds-wsf_top``
+     - ``build_wsf_top.log``
+   * - sign-off, bank then top
+     - ``signoff run signoff/LEVEL.toml -j SIGNOFF_CORES --record``
+     - ``signoff_LEVEL.log``
+   * - own checks of each level
+     - the targets of the next table
+     - ``CHECK_LEVEL.log``
+   * - flat timing
+     - ``make flat-timing``
+     - ``flat_timing_hierarchy.log``
+   * - four-state run
+     - ``make xcheck``
+     - ``xcheck_rtl.log``
+
+The bank is signed off first, because the top's levels check reads the
+bank's report. ``SIGNOFF_CORES`` is 6 unless set, and the top's time-outs are
+stretched by ``patience`` in its configuration.
+
+Every stage has a stamp and runs again only when a script, an input, the
+thread count or the tool changes. On a clean checkout everything is built,
+and on a built tree only what is out of date. Since the thread count is
+stamped, ``make signoff`` builds with ``NUM_THREADS = 8`` unless it is given,
+as the routed databases were built. A level whose build fails gets neither
+sign-off nor checks, and they are listed as failed.
+
+The run ends with one table of every step: check, level, result and its main
+figure, also kept in ``build/signoff_run/summary.txt``. It exits 1 when an
+own check does not pass, or when a sign-off verdict is FAIL, ERROR or
+missing. A verdict of OPEN, whose misses all stand in ``signoff/pending``, is
+shown as OPEN and does not fail the run.
+
+Checks on the routed results
+----------------------------
+
+The checks read the database and netlist that sign-off reads. For the bank
+they are the routing stage's ``final.odb`` and ``final.v``, and for the top
+the ECO stage's ``eco.odb`` and ``eco.v``, which the ECO stage writes whether
+or not it had to repair anything. Both hold every cell that the clock tree,
+repair, hold fixing, tap insertion and fill added.
+``WSF_ROUTED_DB_LEVEL`` and ``WSF_ROUTED_NETLIST_LEVEL`` name other files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - reads
+     - passes when
+   * - restricted list
+     - ``excluded-routed-LEVEL``
+     - database and netlist
+     - no instance of a removed cell
+   * - SLVT share
+     - ``slvt-routed-LEVEL``
+     - database
+     - at most 28% of the standard cells
+   * - floorplan
+     - ``check-floorplan-routed-LEVEL``
+     - database, ``synth.v`` beside it
+     - utilization, keep-outs, pin sides, macro orientation, channels,
+       outline, routing layers and chains hold
+   * - scan shift
+     - ``scan-shift-routed-LEVEL``
+     - database
+     - every chain shifts
+   * - flat timing
+     - ``flat-timing``
+     - the bank's ``final.v`` and ``route.spef``, the top's ``eco.v`` and
+       ``eco.spef``
+     - no negative setup or hold slack, ``core_clk`` skew at most 100 ps
+   * - four-state run
+     - ``xcheck``
+     - the RTL
+     - no control output is unknown after reset
+
+``scripts/check_floorplan.py`` is the script that CI runs on the placed bank.
+The bank's utilization is judged as its core was sized, from the
+synthesized netlist and the arrays over the core area, within one point of
+54%. The routed figure is printed beside it. Fill, tap, end-cap and decap
+cells hold no logic and are left out of that figure. At the top the banks
+count as macros and the utilization is only printed, and the plain channels
+between the outer and inner banks are measured there.
 
 Scan shift
 ----------
@@ -73,15 +180,30 @@ constraints with propagated clocks. The bank's constraints derate its arrays
 by 10% each way, and the top's constraints do not reach inside the bank, so
 the script sets that derate again.
 
+The constraints are read as the sign-off command reads them. The parasitics
+come first, ``::clock_tree_built`` is set, and the SDC is sourced from the
+project's root, so that its port budgets are taken against the propagated
+mean clock arrival and a relative path in it resolves as at sign-off. All
+clocks are then propagated, with on-chip variation, recovery and removal
+checks and clock-gating checks on. A constraint that matches no object is
+only a warning in the timer, so the script stops with 2 on it.
+
+Note that the mean arrival is not the same as at the top's sign-off. That
+run reads the banks as macros and takes the mean over the top's own
+registers. Without a database, ``sta`` cannot tell a macro from a register,
+so the flat mean also takes in the banks' flip-flops and the arrays' clock
+pins. The script prints the register that each clock's budgets were set
+against and the mean arrival.
+
 .. list-table::
    :header-rows: 1
 
    * - variable
      - default
    * - ``WSF_FLAT_TOP_NETLIST``, ``WSF_FLAT_BANK_NETLIST``
-     - ``build/wsf_top/final.v``, ``build/wsf_bank/final.v``
+     - ``build/wsf_top/eco.v``, ``build/wsf_bank/final.v``
    * - ``WSF_FLAT_TOP_SPEF``, ``WSF_FLAT_BANK_SPEF``
-     - ``build/wsf_top/route.spef``, ``build/wsf_bank/route.spef``
+     - ``build/wsf_top/eco.spef``, ``build/wsf_bank/route.spef``
        (``CORNER`` in a path is replaced by ``slow`` or ``fast``)
    * - ``WSF_FLAT_SDC``
      - ``constraints/wsf_top_func.sdc``
@@ -99,7 +221,8 @@ arrival is taken midway between its early and late arrival, so that the 5%
 derates do not count as skew, and the arrays' clock pins are left out. The
 run fails with 1 on negative slack or a skew over the limit, and with 2 when
 an input is missing, the timer stops, or more drivers lack parasitics than
-one in a hundred instances (a SPEF that does not match its netlist).
+one in a hundred instances without fill and tap cells (a SPEF that does
+not match its netlist).
 
 Before routing, ``make flat-timing-estimated`` writes each level's netlist and
 placement-estimated SPEF from ``WSF_FLAT_BANK_DB`` and ``WSF_FLAT_TOP_DB``
@@ -108,8 +231,188 @@ times them the same way, with every figure marked as an estimate. Until both
 levels have a clock tree, ``WSF_FLAT_CLOCKS = ideal`` gives the slack. The
 skew is then not measured and the run ends with 2.
 
-Results
--------
+While the top is not yet routed, ``make flat-timing-top-estimated`` times the
+routed bank (``WSF_FLAT_BANK_NETLIST`` and ``WSF_FLAT_BANK_SPEF``) under the
+top's netlist and placement estimates from ``WSF_FLAT_TOP_DB``. Its figures
+are marked as estimates too.
+
+Results on the routed levels
+----------------------------
+
+The checks of the working tree that followed commit ``57ebf1f`` were run on
+the bank's ``build/wsf_bank/final.odb``, ``final.v`` and ``route.spef`` from
+the flow of commit ``64b1e5b``, and on the top's ``build/wsf_top/eco.odb``,
+``eco.v`` and ``eco.spef`` from the flow of commit ``f684e24``. That ECO stage
+found no repair needed (setup +8.3 ps, hold +6.9 ps). The top's figures
+predate the slew repair that ``57ebf1f`` added to the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - figure
+     - result
+   * - restricted list
+     - ``wsf_bank``
+     - 0 excluded of 224,519 instances in ``final.odb`` and in ``final.v``,
+       201,681 of them fill and tap cells
+     - pass
+   * - restricted list
+     - ``wsf_top``
+     - 0 excluded of 494,780 instances in ``eco.odb`` and in ``eco.v``
+     - pass
+   * - SLVT share
+     - ``wsf_bank``
+     - 4 of 22,834 standard cells (0.02%), with 9,390 LVT and 13,440 RVT
+     - pass
+   * - SLVT share
+     - ``wsf_top``
+     - 75 of 17,282 standard cells (0.43%), with 7,781 LVT and 9,426 RVT
+     - pass
+   * - floorplan
+     - ``wsf_bank``
+     - utilization 54.0% from the 17,294 synthesized cells, 58.3% routed
+       without fill and tap cells, 206 pins on their edges, arrays ``MY R0
+       MY R0`` with pin channels of 16.0 and 15.9 um, no cell or row in a
+       keep-out, no wire above M6, 4 chains over 4,758 flops
+     - pass
+   * - floorplan
+     - ``wsf_top``
+     - plain channels of 10.01 and 10.01 um, a 59.32 um centre column,
+       656.10 x 131.22 um (5.000:1), 298 pins on their edges, banks ``R0 R0
+       MY MY``, no wire above M7, 19 chains over 3,867 flops, 81.4% routed
+       with the banks as macros
+     - pass
+   * - scan shift
+     - ``wsf_bank``
+     - chains 0 to 3 of 1,189, 1,190, 1,189 and 1,190 flops, 4,758 in all,
+       simulated in 285 s
+     - pass
+   * - scan shift
+     - ``wsf_top``
+     - chains 16 and 17 of 1,907 flops and chain 18 of 53, simulated in
+       348 s, and chains 0 to 15 traced through the four banks
+     - pass
+   * - flat timing
+     - both
+     - setup +8.3 ps, hold +1.7 ps, ``core_clk`` skew 81.5 ps (slow) and
+       74.1 ps (fast)
+     - pass
+
+Before the change to the floorplan script, the tap cells were counted in the
+routed utilization, which read 58.8% for the bank. Fill cells were already
+left out. The routed bank's chains are those of the placed bank with one
+flop more (4,758 against 4,757), and the netlists written from both routed
+databases needed no renaming for the readers.
+
+The routing stage's SPEF of the bank is the same as the one the sign-off
+command extracts from ``final.odb`` (``parasitics/SS.spef``) apart from its
+date, so the flat run times the bank on sign-off's own parasitics. The
+sign-off command gave this bank SIGNOFF PASS, with +39.6 ps of setup slack
+and +1.7 ps of hold slack.
+
+.. list-table:: Flat timing of the routed levels
+   :header-rows: 1
+
+   * - corner
+     - worst slack (ps)
+     - worst endpoint
+     - ``core_clk`` skew (ps)
+     - earliest and latest clock arrival (ps)
+   * - slow, setup
+     - +8.3
+     - ``snp_addr[0]`` at the top
+     - 81.5
+     - 584.6 in ``u_bank3``, 666.1 in ``u_bank1``
+   * - fast, hold
+     - +1.7
+     - ``res_sharers[14]`` in every bank
+     - 74.1
+     - 359.7 at the top, 433.8 in ``u_bank1``
+
+The flat design has 108,640 instances without fill and tap cells and 22,846
+``core_clk`` flip-flops, 19,032 of them in the banks. Both corners took 365 s
+together, with at most 2.5 GB. The worst setup slack is the top's own (+8.3
+ps, as at its ECO stage and in the sign-off command's slow corner), and the
+worst hold slack is the bank's own (+1.7 ps, as in the bank's sign-off), so
+the hold margin inside the bank did not shrink in the flat run. The skew
+spans the banks, from ``u_bank3`` to ``u_bank1`` at the slow corner.
+
+The ``core_clk`` port budgets were taken against a mean arrival of 617.5 ps
+at the slow corner and 388.8 ps at the fast one. The sign-off command's
+timing of the top put its reference register at 615.6 ps and 373.7 ps, so at
+the fast corner the flat budgets sit about 15 ps later than sign-off's,
+because the banks' flip-flops are in the mean.
+
+Before the top was routed, the flat timing was tried with ``make
+flat-timing-top-estimated`` on the routed bank under the top's clock-stage
+database of a development run (``build/top_dev/routed/wsf_top/clock.odb``).
+On those placement estimates the slow corner missed setup by 24.9 ps at the
+top's ``mesh_req_ready`` and ``ready`` flip-flops (exit 1), and the fast
+corner gave +1.7 ps of hold and 64.2 ps of skew. The floorplan check also
+passed on that database.
+
+The new and changed checks were seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - ``excluded-routed-wsf_bank``
+     - ``tests/cases/excluded_netlist.v`` as the netlist and a database
+       linked from it
+     - one ``AOI31xp67_ASAP7_75t_R`` in each, exit 1
+   * - ``slvt-routed-wsf_bank``
+     - a database linked from ``tests/cases/slvt_netlist.v``
+     - 42.86% SLVT, exit 1
+   * - ``check-floorplan-routed-wsf_bank``
+     - ``final.odb`` with the westmost array turned from ``MY`` to ``R0``
+     - keep-outs and macro orientation fail, exit 1
+   * - every routed check of the top
+     - no top database yet
+     - exit 2
+   * - ``scripts/flat_timing.tcl``
+     - ``tests/cases/wsf_top_func_unknown_port.sdc``, which sources the
+       top's SDC by a relative path and constrains a port that does not
+       exist
+     - the SDC read from the root, then exit 2 on ``port
+       'mesh_req_priority' not found``
+
+``make signoff`` itself has not been run to its end. Its script was run on
+the built tree with every stage stamp held by ``make -o``, so that no stage
+could start, and with the sign-off command limited to its lock check. Every
+own check passed, the two PARTIAL verdicts failed the run, and it exited 1
+after 19 minutes:
+
+.. code-block:: text
+
+   check        level      result   figure
+   build        all        PASS     library and netlists
+   build        wsf_bank   PASS     final.odb, final.v, route.spef, final.gds, views
+   build        wsf_top    PASS     eco.odb, eco.v, eco.spef, final.gds
+   signoff      wsf_bank   PARTIAL  27 pass, 7 n/a
+   signoff      wsf_top    PARTIAL  no report (FileNotFoundError)
+   excluded     wsf_bank   PASS     0 of 224519 in final.odb, 0 of 224519 in final.v
+   slvt         wsf_bank   PASS     0.02% of the standard cells
+   floorplan    wsf_bank   PASS     utilization 54.0%, 58.3% routed
+   scan_shift   wsf_bank   PASS     4 chains shifted, 4758 flops
+   excluded     wsf_top    PASS     0 of 494780 in eco.odb, 0 of 494780 in eco.v
+   slvt         wsf_top    PASS     0.43% of the standard cells
+   floorplan    wsf_top    PASS     utilization 81.4% routed, banks as macros, plain channels 10.01 and 10.01 um
+   scan_shift   wsf_top    PASS     3 chains shifted, 3867 flops, 16 traced through the banks
+   flat_timing  hierarchy  PASS     setup 8.3 ps, hold 1.7 ps, core_clk skew 81.5/74.1 ps
+   xcheck       rtl        PASS     1422 core_clk and 126 reg_clk cycles
+
+   make signoff: FAIL
+
+The sign-off figures come from the reports in ``build/signoff``, which the
+lock checks did not write.
+
+Results on the placed databases
+-------------------------------
 
 The scripts were run on the working tree of commit ``eeb61f9``. The bank
 databases are ``build/wsf_bank/place.odb`` of the run record "Bank placement
@@ -242,9 +545,5 @@ place of the bank's (32,030 drivers without parasitics).
 Not yet run
 -----------
 
-- Flat timing on routed netlists with extracted SPEF, and a measured skew.
-  The top had no clock tree and neither level had routed parasitics. The
-  flow has no routing stage of the top yet, so ``make flat-timing`` stops at
-  the missing ``build/wsf_top/final.v``.
-- The scan shift on routed databases of either level, and on a top with its
-  clock tree.
+- ``make signoff`` from a clean checkout to its end, with the full sign-off
+  runs.

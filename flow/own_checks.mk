@@ -26,13 +26,41 @@ $(foreach level,wsf_bank wsf_top,$(eval $(call wsf_scan_shift,$(level))))
 .PHONY: scan-shift
 scan-shift: scan-shift-wsf_bank scan-shift-wsf_top
 
+# ROUTED RESULTS
+# The database and netlist that sign-off reads: the bank's routing stage
+# output and the top's ECO stage output. Both hold every cell that the tree,
+# repair, hold fixing, taps and fill added. The floorplan check reads the
+# synthesized netlist beside the database.
+WSF_ROUTED_DB_wsf_bank ?= build/wsf_bank/final.odb
+WSF_ROUTED_NETLIST_wsf_bank ?= build/wsf_bank/final.v
+WSF_ROUTED_DB_wsf_top ?= build/wsf_top/eco.odb
+WSF_ROUTED_NETLIST_wsf_top ?= build/wsf_top/eco.v
+
+define wsf_routed_checks
+.PHONY: excluded-routed-$(1) slvt-routed-$(1) check-floorplan-routed-$(1) scan-shift-routed-$(1)
+excluded-routed-$(1): $$(WSF_ROUTED_DB_$(1)) $$(WSF_ROUTED_NETLIST_$(1)) scripts/count_excluded.py $(WSF_REMOVED_CELLS)
+	$(PYTHON) scripts/count_excluded.py --list $(WSF_REMOVED_CELLS) $$(WSF_ROUTED_DB_$(1)) $$(WSF_ROUTED_NETLIST_$(1))
+
+slvt-routed-$(1): $$(WSF_ROUTED_DB_$(1)) scripts/slvt_share.py
+	$(PYTHON) scripts/slvt_share.py --limit $(WSF_SLVT_LIMIT) $$(WSF_ROUTED_DB_$(1))
+
+check-floorplan-routed-$(1): $$(WSF_ROUTED_DB_$(1)) scripts/check_floorplan.py
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(1) $$(WSF_ROUTED_DB_$(1))
+
+scan-shift-routed-$(1): $$(WSF_ROUTED_DB_$(1)) $(WSF_SCAN_FILES)
+	WSF_BANK_VIEWS=$(WSF_CHECK_BANK_VIEWS) scripts/scan_shift.sh $(1) $$(WSF_ROUTED_DB_$(1)) \
+	  $(WSF_OWN_CHECKS)/scan_routed_$(1)
+endef
+
+$(foreach level,wsf_bank wsf_top,$(eval $(call wsf_routed_checks,$(level))))
+
 # FLAT TIMING
-# Both levels' netlists and parasitics, the bank's under each of its four
-# instances, with setup at the slow corner and hold at the fast one, each
-# corner in a run of its own.
-WSF_FLAT_TOP_NETLIST ?= build/wsf_top/final.v
+# Both levels' netlists and parasitics as sign-off reads them, the bank's
+# under each of its four instances, with setup at the slow corner and hold
+# at the fast one, each corner in a run of its own.
+WSF_FLAT_TOP_NETLIST ?= build/wsf_top/eco.v
 WSF_FLAT_BANK_NETLIST ?= build/wsf_bank/final.v
-WSF_FLAT_TOP_SPEF ?= build/wsf_top/route.spef
+WSF_FLAT_TOP_SPEF ?= build/wsf_top/eco.spef
 WSF_FLAT_BANK_SPEF ?= build/wsf_bank/route.spef
 WSF_FLAT_SKEW_LIMIT ?= 100
 WSF_FLAT_CLOCKS ?= propagated
@@ -84,3 +112,16 @@ flat-timing-estimated: scripts/flat_timing.tcl $(WSF_FLAT_BANK_DB) $(WSF_FLAT_TO
 	  tail -1 $(WSF_FLAT_ESTIMATES)/$$level.log; \
 	done
 	$(call wsf_flat_corners,$(WSF_FLAT_ESTIMATES)/wsf_top.v,$(WSF_FLAT_ESTIMATES)/wsf_bank.v,$(WSF_FLAT_ESTIMATES)/wsf_top.spef,$(WSF_FLAT_ESTIMATES)/wsf_bank.spef,estimated)
+
+# ROUTED BANK UNDER AN UNROUTED TOP
+# The routed bank's netlist and SPEF with the top's netlist and placement
+# estimates from WSF_FLAT_TOP_DB, while the top is not yet routed.
+.PHONY: flat-timing-top-estimated
+flat-timing-top-estimated: scripts/flat_timing.tcl $(WSF_FLAT_TOP_DB) $(WSF_FLAT_BANK_NETLIST) $(WSF_FLAT_BANK_SPEF)
+	@mkdir -p $(WSF_FLAT_ESTIMATES)
+	@WSF_FLAT_ESTIMATE_DB=$(WSF_FLAT_TOP_DB) WSF_FLAT_ESTIMATE_OUT=$(WSF_FLAT_ESTIMATES)/wsf_top \
+	  WSF_BANK_VIEWS=$(WSF_CHECK_BANK_VIEWS) \
+	  openroad -no_init -no_splash -exit scripts/flat_timing.tcl > $(WSF_FLAT_ESTIMATES)/wsf_top.log 2>&1 \
+	  || { tail -5 $(WSF_FLAT_ESTIMATES)/wsf_top.log; exit 2; }
+	@tail -1 $(WSF_FLAT_ESTIMATES)/wsf_top.log
+	$(call wsf_flat_corners,$(WSF_FLAT_ESTIMATES)/wsf_top.v,$(WSF_FLAT_BANK_NETLIST),$(WSF_FLAT_ESTIMATES)/wsf_top.spef,$(WSF_FLAT_BANK_SPEF),mixed)

@@ -1,4 +1,4 @@
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 WSF_OPENROAD := openroad -no_init -no_splash -exit
 WSF_FLOW_COMMON := $(addprefix flow/common/,library.tcl parasitics.tcl scan.tcl stage.tcl)
 WSF_BANK_ABSTRACT_STAGE ?= route

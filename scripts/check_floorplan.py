@@ -134,6 +134,12 @@ def scan_successors(net):
     return found
 
 
+def physical_only(master):
+    """Fill, tap, end-cap and decap cells, which hold no logic."""
+    kind = master.getType()
+    return kind in ("CORE_SPACER", "CORE_WELLTAP") or kind.startswith("ENDCAP") or master.getName().startswith("DECAP")
+
+
 # CHECKS
 def check_utilization(report, level, block, dbu):
     core = block.getCoreArea()
@@ -147,7 +153,7 @@ def check_utilization(report, level, block, dbu):
         area = masters[master.getName()]
         if master.isBlock():
             macro_area += area
-        elif not master.isFiller():
+        elif not physical_only(master):
             placed_area += area
     placed = 100.0 * (placed_area + macro_area) / core_area
 
@@ -175,9 +181,11 @@ def check_utilization(report, level, block, dbu):
     if level == "wsf_bank":
         report.check(abs(sized - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
                      f"{sized:.1f}% from the synthesized {counted} cells and the macros over the "
-                     f"{core_area:.0f} um2 core (target {TARGET_UTILIZATION}%); {placed:.1f}% placed")
+                     f"{core_area:.0f} um2 core (target {TARGET_UTILIZATION}%); {placed:.1f}% placed, "
+                     f"without fill and tap cells")
     else:
-        print(f"info utilization: {placed:.1f}% placed, {sized:.1f}% synthesized, banks counted as macros")
+        print(f"info utilization: {placed:.1f}% placed without fill and tap cells, {sized:.1f}% synthesized, "
+              f"banks counted as macros")
 
 
 def check_keep_outs(report, block, dbu, settings):
@@ -451,18 +459,18 @@ def main():
     level, path = sys.argv[1], sys.argv[2]
     if not os.path.isfile(path):
         print(f"FAIL input: {path} does not exist")
-        return 1
+        return 2
     settings = read_settings(level)
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     chip = db.getChip()
     if chip is None or chip.getBlock() is None:
         print(f"FAIL input: {path} holds no design")
-        return 1
+        return 2
     block = chip.getBlock()
     if block.getName() != level:
         print(f"FAIL input: {path} holds {block.getName()}, not {level}")
-        return 1
+        return 2
     dbu = block.getDbUnitsPerMicron()
     unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
     if unplaced:
@@ -497,6 +505,6 @@ if __name__ == "__main__":
         status = main()
     except Exception as error:  # a check that cannot run fails
         print(f"FAIL input: {type(error).__name__}: {error}")
-        status = 1
+        status = 2
     sys.stdout.flush()
     os._exit(status)

@@ -65,10 +65,10 @@ set corner [setting WSF_FLAT_CORNER ""]
 if {$corner ni {slow fast}} {
   fail "WSF_FLAT_CORNER must be slow or fast" 2
 }
-set top_netlist [require_file [setting WSF_FLAT_TOP_NETLIST [file join $build_root wsf_top final.v]]]
+set top_netlist [require_file [setting WSF_FLAT_TOP_NETLIST [file join $build_root wsf_top eco.v]]]
 set bank_netlist [require_file [setting WSF_FLAT_BANK_NETLIST [file join $build_root wsf_bank final.v]]]
 set top_spef [require_file [string map [list CORNER $corner] \
-  [setting WSF_FLAT_TOP_SPEF [file join $build_root wsf_top route.spef]]]]
+  [setting WSF_FLAT_TOP_SPEF [file join $build_root wsf_top eco.spef]]]]
 set bank_spef [require_file [string map [list CORNER $corner] \
   [setting WSF_FLAT_BANK_SPEF [file join $build_root wsf_bank route.spef]]]]
 set sdc [require_file [setting WSF_FLAT_SDC [file join $project_root constraints wsf_top_func.sdc]]]
@@ -90,6 +90,8 @@ puts "  bank SPEF     $bank_spef"
 puts "  constraints   $sdc"
 if {$parasitics eq "estimated"} {
   puts "  parasitics    placement estimates, not extracted: every figure below is an estimate"
+} elseif {$parasitics eq "mixed"} {
+  puts "  parasitics    the bank's extracted, the top's placement estimates: every figure below is an estimate"
 } else {
   puts "  parasitics    $parasitics"
 }
@@ -109,7 +111,11 @@ if {[catch {
   if {[llength $banks] != 4} {
     fail "expected four wsf_bank instances in the top, found [llength $banks]" 2
   }
+  # Fill and tap cells have no timing view and are left out of the count.
   set instances [llength [get_cells -hierarchical *]]
+  foreach physical {FILLER* TAPCELL* DECAP*} {
+    incr instances -[llength [get_cells -hierarchical -filter "ref_name =~ $physical" *]]
+  }
   puts "  instances     $instances, banks $banks"
 
   # PARASITICS
@@ -134,10 +140,45 @@ if {[catch {
   }
 
   # CONSTRAINTS
-  # The top's functional constraints. The bank's own constraints derate its
-  # arrays, which have a typical view only, so the same derate is set here.
+  # The top's functional constraints, read as sign-off reads them: from the
+  # project's root, after the parasitics and with ::clock_tree_built set, so
+  # that the port budgets are taken against the propagated mean arrival.
+  # With no database sta cannot tell macros from registers, so that mean
+  # also takes in the banks' flip-flops and the arrays' clock pins.
   set ::clock_tree_built [expr {$clocks eq "propagated"}]
-  read_sdc $sdc
+  set run_dir [pwd]
+  cd $project_root
+  sta::redirect_string_begin
+  set sdc_failed [catch {source $sdc} sdc_error]
+  set sdc_messages [sta::redirect_string_end]
+  cd $run_dir
+  puts -nonewline $sdc_messages
+  if {$sdc_failed} {
+    fail "cannot read $sdc: $sdc_error" 2
+  }
+
+  # A constraint that matches nothing is only a warning in the timer.
+  if {[regexp -line {^Warning.* not found\.?$} $sdc_messages unmatched]} {
+    fail "the constraints name an object that the netlist does not hold: $unmatched" 2
+  }
+  if {$clocks eq "propagated"} {
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+      }
+    }
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    puts [format "  budgets       %s ports against %s, mean arrival %.1f ps" $clock $pin \
+      [mean_clock_arrival $clock]]
+  }
+
+  # The bank's own constraints derate its arrays, which have a typical view
+  # only, so the same derate is set here.
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 

@@ -82,7 +82,7 @@ Other targets:
 | `make model` | both Murphi models (needs `rumur`; outside CI) |
 | `make xcheck` | four-state Icarus run of the RTL |
 
-A stage runs again only when the content of its inputs changes. `NUM_THREADS` (default 4) pins
+A stage runs again only when the content of its inputs changes. `NUM_THREADS` (default 8) pins
 the thread count of the flow.
 
 ## Tools
