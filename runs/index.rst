@@ -98,3 +98,13 @@ models are estimates.
      - 0
      - 9,290 um2, 59%
      - ``bank_route_2.rst``
+   * - wsf_top clock tree, routing, fill and GDS, first full sign-off run
+     - ``4d166fd``, ``f684e24``
+     - GDS, ``SIGNOFF FAIL`` (structure, crossings, IR drop, slew)
+     - 0 (+8.3)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 86,093 um2 die
+     - ``top_route.rst``
