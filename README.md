@@ -7,35 +7,41 @@ recalls lines from the cores when a set runs out of ways. It is hardened on ASAP
 four 256x128 SRAMs each) and a top (`wsf_top`: ingress, merge, a 128-entry recall queue in two
 128x64 register files, registers).
 
-![wsf_top placed: four banks, the centre column and the north channel](runs/wsf_top_place.png)
+![wsf_top routed: four banks, the centre column and the north channel](runs/wsf_top_route.png)
 
-The picture is the placement density of `wsf_top` (656 x 131 um) from the run on the RTL of
-commit `2ff5eb1` recorded in `runs/top_place.rst`; its congestion map after global route is
-`runs/wsf_top_congestion.png`.
+The picture is the routed `wsf_top` (656.10 x 131.22 um), wires of M3 to M6 drawn from its GDS,
+with the banks as black boxes, from the run recorded in `runs/top_route.rst` (flow of `4d166fd`
+to `f684e24`). The routed bank is `runs/wsf_bank_route.png` (`runs/bank_route_2.rst`).
 
-**Status: not signed off.** The RTL, testbench, models, constraints and the flow through
-placement are in place at both levels. Clock trees, routing, GDS and the full `signoff` runs are
-not finished; nothing here has given SIGNOFF PASS.
+**Status: the bank is signed off, the top is not.** `signoff run signoff/wsf_bank.toml` gave
+SIGNOFF PASS on the routed bank. The first full `signoff run signoff/wsf_top.toml` on the routed
+top gave SIGNOFF FAIL with 25 checks passed; its two remaining misses stand in `signoff/pending`.
+The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/` has changed since.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 998 | 1000.0 | testbench `workload`, `6778e77` |
-| lookup latency without contention | at most 12 cycles | 11 | testbench `latency`, `6778e77` |
+| sustained requests per 1,000 cycles | at least 998 | 1000.0 | sign-off run of the top, `f684e24` |
+| lookup latency without contention | at most 12 cycles | 11 | sign-off run of the top, `f684e24` |
 | hot line, one set | one request in 6 cycles (stated) | 166.7 per 1,000 | testbench `hotline`, `6778e77` |
-| bank size | about 24,000 cells | 17,163 cells at 8 ways | first synthesis, `0502f2b` |
-| top size | about 15,000 cells | 11,215 cells | first synthesis, `0502f2b` |
-| bank placed slack, slow corner | within about 5% of 909 ps | +87.7 ps | `runs/bank_place.rst`, CI run of `b06aeb8` |
-| top placed slack, slow corner | within about 5% of 909 ps | +9.7 ps, +1.2 ps after global route (no overflow) | `runs/top_place.rst`, RTL of `2ff5eb1` |
-| partition utilization | 54% | 54.0% sized, 55.2% placed | `runs/bank_place.rst`, `b06aeb8` |
-| excluded cells | 0 | 0 in both netlists and the placed bank | CI run of `b06aeb8` |
-| SLVT share | at most 28% per level | 0.0% bank placed, 0.12% top after global route | CI run of `b06aeb8`, `runs/top_place.rst` |
-| core-domain skew | 100 ps across the hierarchy | bank alone 50.6 ps routed; across the hierarchy not measured | `runs/bank_route.rst`, `ce9bef3` |
-| bank routed, first pass | no setup or hold miss, no DRC marker | setup -38.7 ps (2 endpoints), hold +0.2 ps, 0 router markers | `runs/bank_route.rst`, `ce9bef3` |
-| setup and hold with parasitics, DRC, LVS, IR drop | as the specification's limits | not run | open |
+| bank size | about 24,000 cells | 17,294 cells synthesized | sign-off of the bank, `4d166fd` |
+| top size | about 15,000 cells | 11,318 cells synthesized | sign-off run of the top, `f684e24` |
+| bank timing, 909 ps | no setup or hold miss | setup +39.6 ps, hold +1.7 ps (SIGNOFF PASS) | `runs/bank_route_2.rst`, `4d166fd` |
+| top timing, 909 ps | no setup or hold miss | setup +8.3 ps, hold +4.4 ps (bank by its views) | `runs/top_route.rst`, `f684e24` |
+| flat timing across the hierarchy | no setup or hold miss | setup +8.3 ps, hold +1.7 ps | `make flat-timing`, `35653e2` |
+| core-domain skew across the hierarchy | at most 100 ps | 81.5 ps slow, 74.1 ps fast | `make flat-timing`, `35653e2` |
+| slew at the top | at most 320 ps | 72 pins over, worst 476 ps | `runs/top_route.rst`; open |
+| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank passes; top 2.06% VDD, 2.01% VSS | sign-off runs; top open |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels | sign-off runs |
+| partition utilization | 54% | 54.0% synthesized, 58.3% routed | `make check-floorplan-routed-wsf_bank`, `35653e2` |
+| plain channel widths | at most 12 um | 10.01 and 10.01 um | `make check-floorplan-routed-wsf_top`, `35653e2` |
+| excluded cells | 0 | 0 in every netlist and routed database | `make signoff` checks, `35653e2` |
+| SLVT share | at most 28% per level | 0.02% bank, 0.43% top | `make signoff` checks, `35653e2` |
+| die outline | from 54% bank utilization | 656.10 x 131.22 um, 86,093 um2 | `runs/top_route.rst` |
 
-Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
+Figures that rest on the kit's typical-only SRAM and register-file models are estimates. The
+top's figures are from its routed database before the ECO stage repaired slew.
 
 ## What is closed and what is open
 
@@ -44,20 +50,25 @@ Closed:
   review table (`doc/design_review.rst`), the integration notes and the library note.
 - Two Murphi models (`make model`), both passing in under five minutes. Their findings are in
   `doc/models.rst` and the interface's rules for the mesh side.
-- Full-size RTL of both levels, the reference model and an eleven-run self-checking testbench.
-- The restricted library built at build time, with its list of removed cells, and the
-  excluded-cell, SLVT, four-state, stage, floorplan and scan-shift checks (`doc/own_checks.rst`).
-  The flat-timing script runs end to end on placed databases with estimated parasitics.
-- Placement of both levels on their designed floorplans within the timing target.
+- Full-size RTL of both levels, frozen at `2ff5eb1`, the reference model and an eleven-run
+  self-checking testbench. Coverage is 100% of lines at both levels and 100% and 99.5% of
+  branches; mutants 30 of 30 and 20 of 20 in the bank, 30 of 30 and 18 of 20 at the top.
+- Both levels placed, clocked, routed with no router marker, filled and streamed to GDS, with
+  the bank's LEF and one Liberty view per corner, each written in a session of its own.
+- The bank: SIGNOFF PASS (`runs/bank_route_2.rst`).
+- The project's own checks on the routed results (`doc/own_checks.rst`): scan shift through
+  every chain, four-state run, flat timing and skew across the hierarchy, restricted list,
+  SLVT share, utilization, channel widths and pin edges, all passing. `make signoff` runs them
+  after rebuilding both levels and running `signoff` on each.
 
-Open:
-- The bank has a first routed pass (`runs/bank_route.rst`): 0 router markers and hold met, but
-  two SEL endpoints miss setup by up to 38.7 ps, and its GDS and views were not yet judged.
-- The top's `core_clk` spine has not converged, so the top has no tree or routing yet. Skew
-  across the hierarchy (target 100 ps) is not measured.
-- Every `signoff` check beyond lock, design, bench, coverage and mutants and the early runs;
-  `make signoff` does not exist yet, and `signoff/pending` has no measured rows.
-- The RTL is not frozen.
+Open (`signoff/pending`):
+- Top slew: 72 pins over 320 ps on the nets from the outer banks to the merge. The ECO stage
+  now repairs slew on the extracted wires; its run on this database has not yet been judged.
+- Top IR drop: 2.06% against the top's 2.0% share, at the centre of bank 1. The M7 straps over
+  the banks need half their 10.8 um pitch, which means routing the top again.
+- The top's detailed route takes 2.5 hours, because the hold buffers of its tree crowd the
+  north half of the centre column (`runs/top_route.rst`).
+- The routed netlists still hold fill and tap cells.
 - The scan stitcher recognizes a synchronizer's first stage only through buffers and
   inverters; today's chains avoid both synchronizers, which the scan-shift script checks.
 
@@ -75,7 +86,8 @@ Other targets:
 
 | command | what it does |
 |---|---|
-| `make` | library, synthesis and placement of both levels, with pictures |
+| `make` | every result: both levels to GDS, the bank's views and the pictures |
+| `make signoff` | rebuilds both levels, runs `signoff` on each and the own checks (outside CI) |
 | `make lib` | the restricted Liberty and LEF in `build/lib` |
 | `make synth-wsf_bank`, `make synth-wsf_top` | synthesis of one level |
 | `make place-wsf_bank`, `make place-wsf_top` | floorplan, power grid and placement |
