@@ -3,8 +3,8 @@ Top clock tree, routing, ECO and first sign-off runs
 
 The first pass of ``wsf_top`` from its synthesized netlist to GDS, with the bank as a black box
 timed by the views of the bank's second routed pass (``bank_route_2.rst``), all at 8 threads.
-The flow scripts are those of ``4d166fd`` for the stages up to routing, and of ``f684e24`` and
-``57ebf1f`` for fill and the ECO stage.
+The flow scripts are those of ``4d166fd`` for the stages up to routing, and of ``f684e24`` for
+fill and the ECO stage.
 
 Clock structure
 ---------------
@@ -138,8 +138,7 @@ The unread inputs are ``reg_wdata[31:8]``, which the interface leaves unused; th
 listed. The 51 crossings are the register handshake (two synchronisers, the access fields held
 for the core side and the read data held for the register side); listed, they pass
 (``signoff run --only crossings,structure``). The slew misses are the long nets from the outer
-banks to the merge entries, which global routing had left within the limit; the ECO stage now
-repairs slew and capacitance too. The IR drop is the top's grid from its M9 pins to the centre
+banks to the merge entries, which global routing had left within the limit. The IR drop is the top's grid from its M9 pins to the centre
 of bank 1, 0.06% over the top's 2% share; its M7 straps over the banks are 10.8 um apart, and
 halving that pitch over the banks is the fix for the next pass, which needs the top routed again.
 
@@ -157,6 +156,30 @@ The rest of the run::
 
 The whole run took 47 min 31 s with 12 cores, of which the deck took most. Setup is +8.3 ps and
 hold +4.4 ps at sign-off, with the bank timed by its views.
+
+ECO for the slew misses
+-----------------------
+
+The ECO stage was extended to repair slew and capacitance on the extracted wires and run on this
+database. Repair found the misses and fixed them in placement, but the detailed router then took
+up far more than the touched nets and stopped on a pin that no repair had touched::
+
+  wsf_top eco: setup 8.3 ps, hold 6.9 ps, 72 slew and 0 capacitance violations, repair needed
+  [INFO RSZ-0034] Found 66 slew violations.
+  [INFO RSZ-0038] Inserted 65 buffers in 65 nets.
+  wsf_top eco: 277 nets touched, 212 wires removed
+  [INFO DRT-0184] Done with 87913 vertical wires in 24 frboxes and 69327 horizontal wires in 5 frboxes.
+  [INFO DRT-0199]   Number of violations = 4147.
+  [INFO DRT-0199]   Number of violations = 649.
+  [ERROR DRT-1231] Pin u_regs.dropped_acks\[13\]$_SDFF_PP0_/D does not have access point
+
+It ran for 1 h 30 min. With no time left for a second round, the ECO stage was returned to the
+setup and hold repair that produced the judged database (``f684e24``), so that ``make`` rebuilds
+exactly what sign-off read, and the slew misses stay open in ``signoff/pending``. The fix we
+expect to hold is earlier in the flow: the bank repairs slew on its global routes with a 30%
+margin and has no slew miss at sign-off, while the top's routing stage repairs with none. An ECO
+round, if still needed, must also remove the wires of the nets around a pin that loses its
+access points, and route again.
 
 What went unchecked
 -------------------

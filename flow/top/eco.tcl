@@ -21,15 +21,11 @@ report_hold $level eco_before
 # global routes to extracted wires reached 38.7 ps.
 set setup_margin 10.0
 set hold_margin 5.0
-proc eco_violations {} {
-  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-  return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-lassign [eco_violations] setup_worst hold_worst slew_pins cap_pins
-set repair [expr {$setup_worst < 0.0 || $hold_worst < 0.0 || $slew_pins > 0 || $cap_pins > 0}]
-puts [format "%s eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, repair %s" \
-  $level $setup_worst $hold_worst $slew_pins $cap_pins [expr {$repair ? "needed" : "not needed"}]]
+set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+set hold_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+set repair [expr {$setup_worst < 0.0 || $hold_worst < 0.0}]
+puts [format "%s eco: setup %.1f ps, hold %.1f ps, repair %s" $level $setup_worst $hold_worst \
+  [expr {$repair ? "needed" : "not needed"}]]
 
 # ROUTER MARKERS
 proc router_markers {report} {
@@ -57,10 +53,6 @@ if {$repair} {
   global_route -start_incremental
   set before [placement_snapshot]
 
-  # The first routed top had 72 pins over the 320 ps slew limit at the slow
-  # corner, on the long nets from the outer banks to the merge entries,
-  # which global routing had left within it.
-  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
   detailed_placement
@@ -116,5 +108,3 @@ write_spef $spef
 read_extracted $spef
 report_stage_timing $level eco
 report_hold $level eco
-lassign [eco_violations] setup_worst hold_worst slew_pins cap_pins
-puts [format "%s eco: after repair %d slew and %d capacitance violations" $level $slew_pins $cap_pins]

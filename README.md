@@ -41,7 +41,7 @@ The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/` has changed si
 | die outline | from 54% bank utilization | 656.10 x 131.22 um, 86,093 um2 | `runs/top_route.rst` |
 
 Figures that rest on the kit's typical-only SRAM and register-file models are estimates. The
-top's figures are from its routed database before the ECO stage repaired slew.
+top's ECO stage repaired nothing on this database, since setup and hold were met.
 
 ## What is closed and what is open
 
@@ -62,8 +62,9 @@ Closed:
   after rebuilding both levels and running `signoff` on each.
 
 Open (`signoff/pending`):
-- Top slew: 72 pins over 320 ps on the nets from the outer banks to the merge. The ECO stage
-  now repairs slew on the extracted wires; its run on this database has not yet been judged.
+- Top slew: 72 pins over 320 ps on the nets from the outer banks to the merge. An ECO round
+  on the routed top stopped on DRT-1231 after 1.5 hours (`runs/top_route.rst`); the routing
+  stage needs the bank's slew margin on its global routes.
 - Top IR drop: 2.06% against the top's 2.0% share, at the centre of bank 1. The M7 straps over
   the banks need half their 10.8 um pitch, which means routing the top again.
 - The top's detailed route takes 2.5 hours, because the hold buffers of its tree crowd the
