@@ -108,3 +108,13 @@ models are estimates.
      - 0
      - 86,093 um2 die
      - ``top_route.rst``
+   * - wsf_top second full sign-off run, crossings and unread bits listed
+     - ``36b5757`` (database of ``f684e24``)
+     - GDS, ``SIGNOFF OPEN`` (IR drop, slew)
+     - 0 (+8.3)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 86,093 um2 die
+     - ``top_route.rst``

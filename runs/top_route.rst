@@ -157,6 +157,24 @@ The rest of the run::
 The whole run took 47 min 31 s with 12 cores, of which the deck took most. Setup is +8.3 ps and
 hold +4.4 ps at sign-off, with the bank timed by its views.
 
+Second sign-off run
+-------------------
+
+``signoff run signoff/wsf_top.toml -j 6`` on the same database and GDS, with the crossings and
+the unread write-data bits listed and the two remaining misses in ``signoff/pending``::
+
+  PASS  structure    7 of 7 items passed, 61 s
+  OPEN  electrical   7 of 13 items passed, 519 s
+  PASS  slack        36 of 36 items passed, 534 s
+  PASS  crossings    5 of 5 items passed, 637 s
+  OPEN  ir           0 of 2 items passed, 1147 s
+  PASS  mutants      2 of 2 items passed, 2592 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN wsf_top (not signed off): 28 passed; open: ir, electrical; not applicable: frozen,
+    antenna, rebuilt, faults
+
+It took 58 min 33 s with 6 cores.
+
 ECO for the slew misses
 -----------------------
 

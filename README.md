@@ -13,9 +13,9 @@ The picture is the routed `wsf_top` (656.10 x 131.22 um), wires of M3 to M6 draw
 with the banks as black boxes, from the run recorded in `runs/top_route.rst` (flow of `4d166fd`
 to `f684e24`). The routed bank is `runs/wsf_bank_route.png` (`runs/bank_route_2.rst`).
 
-**Status: the bank is signed off, the top is not.** `signoff run signoff/wsf_bank.toml` gave
-SIGNOFF PASS on the routed bank. The first full `signoff run signoff/wsf_top.toml` on the routed
-top gave SIGNOFF FAIL with 25 checks passed; its two remaining misses stand in `signoff/pending`.
+**Status: the bank is signed off, the top is open.** `signoff run signoff/wsf_bank.toml` gave
+SIGNOFF PASS on the routed bank. `signoff run signoff/wsf_top.toml` on the routed top gives
+SIGNOFF OPEN: 28 checks pass, and its two misses, slew and IR drop, stand in `signoff/pending`.
 The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/` has changed since.
 
 ## Targets and results
