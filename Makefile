@@ -14,6 +14,7 @@ include flow/pnr.mk
 -include model/model.mk
 include flow/checks.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 ci:
