@@ -135,13 +135,17 @@ reaches the ``scan_out`` port of the same index. The trace fails when:
 - at the top, a bank chain does not enter ``scan_in[k]`` of a bank and come
   back from the same bank's ``scan_out[k]`` to the top's port of its index.
 
-We take a flop as a synchronizer's first stage when a flop of another clock
-is in the combinational fan-in of its ``D`` input and its output reaches the
-``D`` input of exactly one other flop, on its own clock. A register that
-holds its value through a feedback mux reaches itself as well, so the held
-copies of the register access fields do not count. In the top's netlist the
-rule finds exactly ``u_regs.u_request_sync.stage1`` and
-``u_reg_port.u_ack_sync.stage1``.
+A synchronizer's first stage is found by name. Synthesis lists the path of
+every ``wsf_sync`` instance beside its netlist (``synchronizers.txt``), and a
+scan flop named ``<path>.stage1`` is that wrapper's first stage. A listed
+wrapper that matches no scan flop stops the trace, because a renamed register
+would otherwise leave the check unseen. The top lists
+``u_regs.u_request_sync`` and ``u_reg_port.u_ack_sync``, and the bank lists
+none. The placement stages stitch the chains from the same list, and
+``make scan-stitch`` runs the stitcher on a small netlist in
+``tests/cases`` with two reset-gated synchronizers. There it must move a
+plain flop to the end of a chain that would end on their first stages, and
+refuse a chain of first stages alone and a listed wrapper without a flop.
 
 The chains are then shifted in Icarus. The cell models are written by Yosys
 (``read_liberty``) from the restricted slow Liberty files, the clock gates

@@ -16,7 +16,7 @@ WSF_SCAN_FILES := scripts/scan_shift.sh scripts/scan_chains.py tests/scan/scan_s
 
 define wsf_scan_shift
 .PHONY: scan-shift-$(1)
-scan-shift-$(1): $$(WSF_SCAN_INPUT_$(1)) $(WSF_SCAN_FILES)
+scan-shift-$(1): $$(WSF_SCAN_INPUT_$(1)) build/$(1)/synchronizers.txt $(WSF_SCAN_FILES)
 	WSF_BANK_VIEWS=$(WSF_CHECK_BANK_VIEWS) scripts/scan_shift.sh $(1) $$(WSF_SCAN_INPUT_$(1)) \
 	  $(WSF_OWN_CHECKS)/scan_$(1)
 endef
@@ -25,6 +25,30 @@ $(foreach level,wsf_bank wsf_top,$(eval $(call wsf_scan_shift,$(level))))
 
 .PHONY: scan-shift
 scan-shift: scan-shift-wsf_bank scan-shift-wsf_top
+
+# SCAN STITCH
+# The stitcher runs on a small netlist with two reset-gated synchronizers. It
+# must move a plain flop to the end of a chain that would end on their first
+# stages, and refuse a chain of first stages alone and a listed wrapper
+# that matches no flop.
+WSF_STITCH_FILES := tests/scan/stitch_sync.tcl flow/common/scan.tcl \
+  $(addprefix tests/cases/,scan_sync_netlist.v scan_sync_placement.txt scan_sync_wrappers.txt scan_sync_wrappers_lost.txt)
+
+.PHONY: scan-stitch
+scan-stitch: $(WSF_STITCH_FILES)
+	@mkdir -p $(WSF_OWN_CHECKS)/scan_stitch
+	@status=0; \
+	for case in tail only lost; do \
+	  log=$(WSF_OWN_CHECKS)/scan_stitch/$$case.log; \
+	  STITCH_CASE=$$case $(WSF_OPENROAD) tests/scan/stitch_sync.tcl > $$log 2>&1; \
+	  result=$$?; \
+	  grep "^chain\|^STITCH SYNC" $$log; \
+	  if [ $$result -ne 0 ] || ! grep -q "^STITCH SYNC PASS" $$log; then \
+	    echo "STITCH SYNC FAIL: $$case (exit $$result), see $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # ROUTED RESULTS
 # The database and netlist that sign-off reads: the bank's routing stage
@@ -47,7 +71,7 @@ slvt-routed-$(1): $$(WSF_ROUTED_DB_$(1)) scripts/slvt_share.py
 check-floorplan-routed-$(1): $$(WSF_ROUTED_DB_$(1)) scripts/check_floorplan.py
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(1) $$(WSF_ROUTED_DB_$(1))
 
-scan-shift-routed-$(1): $$(WSF_ROUTED_DB_$(1)) $(WSF_SCAN_FILES)
+scan-shift-routed-$(1): $$(WSF_ROUTED_DB_$(1)) build/$(1)/synchronizers.txt $(WSF_SCAN_FILES)
 	WSF_BANK_VIEWS=$(WSF_CHECK_BANK_VIEWS) scripts/scan_shift.sh $(1) $$(WSF_ROUTED_DB_$(1)) \
 	  $(WSF_OWN_CHECKS)/scan_routed_$(1)
 endef

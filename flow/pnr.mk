@@ -36,7 +36,7 @@ endef
 # BANK
 $(eval $(call wsf_stage,wsf_bank,floorplan,build/wsf_bank/synth.v constraints/wsf_bank_func.sdc))
 $(eval $(call wsf_stage,wsf_bank,power,build/wsf_bank/floorplan.odb))
-$(eval $(call wsf_stage,wsf_bank,place,build/wsf_bank/power.odb constraints/wsf_bank_func.sdc))
+$(eval $(call wsf_stage,wsf_bank,place,build/wsf_bank/power.odb build/wsf_bank/synchronizers.txt constraints/wsf_bank_func.sdc))
 $(eval $(call wsf_stage,wsf_bank,clock,build/wsf_bank/place.odb constraints/wsf_bank_func.sdc flow/common/clock.tcl))
 $(eval $(call wsf_stage,wsf_bank,route,build/wsf_bank/clock.odb constraints/wsf_bank_func.sdc flow/common/clock.tcl))
 
@@ -113,7 +113,7 @@ build/wsf_bank/views.sha256: $(WSF_BANK_VIEW_INPUTS) $(WSF_LIB_STAMP) wsf-always
 # TOP
 $(eval $(call wsf_stage,wsf_top,floorplan,build/wsf_top/synth.v constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
 $(eval $(call wsf_stage,wsf_top,power,build/wsf_top/floorplan.odb))
-$(eval $(call wsf_stage,wsf_top,place,build/wsf_top/power.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
+$(eval $(call wsf_stage,wsf_top,place,build/wsf_top/power.odb build/wsf_top/synchronizers.txt constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
 $(eval $(call wsf_stage,wsf_top,global_route,build/wsf_top/place.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
 $(eval $(call wsf_stage,wsf_top,clock,build/wsf_top/global_route.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
 $(eval $(call wsf_stage,wsf_top,route,build/wsf_top/clock.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))

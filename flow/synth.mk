@@ -17,19 +17,19 @@ WSF_BLACKBOXES_wsf_top := wsf_bank
 
 # SYNTHESIS
 # Each level has a stamp with the hashes of its inputs and settings. Yosys runs when the stamp would change or the
-# netlist is missing, and the netlist stands only when it holds no excluded cell.
+# netlist or the list of synchronizer paths is missing, and the netlist stands only when it holds no excluded cell.
 define wsf_synth_level
 .PHONY: synth-$(1)
 synth-$(1): build/$(1)/synth.sha256
 
-build/$(1)/synth.v: build/$(1)/synth.sha256 ;
+build/$(1)/synth.v build/$(1)/synchronizers.txt: build/$(1)/synth.sha256 ;
 
 build/$(1)/synth.sha256: $(WSF_LIB_STAMP) wsf-always
 	@mkdir -p $$(@D)
 	@{ sha256sum flow/synth/synth.tcl scripts/count_excluded.py $(WSF_REMOVED_CELLS) $(WSF_LIB_STAMP) \
 	    $$(WSF_RTL_$(1)) $(WSF_MACRO_LIBS); \
 	  echo "$$(WSF_PARAMS_$(1)) / $$(WSF_SYNTH_VT) / $$(WSF_SYNTH_DONT_USE) / $(WSF_CORE_PERIOD_PS)"; } > $$@.new
-	@if cmp -s $$@.new $$@ && [ -f build/$(1)/synth.v ]; then \
+	@if cmp -s $$@.new $$@ && [ -f build/$(1)/synth.v ] && [ -f build/$(1)/synchronizers.txt ]; then \
 	  rm $$@.new; \
 	else \
 	  echo "synthesizing $(1)"; \

@@ -144,67 +144,6 @@ class Netlist:
                 return f"{self.cells[cell]['type']} {cell}"
         return "a loop"
 
-    def register_sources(self, bit):
-        """Registers in the combinational fan-in of a net."""
-        sources = set()
-        pending = [bit]
-        seen = set()
-        while pending:
-            net = pending.pop()
-            if net in seen or isinstance(net, str):
-                continue
-            seen.add(net)
-            driver = self.drivers.get(net)
-            if driver is None or driver[0] == "port":
-                continue
-            cell = driver[0]
-            kind = self.kind(cell)
-            if kind in ("scan", "register"):
-                sources.add(cell)
-            elif kind in ("logic", "buffer", "inverter"):
-                for pin, bits in self.cells[cell]["connections"].items():
-                    if self.cells[cell]["port_directions"][pin] == "input":
-                        pending.extend(bits)
-        return sources
-
-    def register_loads(self, bit):
-        """Registers whose D input is in the combinational fan-out of a net."""
-        loads = set()
-        pending = [bit]
-        seen = set()
-        while pending:
-            net = pending.pop()
-            if net in seen or isinstance(net, str):
-                continue
-            seen.add(net)
-            for cell, pin in self.loads.get(net, []):
-                if cell == "port":
-                    continue
-                kind = self.kind(cell)
-                if kind in ("scan", "register") and pin == "D":
-                    loads.add(cell)
-                elif kind in ("logic", "buffer", "inverter"):
-                    for out_pin, bits in self.cells[cell]["connections"].items():
-                        if self.cells[cell]["port_directions"][out_pin] == "output":
-                            pending.extend(bits)
-        return loads
-
-    def synchronizer_first_stage(self, name, clocks):
-        """A register that takes data from another clock and feeds exactly one register, on its own clock."""
-        own = clocks[name]
-        foreign = [source for source in self.register_sources(self.pin(name, "D"))
-                   if clocks.get(source, own) != own]
-        if not foreign:
-            return None
-        output, _ = self.flop_output(name)
-        loads = self.register_loads(output)
-        if len(loads) != 1:
-            return None
-        load = next(iter(loads))
-        if load == name or clocks.get(load) != own:
-            return None
-        return f"takes {foreign[0]} on {clocks[foreign[0]]} and feeds only {load}"
-
 
 def trace_chain(netlist, index, members):
     """Collects the flops of the chain from scan_in[index] and returns its inversion from scan_in to scan_out."""
@@ -254,6 +193,28 @@ def trace_through(netlist, index):
         found = ", ".join(f"{name}/{pin}" if name != "port" else pin for name, pin, _ in back) or "nothing"
         raise ChainError(f"{block}/{out_pin} reaches {found}, not scan_out[{index}]")
     return block, pin
+
+
+def first_stages(netlist, path):
+    """Scan flops that are the first stage of a wrapper listed in path, by name, with the wrapper of each."""
+    try:
+        with open(path, encoding="utf-8") as stream:
+            wrappers = [line.strip() for line in stream if line.strip()]
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+    found = {}
+    for name in netlist.cells:
+        if netlist.kind(name) != "scan":
+            continue
+        plain = name.replace("\\", "")
+        for wrapper in wrappers:
+            stage = f"{wrapper}.stage1"
+            if plain.startswith(stage) and re.match(r"(\$|\[|$)", plain[len(stage):]):
+                found[name] = wrapper
+    lost = [wrapper for wrapper in wrappers if wrapper not in found.values()]
+    if lost:
+        raise InputError(f"synchronizer {lost[0]} has no scan flop named {lost[0]}.stage1")
+    return found
 
 
 def index_list(text):
@@ -313,6 +274,8 @@ def main():
                         help="a chain of this level and the clock port it must stay on, repeatable")
     parser.add_argument("--through", default="", metavar="LIST",
                         help="chains that pass through block instances, for example 0-15")
+    parser.add_argument("--synchronizers", required=True,
+                        help="paths of the synchronizer wrappers, one a line, as synthesis lists them")
     parser.add_argument("--table", required=True, help="chain table for the testbench")
     parser.add_argument("--wrapper", required=True, help="wrapper module for the testbench")
     args = parser.parse_args()
@@ -327,6 +290,7 @@ def main():
         scan_in_width = len(netlist.ports.get("scan_in", {}).get("bits", []))
         if sorted(list(expected) + through) != list(range(scan_in_width)):
             raise InputError(f"the chains named do not match the {scan_in_width} scan_in ports")
+        synchronized = first_stages(netlist, args.synchronizers)
     except (InputError, ValueError) as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         return 2
@@ -367,12 +331,8 @@ def main():
         if set(on_clocks) != {clock}:
             mix = ", ".join(f"{count} on {name}" for name, count in on_clocks.most_common())
             violations.append(f"chain {index} should stay on {clock} but has {mix}")
-        try:
-            tail = netlist.synchronizer_first_stage(members[-1], clocks)
-        except ChainError as error:
-            tail = f"cannot be followed back ({error})"
-        if tail:
-            violations.append(f"chain {index} ends on a synchronizer's first stage, {members[-1]}, which {tail}")
+        if members[-1] in synchronized:
+            violations.append(f"chain {index} ends on {members[-1]}, the first stage of {synchronized[members[-1]]}")
 
     # CHAINS THROUGH BLOCKS
     for index in through:

@@ -42,6 +42,10 @@ for tool in openroad yosys iverilog vvp python3 timeout; do
 done
 cell_libs=$(ls build/lib/asap7sc7p5t_*_SS_nldm_*.lib 2>/dev/null)
 [ "$(echo "$cell_libs" | wc -w)" -eq 15 ] || fail "expected 15 restricted slow Liberty files in build/lib" 2
+# The synchronizer list that synthesis wrote for this level names the first
+# stages that no chain may end on.
+synchronizers=${WSF_SYNCHRONIZERS:-build/$level/synchronizers.txt}
+[ -f "$synchronizers" ] || fail "missing synchronizer list $synchronizers" 2
 for file in "$input" $macro_libs tests/scan/scan_shift_tb.sv tests/scan/asap7_icg.v; do
   [ -s "$file" ] || fail "missing or empty input $file" 2
 done
@@ -106,7 +110,7 @@ PYTHON
 } > "$out/netlist.ys"
 yosys -q -l "$out/netlist_yosys.log" "$out/netlist.ys" > /dev/null 2>&1 \
   || fail "yosys cannot read the netlist, see $out/netlist_yosys.log" 2
-python3 scripts/scan_chains.py "$out/netlist.json" --top $level $chains \
+python3 scripts/scan_chains.py "$out/netlist.json" --top $level $chains --synchronizers "$synchronizers" \
   --table "$out/chains.txt" --wrapper "$out/scan_dut.v"
 trace_status=$?
 [ $trace_status -le 1 ] || fail "the chains could not be traced" 2

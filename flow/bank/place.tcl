@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # first so that repair can buffer by the placement.
 remove_buffers
 global_placement -density $place_density
-stitch_scan_chains {{core_clk {0 1 2 3}}}
+stitch_scan_chains {{core_clk {0 1 2 3}}} [file join $level_dir synchronizers.txt]
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ELECTRICAL REPAIR

@@ -35,51 +35,58 @@ proc scan_clock_port {net} {
   return ""
 }
 
-# The flop whose D input comes, through buffers and inverters only, from a
-# flop of another clock: the first stage of a synchronizer.
-proc scan_first_stage {inst clock} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set source [$driver getInst]
-    set master [[$source getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return [expr {[scan_clock_port [[$source findITerm CLK] getNet]] ne $clock}]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      set net [[$source findITerm A] getNet]
-    } else {
-      return 0
-    }
-  }
-  return 0
-}
-
-# domains: a list of {clock_port {chain indices}}.
-proc stitch_scan_chains {domains} {
+# domains: a list of {clock_port {chain indices}}. synchronizer_list: the
+# file that synthesis writes with the path of every wsf_sync instance.
+proc stitch_scan_chains {domains synchronizer_list} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set column_width [expr {10 * $dbu}]
 
+  # Synchronizer wrappers
+  set channel [open $synchronizer_list]
+  set wrappers {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend wrappers [string trim $line]
+    }
+  }
+  close $channel
+
   # Flops by clock
+  # Flattening keeps the wrapper's path in a first stage's name
+  # (u_reg_port.u_ack_sync.stage1$_SDFF_PN0_). The database escapes the
+  # brackets of generate and bit indices, so they are compared unescaped.
   array set flops {}
+  set first_stages {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[string match SDFH* $name]} {
       set clock [scan_clock_port [[$inst findITerm CLK] getNet]]
       lappend flops($clock) $inst
+      set inst_name [string map {\\ {}} [$inst getName]]
+      foreach wrapper $wrappers {
+        set stage "$wrapper.stage1"
+        set rest [string range $inst_name [string length $stage] end]
+        if {[string first $stage $inst_name] == 0 && [regexp {^(\$|\[|$)} $rest]} {
+          dict set first_stages [$inst getName] $wrapper
+        }
+      }
     } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $name]} {
       error "register [$inst getName] is $name, which has no scan input"
     }
   }
+
+  # A listed wrapper without a first stage stops the stitch, since a renamed
+  # register would otherwise drop out of the check unseen.
+  set matched [dict values $first_stages]
+  foreach wrapper $wrappers {
+    if {$wrapper ni $matched} {
+      error "synchronizer $wrapper has no scan flop named $wrapper.stage1"
+    }
+  }
+  puts "synchronizer first stages: [dict size $first_stages] in [llength $wrappers] wrappers"
+
   set known {}
   foreach domain $domains {
     lappend known [lindex $domain 0]
@@ -125,7 +132,7 @@ proc stitch_scan_chains {domains} {
 
       # A chain must not end on a synchronizer's first stage.
       for {set tail [expr {[llength $members] - 1}]} {$tail >= 0} {incr tail -1} {
-        if {![scan_first_stage [lindex $members $tail] $clock]} {
+        if {![dict exists $first_stages [[lindex $members $tail] getName]]} {
           break
         }
       }

@@ -150,3 +150,20 @@ if {$cells && 100.0 * $slvt / $cells > 28.0} {
 }
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
+
+# SYNCHRONIZERS
+# The flat read keeps no hierarchy, so the RTL is read again with its instances kept, only to list the paths of the
+# wsf_sync instances for the scan stitcher. This runs after the netlist is written because an earlier second read
+# shifts the internal names, and with them the result of ABC. Slang names each kept module wsf_sync$<path>.
+delete =$level
+foreach module $::env(WSF_BLACKBOXES) {
+  delete =$module
+}
+read_slang {*}$slang_args --keep-hierarchy {*}$::env(WSF_RTL)
+hierarchy -top $level
+flatten
+set synchronizers [open $out_dir/synchronizers.txt w]
+foreach scope [tee -q -s result.string select -list =$level/a:module=wsf_sync =$level/a:module=wsf_sync\$* %u] {
+  puts $synchronizers [string range $scope [expr {[string length $level] + 1}] end]
+}
+close $synchronizers

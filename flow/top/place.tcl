@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # removed first so that repair can buffer by the placement.
 remove_buffers
 global_placement -skip_io -density $place_density
-stitch_scan_chains {{core_clk {16 17}} {reg_clk {18}}}
+stitch_scan_chains {{core_clk {16 17}} {reg_clk {18}}} [file join $level_dir synchronizers.txt]
 constrain_top_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1

@@ -70,8 +70,6 @@ Open (`signoff/pending`):
 - The top's detailed route takes 2.5 hours, because the hold buffers of its tree crowd the
   north half of the centre column (`runs/top_route.rst`).
 - The routed netlists still hold fill and tap cells.
-- The scan stitcher recognizes a synchronizer's first stage only through buffers and
-  inverters; today's chains avoid both synchronizers, which the scan-shift script checks.
 
 ## Building and testing
 
