@@ -37,12 +37,13 @@ WSF_SYNTH_DONT_USE := $(WSF_DONT_USE) HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB
 .PHONY: lib wsf-always
 lib: $(WSF_LIB_STAMP)
 
-# The stamp holds the hashes of the kit files and of the script, and the library is rebuilt only when they change
-# or an output is missing.
+# The stamp holds the hashes of the kit files and of the script, and the library and the removed-cell list are
+# written again only when they change or an output is missing.
 $(WSF_LIB_STAMP): wsf-always
 	@mkdir -p $(@D)
 	@sha256sum scripts/restrict_lib.py $(WSF_KIT_LIBS) $(WSF_KIT_LEFS) > $@.new
-	@if cmp -s $@.new $@ && ls $(WSF_LIBS_SS) $(WSF_LIBS_TT) $(WSF_LIBS_FF) $(WSF_LEFS) > /dev/null 2>&1; then \
+	@if cmp -s $@.new $@ && ls $(WSF_LIBS_SS) $(WSF_LIBS_TT) $(WSF_LIBS_FF) $(WSF_LEFS) $(WSF_REMOVED_CELLS) \
+	    > /dev/null 2>&1; then \
 	  rm $@.new; \
 	else \
 	  $(PYTHON) scripts/restrict_lib.py --platform $(WSF_KIT) --out $(WSF_LIB_DIR) --list $(WSF_REMOVED_CELLS) \
