@@ -6,9 +6,8 @@ slice to the south. The four banks stand in one row, ``u_bank0`` to
 ``u_bank3`` from west to east, placed R0, R0, MY and MY so that every bank
 faces the centre column between banks 1 and 2. The top's logic sits in that
 centre column, in a west region at the west edge and in a north channel
-above the banks. The sizes below rest on the plan's cell-area estimate and the
-abstract macro models, so they are estimates until the first synthesis
-replaces them.
+above the banks. The sizes below follow from the synthesized netlists of the
+frozen RTL and the abstract macro models.
 
 ::
 
@@ -30,10 +29,10 @@ Sizes
 -----
 
 Partition utilization is 54%, counted as standard cells plus macros over the
-partition's core. A bank's cell area follows from the planned 24,000 cells.
-Its 4,300 flip-flops are scan flip-flops of 0.36 um² (``SDFHx1``), and the
-other 19,700 cells average about 0.12 um², between a NAND2 at 0.06 um² and an
-XOR2 or AO22 at 0.13 um².
+partition's core, and the floorplan stage sizes the bank from its synthesized
+netlist. The cell areas are the LEF footprints that the floorplan stage adds
+up (``build/wsf_bank/floorplan.log``), slightly above the Liberty areas of
+the synthesis report.
 
 .. list-table::
    :header-rows: 1
@@ -44,35 +43,38 @@ XOR2 or AO22 at 0.13 um².
    * - 256x128 macros
      - 4 at 16.72 x 84 um
      - 5,618
-   * - flip-flops
-     - 4,300 at 0.36 um²
-     - 1,570
-   * - other cells
-     - 19,700 at about 0.12 um²
-     - 2,290
+   * - standard cells
+     - 17,294, of which 4,758 flip-flops
+     - 2,913
    * - cell area
      -
-     - 9,480
+     - 8,530
    * - core at 54%
-     -
-     - 17,550
-   * - bank, first estimate
-     - 145 x 121 um
-     - 17,545
+     - 137.97 x 114.48 um, 1.2:1
+     - 15,795
+   * - bank outline
+     - 140.13 x 116.64 um, with a 1.08 um margin
+     - 16,345
 
-The bank height is the 84 um macro plus a band of about 18.5 um above and
-below it, and the width follows from the area.
+The core width and height are rounded to the cell site (0.054 um) and to
+whole row pairs (0.54 um). The core height is the 84 um macro plus a band of
+about 15.2 um above and below it.
+
+The first estimate, 24,000 cells per bank (4,300 flip-flops and 19,700 other
+cells at about 0.12 um²), gave 9,480 um² of cell area and a core of about
+145 x 121 um. Synthesis gave fewer and smaller cells (Wimborne-SF design
+specification, section Size), so the core came out about 5% narrower and
+5% lower.
 
 The die is the bank row plus the north channel in height, and five times that
-in width. The plan's first estimate is about 655 x 131 um. Its width holds the
-four banks (580 um), two plain channels (24 um) and about 51 um for the centre
-column and the west region. The top's 15,000 cells (about 2,400 um²) and its
-two 8.36 x 33.6 um register files (562 um²) need about 5,500 um² at 54%, which
-the centre column and the west region (together about 51 x 121 um) hold.
-
-Note that 121 um banks under a 12 um channel need 133 um of height. Unless
-the first synthesis gives flatter banks (about 147 x 119 um at the same area),
-the die grows to about 665 x 133 um.
+in width. The core height is the 116.64 um bank plus the 12 um north channel,
+rounded up to 129.06 um, so the die is 656.10 x 131.22 um (86,093 um²). Its
+core width of 653.94 um holds the west region (14 um), the four banks
+(560.52 um), two plain channels of 10 um and a centre column of 59.32 um. The
+top's 11,318 cells (2,044 um²) and its two 8.36 x 33.6 um register files
+(562 um²) need about 4,830 um² at 54%, and the centre column and the west
+region (together about 73 x 129 um) hold them with room for the repeaters and
+hold buffers that the later stages add.
 
 Pins
 ----
@@ -84,19 +86,32 @@ Pins
      - ports
      - pins
      - span at 256 nm spacing
+     - span as placed
    * - north, above the centre column
      - ``mesh_req_*``, ``snp_*``, ``rcl_ack_*``
      - 133
      - 34 um
+     - 36.5 um
    * - south, below the centre column
      - ``llc_rsp_*``
      - 46
      - 12 um
+     - 51.1 um
+   * - south, under each bank's pin edge
+     - that bank's ``scan_in`` and ``scan_out`` (chains 0 to 15)
+     - 4 x 8
+     - 2 um each
+     - within 10 um of the bank's edge
    * - west
-     - ``reg_*``, clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 119
-     - 30 um
+     - ``reg_*``, clocks, resets, ``scan_en``, ``test_mode``,
+       ``scan_in[18:16]``, ``scan_out[18:16]``
+     - 87
+     - 22 um
+     - 73.3 um
+
+The bank chains' scan ports moved from the west edge to the south edge
+under each bank, because from the west edge the chains of the far banks
+missed their 200 ps budget. The placed spans are read from the top's LEF.
 
 The port registers sit next to their pins, so the block's side of every port
 budget is a few micrometres of wire.
@@ -132,11 +147,11 @@ macros.
        1.08 um macro halos, the routes of the 220 bits in and out and room
        for hold buffers.
    * - gaps between and beside the pairs
-     - 2 x about 23 um wide
-     - the rest of the 145 um width
+     - 2 x about 19.5 um wide
+     - the rest of the 137.97 um core width
    * - bands above and below
-     - 2 x about 18.5 um high
-     - the 121 um height less the 84 um macro
+     - 2 x about 15.2 um high
+     - the 114.48 um core height less the 84 um macro
 
 The signal pins are on the edge that faces the centre, in its northern part.
 They carry about 171 nets (request 47, result 116, credits and acknowledge 8)
@@ -399,5 +414,6 @@ No chain ends on the first stage of a synchronizer.
      - 1
      - 18
 
-A bank's 4,300 flip-flops give chains of about 1,075, which shift in about
-11 us at 100 MHz.
+A bank's 4,758 flip-flops give chains of 1,189 and 1,190, which shift in
+about 11.9 us at 100 MHz. The top's two ``core_clk`` chains have 1,907
+flip-flops each and take about 19.1 us.

@@ -3,47 +3,158 @@ Wimborne-SF integration notes
 
 Wimborne-SF (``wsf_top``) is the snoop filter of one home node, delivered as
 one hard block on ASAP7 for the strip between the mesh stop to the north and
-the LLC slice to the south. It contains four ``wsf_bank`` partitions, which
-chip integration sees only through the block's own views. Its outline is a
-5:1 rectangle of about 655 x 131 um by the first estimate (Wimborne-SF
-floorplan and clocking notes, section Sizes). What the block does at its ports
-and registers is in the Wimborne-SF interface specification.
+the LLC slice to the south. Its outline is frozen at 656.10 x 131.22 um
+(86,093 um², 5:1). It contains four instances of the ``wsf_bank`` partition,
+each 140.13 x 116.64 um (16,345 um²), which chip integration sees only through
+the block's own views. What the block does at its ports and registers is in
+the Wimborne-SF interface specification.
+
+The bank is signed off. The top is not: its sign-off run is open on slew and
+static IR drop, so its views come from its best routed database, that of the
+ECO stage. Every figure below names the run that produced it, and the figures
+that will change with the top's next routed pass are kept in one table
+(Figures).
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed databases of a clean checkout.
-The views are not kept in the repository.
+``make handoff`` writes the views of both levels to ``build/handoff`` from the
+databases that sign-off reads, and builds those databases first if they are
+missing or out of date. The folder is written anew on each call.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``wsf_top``
-     - ``wsf_bank``
+     - file (``wsf_bank/``, ``wsf_top/``)
+     - made from
    * - GDS
-     - yes, with the banks merged
-     - yes
-   * - LEF (abstract)
-     - yes
-     - yes
-   * - Liberty timing model
-     - slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
-     - slow and fast
-   * - Verilog netlist
-     - yes, with the banks as instances
-     - yes
+     - ``LEVEL.gds``
+     - the DEF of the bank's ``final.odb`` and of the top's ``eco.odb``, with
+       the kit's cell layouts and, at the top, the bank's GDS merged
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - the bank's views stage (``route.odb``), and the top's ``eco.odb``
+   * - Liberty, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - the same databases with their SPEF, one corner in each OpenROAD
+       session, in the ``func`` mode
+   * - logical netlist
+     - ``LEVEL.v``
+     - ``final.odb`` and ``eco.odb``, without fill, tap and decap cells
+   * - physical netlist
+     - ``LEVEL_physical.v``
+     - the same databases, with supply connections, fill and taps, for LVS
    * - SPEF
-     - slow and fast
-     - slow and fast
+     - ``LEVEL.spef``, listed for the slow and the fast corner
+     - the extraction of the bank's routing stage and of the top's ECO stage
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/``, unchanged
 
-The 256x128 and 128x64 macros are the kit's abstract models, with a LEF and
-a Liberty file of one corner only. The GDS holds them as empty cells by name,
-and the memory layouts must be merged in their place. Every timing and power
-figure that depends on them is an estimate.
+``MANIFEST.tsv`` lists every file with its level, kind, corner or mode, the
+commit and whether the work tree had changes to tracked files, the database
+it came from with that database's SHA-256, and its own SHA-256.
+``scripts/check_handoff.py`` then reads the manifest and fails when a view of
+either level is not listed, a listed file is missing or differs from its
+checksum, a logical netlist holds a cell that the kit's LEF classes as fill,
+tap, decap or end cap, or a physical netlist holds none. ``make check-handoff``
+runs it alone. On ``tests/cases/handoff`` it fails as it must, on the filler
+and the tap left in the logical netlist, the missing LEF and the 18 views the
+manifest does not list. On the netlists that the routing and ECO stages write
+(``final.v``, ``eco.v``) it finds 201,681 fill and tap instances in the bank
+and 477,492 in the top.
+
+Those stage netlists keep their fill and taps because the stages call
+``write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}]``. The
+physical cells have a LEF but no Liberty model, so ``get_lib_cells`` finds
+none (warning STA-0354 in the stage log) and the option receives an empty
+list. The hand-off script passes the cells by name, found by their LEF class,
+which ``write_verilog`` matches against the design's cells.
+
+The whole hand-off took 1 min 16 s with 2 threads on the databases of the
+runs named below (scripts of ``e1951e0``). Each top Liberty view took 22 to
+26 s.
+
+Notes on the views:
+
+- The kit has one set of extraction rules, so one extraction serves both
+  corners. The slow and fast rows of the manifest name the same SPEF file.
+- The Liberty models are written from an SDC copy without
+  ``set_driving_cell``, because the model would otherwise add the driver's
+  delay to every input arc, and with the source latency set to zero. In the
+  top's slow model, ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+  ``core_clk`` are 299 and 342 ps. That is near the arrival at the bank clock
+  pins (309 ps at the earliest) and well short of the top's registers (up to
+  639 ps), so these attributes must not be read as the insertion delay, which
+  is in the Figures table.
+- The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``,
+  which places every port budget against the mean clock arrival at the
+  block's registers (Port timing). A chip flow without that file must set the
+  same budgets against that arrival.
+- The 256x128 and 128x64 memories are the kit's abstract models, with a LEF
+  and a Liberty file of the typical corner only. The GDS holds them as empty
+  cells by name, and the memory layouts must be merged in their place.
+
+Outline and pins
+----------------
+
+Pins stand on the die edge, with horizontal pins on M4 and vertical pins on
+M5. The top's pins are placed by ``flow/top/setup.tcl`` and
+``flow/top/floorplan.tcl``, the bank's by ``flow/bank/floorplan.tcl``. The
+counts are read from the hand-off LEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, edge
+     - ports
+     - pins
+     - layer
+     - position
+   * - ``wsf_top``, north
+     - ``mesh_req_*``, ``snp_*``, ``rcl_ack_*``
+     - 133
+     - M5
+     - over the centre column between ``u_bank1`` and ``u_bank2``, x from
+       319.6 to 356.1 um
+   * - ``wsf_top``, south
+     - ``llc_rsp_*``
+     - 46
+     - M5
+     - over the centre column, x from 312.3 to 363.4 um
+   * - ``wsf_top``, south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
+     - M5
+     - eight under each bank, within 10 um of the bank's pin edge
+   * - ``wsf_top``, west
+     - ``reg_*``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[18:16]``, ``scan_out[18:16]``
+     - 86
+     - M4
+     - y from 57.0 to 130.3 um
+   * - ``wsf_top``, west
+     - ``core_clk``
+     - 1
+     - M4
+     - y 119.76 um, level with the north channel where the spine runs
+   * - ``wsf_bank``, east
+     - ``res_*``, ``ack_*``, ``req_*``, ``cfg_*``, ``log_*``,
+       ``init_done``, ``core_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 205
+     - M4
+     - in that order from north to south, between 40% and 97% of the edge
+       height, one empty slot between groups
+   * - ``wsf_bank``, north
+     - ``core_clk``
+     - 1
+     - M5
+     - middle of the edge
+
+Banks 2 and 3 are mirrored (MY) in the top, so every bank's pin edge faces
+the centre column.
 
 Clocks
 ------
@@ -69,98 +180,257 @@ Clocks
 
 Both clocks enter on the west edge. Every crossing between them is
 synchronized inside the block, so chip timing must treat the two clocks as
-asynchronous. The insertion delay from the ``core_clk`` pin is in the Liberty
-model.
+asynchronous. ``core_clk`` runs along the north channel to a root over the
+centre column and on to one tap over each bank's clock pin, and the top's
+registers are balanced to the banks' registers. The skew limit of 100 ps
+holds across the hierarchy, from any bank register to any top register. The
+insertion delays at the registers are in the Figures table.
 
 Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and synchronous to their own
 clock, and every flip-flop with a reset uses it synchronously. Each clock must
-therefore run while its reset is low, and the chip must release each reset in
-step with its clock.
+therefore run while its reset is low.
 
-``core_rst_n`` must be asserted as part of the system reset that also resets
-the mesh stop's snoop buffer, credits and pending acknowledges and invalidates
-the cores' copies of the lines this filter tracks. After it is released, each
-bank writes its 256 sets in 256 cycles. ``mesh_req_ready`` stays low until
-then, and the ``STATUS`` register reads initialization done once it has
-finished. A register request made in that time is acknowledged afterwards.
+``core_rst_n`` must be held low for at least 8 core cycles, as part of the
+system reset that also resets the mesh stop's snoop buffer, credits and
+pending acknowledges and invalidates the cores' copies of the lines this
+filter tracks. It acts at once on the port flip-flops, so no transfer is
+taken or given from its first cycle. The rest of the block leaves reset 3
+cycles after the release, and each bank then writes its 256 sets in 256
+cycles. ``mesh_req_ready`` stays low until then and rises in the first cycle
+that the block can accept a request. A register request made in that time is
+acknowledged afterwards.
 
-``reg_rst_n`` resets only the ``reg_clk`` side and may be asserted alone. The
+``reg_rst_n`` must be held low for at least two ``reg_clk`` cycles. It resets
+only the ``reg_clk`` side and may be asserted alone. While it is low no
+register request is accepted and ``reg_ack`` and ``reg_rdata`` are zero. The
 two resets are independent, and either can be released first. What each
 reset alone does is stated in the interface specification, section Resets.
 
 Port timing
 -----------
 
-Every ``core_clk`` port is registered next to its pin. The budgets below are the chip's share of the cycle. The block's
-constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and a 5 fF load
-on every output, and the chip's drivers must be no weaker and its loads no
-heavier. The minimum delay is zero on every port.
+Every functional port is registered next to its pin. The budgets below are
+the chip's share of the cycle, counted from the mean clock arrival at the
+block's registers, and the minimum delay is zero on every port. The block's
+constraints assume a ``BUFx4_ASAP7_75t_R`` driving every input and a 5 fF
+load on every output, so the chip's drivers must be no weaker and its loads
+no heavier.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - edge
      - clock
-     - budget
+     - ``func``
+     - ``shift``
    * - ``mesh_req_valid``, ``mesh_req_addr``, ``mesh_req_op``,
-       ``mesh_req_core``, ``mesh_req_txn``
-     - north
+       ``mesh_req_core``, ``mesh_req_txn``, ``rcl_ack_*``, ``snp_credit``,
+       ``core_rst_n`` (inputs)
      - ``core_clk``
-     - 410 ps input delay
-   * - ``rcl_ack_valid``, ``rcl_ack_tag``, ``snp_credit``
-     - north
-     - ``core_clk``
-     - 410 ps input delay
+     - 410 ps
+     - 410 ps
    * - ``snp_valid``, ``snp_addr``, ``snp_targets``, ``snp_dirty``,
-       ``snp_tag``, ``mesh_req_ready``
-     - north
+       ``snp_tag``, ``mesh_req_ready`` (outputs)
      - ``core_clk``
-     - 410 ps output delay
-   * - ``llc_rsp_*``
-     - south
+     - 410 ps
+     - 410 ps
+   * - ``llc_rsp_*`` (outputs)
      - ``core_clk``
-     - 365 ps output delay
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - west
+     - 365 ps
+     - 365 ps
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - ``core_clk``
+     - 200 ps
+     - 4 ns (40% of the shift period)
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rst_n`` (inputs), ``reg_ack``, ``reg_rdata`` (outputs)
      - ``reg_clk``
-     - 5 ns input delay
-   * - ``reg_ack``, ``reg_rdata``
-     - west
+     - 5 ns
+     - 5 ns
+   * - ``scan_in[18]``, ``scan_out[18]``
      - ``reg_clk``
-     - 5 ns output delay
+     - 5 ns
+     - 4 ns
 
-The north pins stand above the block's centre column and the south pins below
-it. The register port, clocks, resets and test ports are on the west edge.
-Pin positions and layers are in the LEF.
+The scan ports keep a budget in the ``func`` mode because their paths reach
+the scan inputs of the flip-flops even with ``scan_en`` low. The tester
+drives them from flip-flops beside the pins.
+
+Inside the top, every bank port has a budget of 450 ps outside the bank in
+both modes, and each bank scan port 4.5 ns in the ``shift`` mode, with a
+10 fF load. These budgets matter only to a user of the bank's own views.
 
 Power
 -----
 
-VDD and VSS are straps on M8 and M9 over the whole block, and these are the
-block's supply pins in its LEF. M8 and M9 carry no signals of the block. The
-chip grid connects to the straps at their pitch and offset in the LEF.
+VDD and VSS are the block's supply pins on M9, and the bank's on M6. The chip
+grid connects to the top's M9 straps at their pitch and offset in the LEF.
+The grids are built by ``flow/bank/power.tcl`` and ``flow/top/power.tcl``.
 
-The block uses the whole 3% static IR-drop limit of each rail from its own
-supply pins, 2.0% in the top and 1.0% in a bank, so the chip's drop up to those
-pins is outside it. The IR analysis loads each 256x128 macro with 4 mW and each
-128x64 macro with 2 mW, 68 mW for the 18 macros.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``wsf_bank``
+     - ``wsf_top``
+   * - M1, M2
+     - rails on every row (0.54 um pitch)
+     - rails on every row (0.54 um pitch)
+   * - M5
+     - 0.12 um straps, 5.4 um pitch, and 2.7 um over the arrays
+     - 0.12 um straps, 5.4 um pitch, and 2.7 um over the register files
+   * - M6
+     - 0.288 um straps, 5.4 um pitch (supply pins)
+     - 0.288 um straps, 5.4 um pitch, in the top's own rows
+   * - M7
+     - not used
+     - 0.544 um straps, north to south over the whole block, meeting each
+       bank's M6 pins
+   * - M8
+     - not used
+     - 1.6 um straps, 21.6 um pitch
+   * - M9
+     - not used
+     - 1.6 um straps, 21.6 um pitch (supply pins)
+
+The pitch is that of a VDD and VSS pair. M8 and M9 carry no signals of the
+block. The static IR-drop limit of 3% per rail is shared out between the
+levels, because their drops add: 1.0% in a bank from its M6 pins and 2.0% in
+the top from its M9 pins to the bank pins. The chip's drop up to the top's
+pins is outside the block. The IR analysis loads each 256x128 macro with 4 mW
+and each 128x64 macro with 2 mW, 68 mW for the 18 macros.
 
 Scan and test
 -------------
 
-The block has 19 scan chains on ``scan_in[18:0]`` and ``scan_out[18:0]``.
-Chains 0 to 17 shift on ``core_clk`` and chain 18 on ``reg_clk``, so the tester
-drives both clocks at 10 ns in the ``shift`` mode. No chain mixes clocks, and
-the block has no lockup latches. The chain order is given with the ``scan_in``
-port in the interface specification.
+The block has 19 scan chains, each on one ``scan_in`` and ``scan_out`` bit.
+No chain mixes clocks, and the block has no lockup latches. The tester drives
+both clocks at 10 ns (100 MHz) in the ``shift`` mode. The chain lengths are
+those of the routed databases (Sign-off run and own checks, section Results on the routed levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - where
+     - clock
+     - flip-flops
+     - shift time at 100 MHz
+   * - 0 to 15
+     - four in each bank, ``u_bank0`` upwards
+     - ``core_clk``
+     - 1,189 or 1,190 each
+     - 11.9 us
+   * - 16, 17
+     - top
+     - ``core_clk``
+     - 1,907 each
+     - 19.1 us
+   * - 18
+     - top, west region
+     - ``reg_clk``
+     - 53
+     - 0.5 us
 
 ``scan_en`` is high while the chains shift. ``test_mode`` is the only test
 enable of the clock gates, so it must be high throughout scan test. Both are
 held low in functional operation.
+
+Figures
+-------
+
+The runs are named by their records:
+
+- *bank sign-off*, the run in "Bank clock tree and routing, second pass, and
+  its sign-off run" (SIGNOFF PASS, database of ``64b1e5b``);
+- *top sign-off*, the second sign-off run in "Top clock tree, routing, ECO and
+  first sign-off runs" (SIGNOFF OPEN, database of ``f684e24``);
+- *flat timing*, ``make flat-timing`` on those databases at ``35653e2``
+  (Sign-off run and own checks).
+
+The top's figures come from its first routed database. Its next routed pass
+brings denser M7 straps over the banks and slew margins on the global routes,
+and it will change the top's power grid, clock and IR figures in this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``wsf_bank``
+     - ``wsf_top``
+     - run
+   * - setup worst slack, slow corner, ``func``
+     - +39.6 ps
+     - +8.3 ps
+     - bank and top sign-off
+   * - hold worst slack, fast corner
+     - +1.7 ps
+     - +4.4 ps
+     - bank and top sign-off
+   * - ``core_clk`` mean arrival at the registers, SS, TT, FF
+     - 291.2, 213.2, 168.8 ps
+     - 615.6, 460.5, 373.7 ps
+     - bank and top sign-off
+   * - ``core_clk`` port registers from that mean, at most, SS, TT, FF
+     - 13.9, 10.6, 11.9 ps (195 registers)
+     - 14.5, 10.3, 7.8 ps (187 registers)
+     - bank and top sign-off
+   * - ``reg_clk`` mean arrival at the registers, SS, TT, FF
+     - no ``reg_clk``
+     - 122.5, 90.3, 72.3 ps, port registers within 1.5 ps
+     - top sign-off
+   * - ``core_clk`` skew across the hierarchy, slow and fast
+     - 81.5 and 74.1 ps together
+     -
+     - flat timing
+   * - M7 strap pitch over the banks
+     - no M7
+     - 10.8 um
+     - top sign-off
+   * - static IR drop, VDD and VSS
+     - 0.71% and 0.65% of 1.0%
+     - 2.06% and 2.01% of 2.0% (open)
+     - bank and top sign-off
+   * - power at TT on the sustained workload
+     - 33.86 mW, of which 28.66 mW in the arrays
+     - 156.0 mW, of which 4.5 mW in the top's own cells, the four banks at
+       33.86 mW each and the register files
+     - bank and top sign-off
+   * - slew at the slow corner
+     - no pin over 320 ps
+     - 72 pins over 320 ps, worst 476 ps (open)
+     - bank and top sign-off
+
+The power figures exclude glitch power, because the activity comes from a
+simulation without cell delays.
+
+What rests on the typical-only memory models
+--------------------------------------------
+
+The kit's 256x128 SRAM and 128x64 register file have a typical view only,
+which every corner reads with a 10% derate each way. The following are
+therefore estimates:
+
+- every setup and hold slack on a path to or from a memory, in the flow, in
+  sign-off and in the Liberty models of both levels;
+- the memories' share of the power (28.66 mW per bank) and the IR drop,
+  whose loads are the 4 mW and 2 mW per macro given above;
+- the memories' place in the GDS, which holds them as empty cells.
+
+What was not checked
+--------------------
+
+- Antennas. The kit's technology LEF has no antenna rules, so neither the flow
+  nor sign-off checks them.
+- DRC on the whole die. The deck ran on 36 of the bank's 180 windows and 185
+  of the top's 924, and markers of the rules that stock blocks also break were
+  not judged.
+- The top's slew and IR drop, which stand open in its sign-off run.
+- The hand-off Liberty models against flat timing. They were read back into
+  OpenSTA, but no chip-level timing has been run with them.
 
 Rules for the mesh side
 -----------------------
@@ -168,8 +438,3 @@ Rules for the mesh side
 The mesh stop and the cores must keep the rules in the Wimborne-SF interface
 specification, section Rules for the mesh side. The filter's coherence relies
 on them, and the block cannot detect most breaks of them.
-
-Status
-------
-
-The design is not signed off.

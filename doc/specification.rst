@@ -291,3 +291,70 @@ Clock gates are ASAP7 ICG cells behind ``wsf_clock_gate``, with their test
 enable on ``test_mode``, on wide registers and on register groups of 8
 flip-flops or more. Every functional enable includes the reset, so that gated
 flip-flops with a synchronous reset still see it.
+
+Size
+----
+
+The first estimate was about 24,000 cells per bank and 15,000 at the top.
+Synthesis of the frozen RTL (``2ff5eb1``) on the restricted library, at 8
+ways, gives about 17,300 and 11,300 (``build/LEVEL/synth_cells.rpt``; the
+first synthesis, of ``0502f2b``, gave 17,163 and 11,215). These netlists set
+the floorplan, whose sizes are derived in the Wimborne-SF floorplan and
+clocking notes, section Sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``wsf_bank``, estimate
+     - ``wsf_bank``, synthesized
+     - ``wsf_top``, estimate
+     - ``wsf_top``, synthesized
+   * - standard cells
+     - 24,000
+     - 17,294
+     - 15,000
+     - 11,318
+   * - flip-flops
+     - 4,300
+     - 4,758
+     -
+     - 3,867
+   * - clock gates and logic
+     - 19,700
+     - 12,536
+     -
+     - 7,451
+   * - standard-cell area (Liberty)
+     - about 3,860 um²
+     - 2,798 um²
+     - about 2,400 um²
+     - 2,044 um²
+   * - macros
+     - 4 SRAMs
+     - 4 SRAMs
+     - 2 register files, 4 banks
+     - 2 register files, 4 banks
+
+The estimate differed in these ways:
+
+- The logic came out at 12,536 cells averaging 0.085 um², against 19,700 at
+  about 0.12 um². It is mostly small cells that the restricted list keeps:
+  2,508 XOR2 and XNOR2, 2,310 inverters and buffers, and 3,770 AOI and OAI
+  cells with groups of two.
+- The restricted list removes the full adders, half adders and majority
+  cells, and the estimate expected the population-count checks and the way
+  scoring to grow without them. That did not show in the total. We have not
+  synthesized those functions alone on the full kit library to measure the
+  difference.
+- The flip-flops are 458 more than estimated, so they make up 28% of the
+  bank's cells against 18% in the estimate.
+- The way count is the planned 8. At 6 and 7 ways the first synthesis gave
+  15,061 and 16,461 cells, so the ways move the bank's size by about 14%
+  between 6 and 8.
+
+Scan stitching, the clock trees, repair and hold buffers add cells after
+synthesis. The routed bank holds 22,834 standard cells and the routed top
+17,282 (sign-off runs of ``64b1e5b`` and ``f684e24``), which is close to the
+first estimate. The 54% partition utilization counts the synthesized cells
+only.
