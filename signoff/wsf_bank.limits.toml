@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+[[goal]]
+figure = "die_area_um2"                # outline at RTL freeze: 54% utilization of the synthesized bank
+max = 16345

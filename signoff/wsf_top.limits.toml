@@ -69,3 +69,7 @@ min = 998
 [[goal]]
 figure = "bench_lookup_latency_cycles" # FIGURE lookup_latency_cycles of the idle-block run
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                # outline at RTL freeze: 656.10 x 131.22 um, 5:1, banks at 54%
+max = 86094
