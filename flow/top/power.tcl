@@ -9,8 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The top's own rows get the bank's pattern (rails, M5 and M6 straps). M7
-# straps run north to south over everything and meet the banks' M6 pins;
-# M8 and M9 carry the supply along and across the strip, and M9 holds the
+# straps run north to south over the top's rows, and the bank grid below
+# puts its own over the banks. M8 and M9 carry the supply along and across the strip, and M9 holds the
 # top's supply pins.
 # Cut pitches keep the deck's via spacing above M6, which pdngen's default
 # arrays break: V6 and V7 cuts are 32 nm with 45 nm spacing (0.078 um), V8
@@ -31,10 +31,25 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID
-# Each bank's M6 supply pins meet the M7 straps that pass over it.
+# Over each bank the M7 straps are twice as dense as in the core grid, and
+# one pair is centred on the bank's middle column, where its logic sits
+# between the arrays and where sign-off draws the bank's current into its
+# M6 pins. With the core grid's 10.8 um pitch alone, the bank's M6 pins
+# carried that current up to 4.7 um to the nearest strap, and the drop at
+# the centre of bank 1 was 2.06%.
+set bank_strap_width 0.544
+set bank_strap_pitch 5.4
+set bank_width [[[ord::get_db] findMaster wsf_bank] getWidth]
+set bank_centre [expr {double($bank_width) / 2 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+# pdngen counts a macro grid's offset from 0.4 um inside the instance's west
+# edge. The check after pdngen catches a strap that misses the centre.
+set bank_strap_offset [expr {fmod($bank_centre - $bank_strap_width / 2 - 0.4, $bank_strap_pitch)}]
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells wsf_bank \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid banks -layer M7 -width $bank_strap_width -spacing 0.128 -pitch $bank_strap_pitch \
+  -offset $bank_strap_offset
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch 0.078
 
 # RECALL QUEUE GRID
 define_pdn_grid -name recall_queue -voltage_domains CORE -macro -cells fakeregfile_128x64 \
@@ -46,5 +61,24 @@ add_pdn_connect -grid recall_queue -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Every bank must have a VDD strap on its middle column.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach bank [bank_instances] {
+  set box [$bank getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set found 0
+  foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7" &&
+          abs(([$shape xMin] + [$shape xMax]) / 2 - $centre) <= 0.01 * $dbu} {
+        set found 1
+      }
+    }
+  }
+  if {!$found} {
+    error "no M7 VDD strap on the middle column of [$bank getName]"
+  }
+}
 
 save_stage $level power
