@@ -115,7 +115,7 @@ $(eval $(call wsf_stage,wsf_top,floorplan,build/wsf_top/synth.v constraints/wsf_
 $(eval $(call wsf_stage,wsf_top,power,build/wsf_top/floorplan.odb))
 $(eval $(call wsf_stage,wsf_top,place,build/wsf_top/power.odb build/wsf_top/synchronizers.txt constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
 $(eval $(call wsf_stage,wsf_top,global_route,build/wsf_top/place.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES)))
-$(eval $(call wsf_stage,wsf_top,clock,build/wsf_top/global_route.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
+$(eval $(call wsf_stage,wsf_top,clock,build/wsf_top/global_route.odb build/wsf_top/synchronizers.txt constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
 $(eval $(call wsf_stage,wsf_top,route,build/wsf_top/clock.odb constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl))
 
 # TOP FILL AND EXTRACTION

@@ -35,14 +35,14 @@ proc scan_clock_port {net} {
   return ""
 }
 
-# domains: a list of {clock_port {chain indices}}. synchronizer_list: the
-# file that synthesis writes with the path of every wsf_sync instance.
-proc stitch_scan_chains {domains synchronizer_list} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set column_width [expr {10 * $dbu}]
-
-  # Synchronizer wrappers
+# SYNCHRONIZERS
+# Returns the first-stage flops of the wsf_sync instances that synthesis
+# listed, as a dict from instance name to wrapper path. Flattening keeps the
+# wrapper's path in a first stage's name (u_reg_port.u_ack_sync.stage1$_SDFF_PN0_).
+# The database escapes the brackets of generate and bit indices, so they are
+# compared unescaped. A listed wrapper without a first stage is an error,
+# since a renamed register would otherwise drop out of the check unseen.
+proc synchronizer_first_stages {synchronizer_list} {
   set channel [open $synchronizer_list]
   set wrappers {}
   foreach line [split [read $channel] "\n"] {
@@ -52,33 +52,20 @@ proc stitch_scan_chains {domains synchronizer_list} {
   }
   close $channel
 
-  # Flops by clock
-  # Flattening keeps the wrapper's path in a first stage's name
-  # (u_reg_port.u_ack_sync.stage1$_SDFF_PN0_). The database escapes the
-  # brackets of generate and bit indices, so they are compared unescaped.
-  array set flops {}
-  set first_stages {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[string match SDFH* $name]} {
-      set clock [scan_clock_port [[$inst findITerm CLK] getNet]]
-      lappend flops($clock) $inst
-      set inst_name [string map {\\ {}} [$inst getName]]
-      foreach wrapper $wrappers {
-        set stage "$wrapper.stage1"
-        set rest [string range $inst_name [string length $stage] end]
-        if {[string first $stage $inst_name] == 0 && [regexp {^(\$|\[|$)} $rest]} {
-          dict set first_stages [$inst getName] $wrapper
-        }
+  set first_stages [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach wrapper $wrappers {
+      set stage "$wrapper.stage1"
+      set rest [string range $inst_name [string length $stage] end]
+      if {[string first $stage $inst_name] == 0 && [regexp {^(\$|\[|$)} $rest]} {
+        dict set first_stages [$inst getName] $wrapper
       }
-    } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $name]} {
-      error "register [$inst getName] is $name, which has no scan input"
     }
   }
-
-  # A listed wrapper without a first stage stops the stitch, since a renamed
-  # register would otherwise drop out of the check unseen.
   set matched [dict values $first_stages]
   foreach wrapper $wrappers {
     if {$wrapper ni $matched} {
@@ -86,6 +73,29 @@ proc stitch_scan_chains {domains synchronizer_list} {
     }
   }
   puts "synchronizer first stages: [dict size $first_stages] in [llength $wrappers] wrappers"
+  return $first_stages
+}
+
+# domains: a list of {clock_port {chain indices}}. synchronizer_list: the
+# file that synthesis writes with the path of every wsf_sync instance.
+proc stitch_scan_chains {domains synchronizer_list} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set column_width [expr {10 * $dbu}]
+
+  # Flops by clock
+  array set flops {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match SDFH* $name]} {
+      set clock [scan_clock_port [[$inst findITerm CLK] getNet]]
+      lappend flops($clock) $inst
+    } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $name]} {
+      error "register [$inst getName] is $name, which has no scan input"
+    }
+  }
+  set first_stages [synchronizer_first_stages $synchronizer_list]
 
   set known {}
   foreach domain $domains {
@@ -202,4 +212,262 @@ proc stitch_scan_chains {domains synchronizer_list} {
       }
     }
   }
+}
+
+# CHAIN ORDER BY CLOCK TREE
+# Once the clock tree is built, each chain is stitched again with the same
+# flops in the tree's depth-first order: the flops of one leaf net together,
+# the leaf nets of one parent together, and so on up to the root, with the
+# nearest flop or subtree taken next at each level. Consecutive flops then
+# share most of their clock path, so on-chip variation leaves a shift hop
+# little skew and it holds without a delay cell. In location order most
+# hops crossed between distant branches, and hold repair gave 3,021 of them
+# a buffer. The port buffers at both ends are kept, and buffers left without
+# a load are removed.
+
+# The clock cells from the root down to a flop.
+proc scan_clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set path [linsert $path 0 [$cell getName]]
+    set input "NULL"
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Flops of a subtree in depth-first order, nearest item first. Returns the
+# order and the last position.
+proc scan_tree_order {node x y} {
+  upvar #0 scan_tree_children children scan_tree_flops flops scan_tree_centre centre
+  set items {}
+  foreach inst $flops($node) {
+    lassign [$inst getLocation] item_x item_y
+    lappend items [list flop $inst $item_x $item_y]
+  }
+  foreach child $children($node) {
+    lappend items [list tree $child {*}$centre($child)]
+  }
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind object item_x item_y
+    set items [lreplace $items $best $best]
+    if {$kind eq "flop"} {
+      lappend order $object
+      set x $item_x
+      set y $item_y
+    } else {
+      lassign [scan_tree_order $object $x $y] sub_order x y
+      lappend order {*}$sub_order
+    }
+  }
+  return [list $order $x $y]
+}
+
+# Sum of flop positions and their count in a subtree.
+proc scan_tree_sums {node} {
+  upvar #0 scan_tree_children children scan_tree_flops flops scan_tree_centre centre
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst $flops($node) {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  foreach child $children($node) {
+    lassign [scan_tree_sums $child] child_x child_y child_count
+    set sum_x [expr {$sum_x + $child_x}]
+    set sum_y [expr {$sum_y + $child_y}]
+    incr count $child_count
+  }
+  set centre($node) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  return [list $sum_x $sum_y $count]
+}
+
+proc scan_si_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_si_loads $output]
+      }
+    }
+  }
+  return $found
+}
+
+# The load on net that leads to the port, directly or through buffers.
+proc scan_port_entry {net port} {
+  foreach bterm [$net getBTerms] {
+    if {$bterm eq $port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [scan_port_entry $output $port] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+proc order_scan_chains_by_clock {chains synchronizer_list} {
+  set block [ord::get_db_block]
+  set first_stages [synchronizer_first_stages $synchronizer_list]
+  set touched {}
+  foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+
+    # Present order
+    set head_net ""
+    set members {}
+    set net [$scan_in getNet]
+    while {1} {
+      set loads [scan_si_loads $net]
+      if {[llength $loads] == 0} {
+        break
+      }
+      if {[llength $loads] > 1} {
+        error "chain $chain: [$net getName] reaches [llength $loads] scan inputs"
+      }
+      set si [lindex $loads 0]
+      if {$head_net eq ""} {
+        set head_net [$si getNet]
+      }
+      lappend members [$si getInst]
+      set net [[[$si getInst] findITerm QN] getNet]
+      if {[llength $members] > 100000} {
+        error "chain $chain does not end"
+      }
+    }
+    set tail [scan_port_entry $net $scan_out]
+    if {$tail eq ""} {
+      error "chain $chain: the last flop [[lindex $members end] getName] does not reach scan_out\[$chain\]"
+    }
+
+    # New order
+    global scan_tree_children scan_tree_flops scan_tree_centre
+    array unset scan_tree_children
+    array unset scan_tree_flops
+    array unset scan_tree_centre
+    set scan_tree_children(root) {}
+    set scan_tree_flops(root) {}
+    foreach inst $members {
+      set parent root
+      foreach cell [scan_clock_path $inst] {
+        if {![info exists scan_tree_children($cell)]} {
+          set scan_tree_children($cell) {}
+          set scan_tree_flops($cell) {}
+          lappend scan_tree_children($parent) $cell
+        }
+        set parent $cell
+      }
+      lappend scan_tree_flops($parent) $inst
+    }
+    scan_tree_sums root
+    set start_box [[lindex [$scan_in getBPins] 0] getBBox]
+    set order [lindex [scan_tree_order root [$start_box xMin] [$start_box yMin]] 0]
+    if {[llength $order] != [llength $members]} {
+      error "chain $chain: the tree order holds [llength $order] of [llength $members] flops"
+    }
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      if {![dict exists $first_stages [[lindex $order $last] getName]]} {
+        break
+      }
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    # Stitch
+    set previous $head_net
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      lappend touched [[$si getNet] getName]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    puts [format "scan chain %d reordered: %d flops" $chain [llength $order]]
+  }
+
+  # Buffers without a load
+  set removed 0
+  set pending $touched
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach name [lsort -unique $pending] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isOutputSignal]} {
+          lappend next [[[$inst findITerm A] getNet] getName]
+          odb::dbInst_destroy $inst
+          incr removed
+        }
+      }
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    set pending $next
+  }
+  puts "scan chains reordered, $removed buffers without a load removed"
 }

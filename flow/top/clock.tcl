@@ -244,6 +244,8 @@ detailed_placement
 # read again now that the tree is final.
 read_constraints $sdc_func 1
 estimate_parasitics -placement
+order_scan_chains_by_clock {16 17 18} [file join $level_dir synchronizers.txt]
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
