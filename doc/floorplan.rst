@@ -113,6 +113,13 @@ The bank chains' scan ports moved from the west edge to the south edge
 under each bank, because from the west edge the chains of the far banks
 missed their 200 ps budget. The placed spans are read from the top's LEF.
 
+``core_clk`` and ``core_rst_n`` enter at the north end of the west edge,
+level with the north channel. The clock spine runs along that channel, and
+so does the raw reset on its way to the port registers in the centre column.
+With the reset pin lower on the west edge, its net first climbed 60 um to
+the channel, and its ten port registers missed setup by up to 55 ps after
+the clock tree.
+
 The port registers sit next to their pins, so the block's side of every port
 budget is a few micrometres of wire.
 
@@ -220,6 +227,58 @@ The plain channels between banks 0 and 1 and between banks 2 and 3 are at most
 about 770 tracks in 12 um, together with one branch of the clock spine and the
 power straps.
 
+Channel repeaters
+~~~~~~~~~~~~~~~~~
+
+A net between an outer bank and the centre column runs about 300 um: up the
+plain channel, along the north channel and down into the centre column.
+Repair cannot buffer it well, because its Steiner tree crosses the inner
+bank, so the placement stage puts repeaters (``BUFx4``) along that path at
+equal spacing. The slew limit is 320 ps at the slow corner, and we aim at
+224 ps (a 30% margin, as in the repair at global route) so that the change
+from global routes to extracted wires stays inside the limit.
+
+We estimate the slew at the far end of a segment as 2.2 times its Elmore
+delay, with the driver as a resistance and the wire as distributed RC:
+
+.. math::
+
+   t_{slew} \approx 2.2 \left[ R_d (c L + C_L) + r L \left( \frac{c L}{2} + C_L \right) \right]
+
+The figures are the slow-corner Liberty and the platform's layer RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``BUFx4`` (RVT) output slew per fF of load
+     - 3.6 ps, so R_d is about 1.6 kohm
+   * - ``BUFx2`` (RVT) output slew per fF of load
+     - 7.1 ps
+   * - M4 wire
+     - 20 ohm/um, 0.19 fF/um
+   * - M6 wire
+     - 12 ohm/um, 0.18 fF/um
+   * - M2 wire
+     - 46 ohm/um, 0.18 fF/um
+   * - load at the end (six merge-entry flip-flops)
+     - about 3.6 fF
+
+Solving for 224 ps gives the longest segment that ``BUFx4`` can drive: about
+145 um on M4, 183 um on M6 and 105 um on M2. The horizontal runs of these
+nets are mostly on M4 and M6, so we space the repeaters at most 110 um apart,
+which also leaves room for the route inside the centre column. A path of
+about 270 um then gets three segments. A bank output gets its first repeater
+beside the pin, since the bank's output delay grows by about 180 ps from 1 fF
+to 23 fF of load, and a bank input gets its last repeater at the bank's end
+of the path.
+
+On the first routed top each net had a single repeater, and repair added a
+``BUFx2`` that drove 156 um to the next cell (476 ps at the slow corner,
+``runs/top_route.rst``), because repair sized it on the placement estimate
+without a margin.
+
 Routing layers and power
 ------------------------
 
@@ -303,6 +362,44 @@ four banks as well as that of its own cells.
 
 The standard-cell power for the analysis comes from the activity of the
 sustained workload run.
+
+Top grid over the banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank draws 33.9 mW in sign-off's power analysis of the sustained
+workload, or 48.4 mA at 0.7 V. Sign-off's drop analysis feeds that current
+into the bank's M6 supply pins at the middle of each pin, which is also where
+the bank's logic column lies between its arrays. The bank has about 21 VDD
+pins 5.4 um apart, each 0.288 um wide, so each carries about 2.3 mA. M6 has
+0.38 ohm per square, 1.3 ohm/um at that width. With the core grid's M7
+straps 10.8 um apart, the nearest strap was 4.7 um from the middle of bank 1,
+and about 1.3 mA ran that far on each pin, about 8 mV or 1.2% of VDD in M6
+alone. The first routed top measured 2.06% at that point against the top's
+2.0% share.
+
+The bank grid therefore has its own M7 straps (0.544 um, 5.4 um apart, twice
+the core grid's density), and one VDD and VSS pair sits on the middle column
+of each bank. The power stage checks that the pair is there. M7, M8 and M9
+have 0.4 ohm per square in sign-off. We estimated the drop with the power
+stage's grid, the banks' sign-off power and sign-off's layer resistances, in
+OpenROAD's own analysis (a design estimate, not a sign-off figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 over the banks
+     - drop at the worst bank (VDD)
+   * - 10.8 um pitch, core grid (first routed top)
+     - 2.06% (sign-off measured 2.06%)
+   * - 5.4 um pitch everywhere
+     - 1.36%
+   * - 10.8 um pitch, one strap on the middle column
+     - 1.35%
+   * - 5.4 um pitch, one strap on the middle column
+     - 1.23%
+
+The last is the one in the flow. Only the area over the banks gets the
+denser straps, since elsewhere M7 carries the top's vertical routes.
 
 Clocks
 ------

@@ -17,7 +17,7 @@ set congestion_report [file join $level_dir reports global_route.congestion.rpt]
 # repair is followed by an incremental route of the cells it moved.
 proc repair_on_routes {} {
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 30 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -resistance_aware

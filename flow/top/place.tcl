@@ -22,7 +22,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_channel_repeaters $repeater_buffer
 repair_ties
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 optimize_mirroring
 

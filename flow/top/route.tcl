@@ -17,14 +17,16 @@ global_route -congestion_report_file $congestion_report -resistance_aware -verbo
 # REPAIR ON GLOBAL ROUTES
 # Wire parasitics from the global routes replace the placement estimate, and
 # each repair is followed by an incremental route of the cells it moved.
+# The margins are the bank's. Without them the first routed top had 72 pins
+# over the slew limit once its wires were extracted.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -94,7 +94,7 @@ proc constrain_top_pins {} {
   set bank_scan [dict create]
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name eq "core_clk"} {
+    if {$name in {core_clk core_rst_n}} {
       continue
     } elseif {[regexp {^(mesh_req_|snp_|rcl_ack_)} $name]} {
       lappend north $name
@@ -129,62 +129,165 @@ proc constrain_top_pins {} {
   }
 
   # The clock enters level with the north channel, where its spine runs.
+  # The core reset enters beside it, since it runs along the same channel
+  # to the port flip-flops in the centre column. Lower on the west edge it
+  # first had to climb 60 um to the channel and missed setup by 55 ps at
+  # the clock stage.
   set bank_top [expr {double([[[lindex $banks 0] getBBox] yMax]) / $dbu}]
   set core_top [expr {double([[[ord::get_db_block] getCoreArea] yMax]) / $dbu}]
   set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$bank_top + 2}] [expr {$core_top - 2}]] \
-    -pin_names core_clk
+    -pin_names {core_clk core_rst_n}
 }
 
 # CHANNEL REPEATERS
 # A net between an outer bank and the centre column runs up the plain
 # channel, along the north channel and down again, about 300 um. Repair
-# cannot buffer it, because its Steiner tree crosses the inner bank, so each
-# gets a repeater. A bank input gets it in the north channel halfway between
-# the bank's pin edge and the centre column. A bank output gets it beside
-# the pin, because the bank's output delay grows by about 180 ps from 1 fF
-# to 23 fF of load.
+# cannot buffer it well, because its Steiner tree crosses the inner bank, so
+# each gets repeaters along that path at most repeater_spacing apart (the
+# spacing is derived in the floorplan notes). A bank output also gets one
+# beside its pin, because the bank's output delay grows by about 180 ps from
+# 1 fF to 23 fF of load. Timing-driven placement has already buffered some
+# of these nets next to the bank, so the far ends are found through
+# buffers, and those buffers are removed first.
+set repeater_spacing 110.0         ;# um, BUFx4 on M4 at 70% of the slew limit
+
+# The point at distance along the path from a bank pin: up the plain
+# channel beside the pin edge, along the north channel, and down to the far
+# end of the net.
+proc channel_path_point {edge_x direction pin_y channel_y end_x end_y distance} {
+  set rise [expr {$channel_y - $pin_y}]
+  set run [expr {abs($end_x - $edge_x)}]
+  if {$distance <= $rise} {
+    return [list [expr {$edge_x + $direction}] [expr {$pin_y + $distance}]]
+  }
+  if {$distance <= $rise + $run} {
+    return [list [expr {$edge_x + $direction * ($distance - $rise)}] $channel_y]
+  }
+  return [list $end_x [expr {$channel_y - ($distance - $rise - $run)}]]
+}
+
+# The buffers between a bank pin and the far end of its net, and the far
+# end's pins, for an output forward and for an input back to the driver.
+proc channel_net_ends {iterm} {
+  set buffers {}
+  set ends {}
+  if {[$iterm isInputSignal]} {
+    set net [$iterm getNet]
+    while {1} {
+      set driver "NULL"
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        lappend ends $driver
+        break
+      }
+      lappend buffers [$inst getName]
+      set net [[$inst findITerm A] getNet]
+    }
+  } else {
+    set pending [list [$iterm getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach other [$net getITerms] {
+        if {![$other isInputSignal] || [$other getInst] eq [$iterm getInst]} {
+          continue
+        }
+        set inst [$other getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend buffers [$inst getName]
+          lappend pending [[$inst findITerm Y] getNet]
+        } else {
+          lappend ends $other
+        }
+      }
+    }
+  }
+  return [list $buffers $ends]
+}
+
 proc insert_channel_repeaters {cell} {
+  global repeater_spacing
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set banks [bank_instances]
-  set centre_west [[[lindex $banks 1] getBBox] xMax]
-  set centre_east [[[lindex $banks 2] getBBox] xMin]
-  set bank_top [[[lindex $banks 0] getBBox] yMax]
-  set channel_y [expr {($bank_top + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
+  set centre_west [expr {double([[[lindex $banks 1] getBBox] xMax]) / $dbu}]
+  set centre_east [expr {double([[[lindex $banks 2] getBBox] xMin]) / $dbu}]
+  set bank_top [expr {double([[[lindex $banks 0] getBBox] yMax]) / $dbu}]
+  set channel_y [expr {($bank_top + double([[$block getCoreArea] yMax]) / $dbu) / 2.0}]
+  set nets 0
   set count 0
-  foreach bank [list [lindex $banks 0] [lindex $banks 3]] edge [list [[[lindex $banks 0] getBBox] xMax] \
-      [[[lindex $banks 3] getBBox] xMin]] centre_edge [list $centre_west $centre_east] {
-    set repeater_x [expr {($edge + $centre_edge) / 2.0 / $dbu}]
+  set removed 0
+  foreach bank [list [lindex $banks 0] [lindex $banks 3]] \
+      edge [list [expr {double([[[lindex $banks 0] getBBox] xMax]) / $dbu}] \
+        [expr {double([[[lindex $banks 3] getBBox] xMin]) / $dbu}]] \
+      centre_edge [list $centre_west $centre_east] direction {1 -1} {
     foreach iterm [$bank getITerms] {
       set net [$iterm getNet]
       set pin [get_pins "[$bank getName]/[[$iterm getMTerm] getName]"]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [get_property $pin is_clock]} {
         continue
       }
-      set far 0
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $bank} {
-          lassign [$other getAvgXY] found x y
-          set far [expr {$far || abs($x - $edge) > abs($centre_edge - $edge)}]
+      lassign [channel_net_ends $iterm] buffers ends
+      set far_x {}
+      set far_y {}
+      foreach other $ends {
+        lassign [$other getAvgXY] found x y
+        if {abs(double($x) / $dbu - $edge) > abs($centre_edge - $edge)} {
+          lappend far_x [expr {double($x) / $dbu}]
+          lappend far_y [expr {double($y) / $dbu}]
         }
       }
-      if {!$far} {
+      if {[llength $far_x] == 0} {
         continue
       }
-      incr count
-      set name channel_repeater_$count
+      set end_x [expr {[tcl::mathop::+ {*}$far_x] / [llength $far_x]}]
+      set end_y [expr {min($channel_y, [tcl::mathop::+ {*}$far_y] / [llength $far_y])}]
+      incr nets
+      if {[llength $buffers] > 0} {
+        remove_buffers {*}$buffers
+        incr removed [llength $buffers]
+        set net [$iterm getNet]
+      }
+
+      # Equal segments along the path from the pin to the far end
+      lassign [$iterm getAvgXY] found x y
+      set pin_y [expr {double($y) / $dbu}]
+      set length [expr {$channel_y - $pin_y + abs($end_x - $edge) + $channel_y - $end_y}]
+      set segments [expr {int(ceil($length / $repeater_spacing))}]
       if {[$iterm isInputSignal]} {
-        insert_buffer -load_pins $pin -buffer_cell $cell -location [list $repeater_x $channel_y] \
-          -buffer_name $name -net_name $name
+        set load $pin
+        for {set index 1} {$index < $segments} {incr index} {
+          set point [channel_path_point $edge $direction $pin_y $channel_y $end_x $end_y \
+            [expr {$length * $index / $segments}]]
+          incr count
+          set name channel_repeater_$count
+          set buffer [insert_buffer -load_pins $load -buffer_cell $cell -location $point \
+            -buffer_name $name -net_name $name]
+          set load [get_pins -of_objects $buffer -filter "direction == input"]
+        }
       } else {
-        lassign [$iterm getAvgXY] found x y
-        set beside_x [expr {($edge + ($centre_edge > $edge ? 1 : -1) * $dbu) / double($dbu)}]
-        insert_buffer -net [$net getName] -buffer_cell $cell -location [list $beside_x [expr {double($y) / $dbu}]] \
-          -buffer_name $name -net_name $name
+        set driven [$net getName]
+        for {set index 0} {$index < $segments} {incr index} {
+          set point [channel_path_point $edge $direction $pin_y $channel_y $end_x $end_y \
+            [expr {$length * $index / $segments}]]
+          incr count
+          set name channel_repeater_$count
+          set buffer [insert_buffer -net $driven -buffer_cell $cell -location $point \
+            -buffer_name $name -net_name $name]
+          set driven [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+        }
       }
     }
   }
-  puts "channel repeaters: $count"
+  puts "channel repeaters: $count on $nets nets, $removed placement buffers removed"
 }
 
 # CLOCK SPINE
