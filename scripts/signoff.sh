@@ -49,38 +49,11 @@ recipe_status() {
   echo "${code:-2}"
 }
 
-# BUILD
-# Every stage runs again when its stamp changes, and the stamps hold the
-# thread count, so the same count must be used as for the databases at hand.
-built_wsf_bank=0
-built_wsf_top=0
-if step build_lib flow lib && step build_synth flow synth-wsf_bank synth-wsf_top; then
-  record build all "library and netlists" PASS
-  if step build_wsf_bank flow final-wsf_bank gds-wsf_bank views-wsf_bank; then
-    built_wsf_bank=1
-    record build wsf_bank "final.odb, final.v, route.spef, final.gds, views" PASS
-    if step build_wsf_top flow final-wsf_top eco-wsf_top gds-wsf_top; then
-      built_wsf_top=1
-      record build wsf_top "eco.odb, eco.v, eco.spef, final.gds" PASS
-    else
-      record build wsf_top "exit $?, see $out/build_wsf_top.log" FAIL
-    fi
-  else
-    record build wsf_bank "exit $?, see $out/build_wsf_bank.log" FAIL
-  fi
-else
-  record build all "library or synthesis failed, see $out/build_lib.log and build_synth.log" FAIL
-fi
-
-# SIGN-OFF
-# The bank first, since the top's levels check reads the bank's report.
-for level in wsf_bank wsf_top; do
-  built=built_$level
-  if [ "${!built}" != 1 ]; then
-    record signoff $level "not run, the level was not built" FAIL
-    continue
-  fi
-  step signoff_$level signoff run signoff/$level.toml -j "$cores" --record
+# VERDICT
+# Reads a sign-off run's log and report, and records its verdict.
+judge() {
+  local level=$1
+  local verdict figure
   verdict=$(grep -o "^SIGNOFF [A-Z]*" "$out/signoff_$level.log" | tail -1 | cut -d" " -f2)
   figure=$(python3 - "build/signoff/$level/report.json" <<'PYTHON'
 import collections
@@ -100,7 +73,49 @@ print(", ".join(f"{count} {state}" for state, count in states.most_common())
 PYTHON
 )
   record signoff $level "$figure" "${verdict:-ERROR}"
-done
+}
+
+# BUILD AND SIGN-OFF
+# Every stage runs again when its stamp changes, and the stamps hold the
+# thread count, so the same count must be used as for the databases at hand.
+# The bank's sign-off run goes on beside the top's flow, which needs only
+# the bank's views and layout. The top's run comes last, since its levels
+# check reads the bank's report.
+built_wsf_bank=0
+built_wsf_top=0
+bank_signoff=""
+if step build_lib flow lib && step build_synth flow synth-wsf_bank synth-wsf_top; then
+  record build all "library and netlists" PASS
+  if step build_wsf_bank flow final-wsf_bank gds-wsf_bank views-wsf_bank; then
+    built_wsf_bank=1
+    record build wsf_bank "final.odb, final.v, route.spef, final.gds, views" PASS
+    step signoff_wsf_bank signoff run signoff/wsf_bank.toml -j "$cores" --record &
+    bank_signoff=$!
+    if step build_wsf_top flow final-wsf_top eco-wsf_top gds-wsf_top; then
+      built_wsf_top=1
+      record build wsf_top "eco.odb, eco.v, eco.spef, final.gds" PASS
+    else
+      record build wsf_top "exit $?, see $out/build_wsf_top.log" FAIL
+    fi
+  else
+    record build wsf_bank "exit $?, see $out/build_wsf_bank.log" FAIL
+  fi
+else
+  record build all "library or synthesis failed, see $out/build_lib.log and build_synth.log" FAIL
+fi
+
+if [ -n "$bank_signoff" ]; then
+  wait "$bank_signoff"
+  judge wsf_bank
+else
+  record signoff wsf_bank "not run, the level was not built" FAIL
+fi
+if [ $built_wsf_top = 1 ]; then
+  step signoff_wsf_top signoff run signoff/wsf_top.toml -j "$cores" --record
+  judge wsf_top
+else
+  record signoff wsf_top "not run, the level was not built" FAIL
+fi
 
 # OWN CHECKS
 # check NAME LEVEL FIGURE TARGET [VARIABLE=VALUE...]
@@ -201,6 +216,8 @@ fi
     IFS="|" read -r name level figure result <<< "$row"
     printf "%-12s %-10s %-8s %s\n" "$name" "$level" "$result" "$figure"
   done
-  printf "\nmake signoff: %s\n" "$([ $status = 0 ] && echo PASS || echo FAIL)"
+  printf "\ncommit %s%s, %d threads, wall time %d h %02d min\n" "$(git rev-parse --short HEAD)" \
+    "$(git diff --quiet HEAD && echo "" || echo " (modified)")" "$threads" $(( SECONDS / 3600 )) $(( SECONDS % 3600 / 60 ))
+  printf "make signoff: %s\n" "$([ $status = 0 ] && echo PASS || echo FAIL)"
 } | tee "$out/summary.txt"
 exit $status
