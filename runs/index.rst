@@ -118,3 +118,23 @@ models are estimates.
      - 0
      - 86,093 um2 die
      - ``top_route.rst``
+   * - wsf_top second pass trial, reset pin low on the west edge
+     - scripts of ``1eefc0f`` before the pin move
+     - clock tree
+     - -55.2
+     - -442.0
+     - +10.0
+     - 0
+     - n/a
+     - 86,093 um2 die
+     - ``top_route_2.rst``
+   * - wsf_top second pass, scan order, channel repeaters, grid over the banks
+     - ``c1e8b97``
+     - clock tree
+     - 0 (+0.9)
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 86,093 um2 die, 19,424 instances
+     - ``top_route_2.rst``

@@ -1,0 +1,135 @@
+Top second routed pass: scan order, channel repeaters and the grid over the banks
+================================================================================
+
+The second pass of ``wsf_top`` answers the three causes that the first routed top left open
+(``top_route.rst``): 3,156 hold buffers crowding the centre column, 72 pins over the slew limit
+on the outer banks' nets, and a static drop of 2.06% at the centre of bank 1. Each fix was
+judged at the stage where it acts, on the frozen RTL of ``2ff5eb1``, with the bank's views of
+``bank_route_2.rst`` and 8 threads unless stated.
+
+Hold buffers
+------------
+
+We traced every hold buffer that the clock stage inserted to the pin it protects. In the first
+routed top almost all of them sat on scan inputs::
+
+  [INFO RSZ-0032] Inserted 3156 hold buffers.
+
+A shift hop launches from ``QN`` (28.6 ps at the fast corner) into ``SI`` (hold time 5 ps), so
+with the 10 ps hold uncertainty and the stage's 10 ps hold margin it holds only while the
+capture clock is at most 3.6 ps later than the launch clock. The chains were stitched after
+placement in location order, and most hops crossed between distant branches of the tree. With
+5% on-chip variation, the part of the two clock paths that is not shared costs several
+picoseconds even when the mean arrivals agree, so hold repair gave such a hop an ``HB4xp67``
+(44 ps at the fast corner, far more than the hop needed).
+
+The clock stage now stitches each chain again once the tree is built: the same flops, in the
+tree's depth-first order with the nearest flop or subtree first at each level
+(``order_scan_chains_by_clock`` in ``flow/common/scan.tcl``). Consecutive flops then share most
+of their clock path. Two other orders were tried on the same database and dropped: leaf groups
+sorted by arrival (140 scan hops buffered, but 38.9 mm of chain wire) and a greedy order by
+arrival and distance (7.3 mm, but 2,813 hops buffered, since it crossed branches at most hops).
+
+.. list-table:: Hold buffers by the pin they protect, clock stage
+   :header-rows: 1
+
+   * - class
+     - first routed top
+     - second pass
+   * - scan shift hops (``SI``)
+     - 3,021
+     - 94
+   * - mesh request inputs, ahead of the port buffer
+     - 77
+     - 77
+   * - ingress registers behind the mesh inputs (``D``)
+     - 48
+     - 48
+   * - recall-queue registers (``D``)
+     - 7
+     - 7
+   * - register-file read address, other
+     - 4
+     - 0
+   * - total
+     - 3,156
+     - 226
+
+The remaining input-side classes come from the mesh ports' 0 ps minimum input delay against
+port registers clocked late enough to match the banks. The chains' wire between flops grows
+from 8.5 mm to 21.6 mm (chains 16 to 18), about 9% of the top's routed wire. The top has
+19,424 instances after the clock stage, against 22,237.
+
+The bank's tree has the same pattern (3,752 of its 3,873 hold buffers on scan inputs). The bank
+signs off and routes in 25 minutes, so its flow was left as it is.
+
+Slew on the outer banks' nets
+-----------------------------
+
+The worst pins of the first routed top were on nets from bank 0 and bank 3 to the merge
+entries::
+
+  slew/func/SS  72 pins over; worst place6718/A 0.4765 ns (at most 0.32)
+
+``place6719`` was a ``BUFx2`` next to bank 0's pin edge that drove 156 um to ``place6718``.
+Timing-driven placement had buffered 261 bank outputs next to the bank before the channel
+repeaters were inserted, so the repeater procedure saw a short net and left them alone, and
+repair sized its buffers on the placement estimate with no margin.
+
+The placement stage now finds the far end of each such net through those buffers, removes them,
+and puts ``BUFx4`` repeaters along the path at most 110 um apart (derived in the floorplan
+notes, section Channel repeaters)::
+
+  channel repeaters: 956 on 386 nets, 513 placement buffers removed
+
+``repair_design`` keeps 30% slew and 20% capacitance margins at placement and on global routes,
+as in the bank, and the routing stage repairs setup with a 10 ps margin.
+
+Reset pin
+---------
+
+The first trial of these changes missed setup at the clock stage on the ten port registers that
+take ``core_rst_n`` directly::
+
+  wsf_top clock: slow corner WNS -55.2 ps, TNS -442.0 ps (worst slack -55.2 ps)
+
+The pin sat at y = 63.7 um on the west edge, so the net climbed 60 um to the north channel
+before running 315 um east to the centre column. ``core_rst_n`` now enters beside ``core_clk``
+at the north end of the west edge::
+
+  wsf_top clock: slow corner WNS 0.0 ps, TNS 0.0 ps (worst slack 0.9 ps)
+
+IR drop
+-------
+
+The drop analysis of sign-off feeds each bank's 33.9 mW into the middle of its M6 supply pins.
+The nearest M7 strap was 4.7 um away, and the M6 pins alone lost about 8 mV. The bank grid now
+has M7 straps 5.4 um apart over each bank, with one pair on the bank's middle column (floorplan
+notes, section Top grid over the banks). OpenROAD's drop analysis of the power stage's grid,
+with the banks' sign-off power and sign-off's layer resistances, read 2.06% for the old grid
+(as sign-off did) and 1.23% for the new one. That is a design estimate, not a sign-off figure.
+
+Stage figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed top
+     - second pass
+   * - placement setup worst slack (ps)
+     - +7.7
+     - -1.9
+   * - global route setup worst slack (ps)
+     - +1.1
+     - +2.2
+   * - clock stage setup / hold worst slack (ps)
+     - -10.4 / +9.2
+     - +0.9 / +10.0
+   * - hold buffers
+     - 3,156
+     - 226
+   * - instances after the clock stage
+     - 22,237
+     - 19,424
