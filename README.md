@@ -13,35 +13,38 @@ The picture is the routed `wsf_top` (656.10 x 131.22 um), wires of M3 to M6 draw
 with the banks as black boxes, from the run recorded in `runs/top_route.rst` (flow of `4d166fd`
 to `f684e24`). The routed bank is `runs/wsf_bank_route.png` (`runs/bank_route_2.rst`).
 
-**Status: the bank is signed off, the top is open.** `signoff run signoff/wsf_bank.toml` gave
-SIGNOFF PASS on the routed bank. `signoff run signoff/wsf_top.toml` on the routed top gives
-SIGNOFF OPEN: 28 checks pass, and its two misses, slew and IR drop, stand in `signoff/pending`.
-The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/` has changed since.
+**Status: the bank is signed off, the top is open.** A `make signoff` run of a clean checkout
+of `c1e8b97` rebuilt the bank from RTL to GDS and gave SIGNOFF PASS at `wsf_bank`. The top's
+second routed pass, which answers the slew, IR-drop and hold-buffer findings of the first, had
+reached the clock tree when these figures were written (`runs/top_route_2.rst`). The top's
+routed figures below are still those of its first routed pass, and its two misses stand in
+`signoff/pending`. The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/` has
+changed since.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 998 | 1000.0 | sign-off run of the top, `f684e24` |
-| lookup latency without contention | at most 12 cycles | 11 | sign-off run of the top, `f684e24` |
+| sustained requests per 1,000 cycles | at least 998 | 1000.0 | bank sign-off in `make signoff`, `c1e8b97` |
+| lookup latency without contention | at most 12 cycles | 11 | bank sign-off in `make signoff`, `c1e8b97` |
 | hot line, one set | one request in 6 cycles (stated) | 166.7 per 1,000 | testbench `hotline`, `6778e77` |
-| bank size | about 24,000 cells | 17,294 cells synthesized | sign-off of the bank, `4d166fd` |
-| top size | about 15,000 cells | 11,318 cells synthesized | sign-off run of the top, `f684e24` |
-| bank timing, 909 ps | no setup or hold miss | setup +39.6 ps, hold +1.7 ps (SIGNOFF PASS) | `runs/bank_route_2.rst`, `4d166fd` |
-| top timing, 909 ps | no setup or hold miss | setup +8.3 ps, hold +4.4 ps (bank by its views) | `runs/top_route.rst`, `f684e24` |
-| flat timing across the hierarchy | no setup or hold miss | setup +8.3 ps, hold +1.7 ps | `make flat-timing`, `35653e2` |
-| core-domain skew across the hierarchy | at most 100 ps | 81.5 ps slow, 74.1 ps fast | `make flat-timing`, `35653e2` |
-| slew at the top | at most 320 ps | 72 pins over, worst 476 ps | `runs/top_route.rst`; open |
-| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank passes; top 2.06% VDD, 2.01% VSS | sign-off runs; top open |
-| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels | sign-off runs |
-| partition utilization | 54% | 54.0% synthesized, 58.3% routed | `make check-floorplan-routed-wsf_bank`, `35653e2` |
+| bank size | about 24,000 cells (first estimate) | 17,294 cells synthesized | bank sign-off, `c1e8b97` |
+| top size | about 15,000 cells (first estimate) | 11,318 cells synthesized | top sign-off, `f684e24` |
+| bank timing, 909 ps | no setup or hold miss | setup +39.6 ps, hold +1.7 ps (SIGNOFF PASS) | bank sign-off, `c1e8b97` |
+| top timing, 909 ps | no setup or hold miss | setup +8.3 ps, hold +4.4 ps (first routed pass) | `runs/top_route.rst`, `f684e24` |
+| flat timing across the hierarchy | no setup or hold miss | setup +8.3 ps, hold +1.7 ps (first routed pass) | `make flat-timing`, `35653e2` |
+| core-domain skew across the hierarchy | at most 100 ps | 81.5 ps slow, 74.1 ps fast (first routed pass) | `make flat-timing`, `35653e2` |
+| slew at the top | at most 320 ps | 72 pins over, worst 476 ps (first routed pass) | `runs/top_route.rst`; open |
+| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.71%; top 2.06% (first routed pass), 1.23% estimated for the second | bank sign-off, `c1e8b97`; `runs/top_route_2.rst` |
+| hold buffers at the top's clock stage | none set | 226, against 3,156 in the first pass | `runs/top_route_2.rst`, `c1e8b97` |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels | bank `c1e8b97`, top `f684e24` |
+| partition utilization | 54% | 54.0% synthesized, 58.8% routed | bank sign-off, `c1e8b97` |
 | plain channel widths | at most 12 um | 10.01 and 10.01 um | `make check-floorplan-routed-wsf_top`, `35653e2` |
 | excluded cells | 0 | 0 in every netlist and routed database | `make signoff` checks, `35653e2` |
 | SLVT share | at most 28% per level | 0.02% bank, 0.43% top | `make signoff` checks, `35653e2` |
-| die outline | from 54% bank utilization | 656.10 x 131.22 um, 86,093 um2 | `runs/top_route.rst` |
+| die outline | bank 16,345 um2, top 86,094 um2 at most | 140.13 x 116.64 um (16,344.8 um2); 656.10 x 131.22 um (86,093 um2) | bank `c1e8b97`; `runs/top_route.rst` |
 
-Figures that rest on the kit's typical-only SRAM and register-file models are estimates. The
-top's ECO stage repaired nothing on this database, since setup and hold were met.
+Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
 
 ## What is closed and what is open
 
@@ -53,23 +56,27 @@ Closed:
 - Full-size RTL of both levels, frozen at `2ff5eb1`, the reference model and an eleven-run
   self-checking testbench. Coverage is 100% of lines at both levels and 100% and 99.5% of
   branches; mutants 30 of 30 and 20 of 20 in the bank, 30 of 30 and 18 of 20 at the top.
-- Both levels placed, clocked, routed with no router marker, filled and streamed to GDS, with
-  the bank's LEF and one Liberty view per corner, each written in a session of its own.
-- The bank: SIGNOFF PASS (`runs/bank_route_2.rst`).
-- The project's own checks on the routed results (`doc/own_checks.rst`): scan shift through
-  every chain, four-state run, flat timing and skew across the hierarchy, restricted list,
-  SLVT share, utilization, channel widths and pin edges, all passing. `make signoff` runs them
-  after rebuilding both levels and running `signoff` on each.
+- The bank: SIGNOFF PASS in a `make signoff` run of a clean checkout (`c1e8b97`), built from
+  RTL to GDS in 83 minutes and signed off in 16.
+- Hand-off: `make handoff` writes GDS, LEF, Liberty at the slow and fast corners, logical and
+  physical netlists, SPEF and the SDC of each mode for both levels, with a manifest.
+  `scripts/restrict_lib.py` and the list it generates, `flow/lib/removed_cells.txt`, are part of
+  the hand-off (`doc/library.rst`).
+- The scan stitcher finds synchronizer first stages by their `wsf_sync` wrapper
+  (`make scan-stitch` shows it refusing them).
 
 Open (`signoff/pending`):
-- Top slew: 72 pins over 320 ps on the nets from the outer banks to the merge. An ECO round
-  on the routed top stopped on DRT-1231 after 1.5 hours (`runs/top_route.rst`); the routing
-  stage needs the bank's slew margin on its global routes.
-- Top IR drop: 2.06% against the top's 2.0% share, at the centre of bank 1. The M7 straps over
-  the banks need half their 10.8 um pitch, which means routing the top again.
-- The top's detailed route takes 2.5 hours, because the hold buffers of its tree crowd the
-  north half of the centre column (`runs/top_route.rst`).
-- The routed netlists still hold fill and tap cells.
+- Top slew and IR drop, measured on the first routed top: 72 pins over 320 ps and 2.06%
+  against the top's 2.0% share. The second pass repeats the outer banks' nets by the slew limit,
+  repairs with the bank's margins and doubles the M7 straps over the banks
+  (`runs/top_route_2.rst`); its routed figures are not yet recorded.
+- The top's detailed route: 8,624 router violations after the first iteration of the second
+  pass, against 7,531 in the first, although its hold buffers fell from 3,156 to 226.
+- `make signoff` has not yet given SIGNOFF PASS at both levels in one run.
+- The flow's own routed netlists (`final.v`, `eco.v`) still hold fill and tap cells; the
+  hand-off netlists leave them out.
+- The bank's scan chains keep their location order, and 3,752 of its 3,873 hold buffers sit on
+  scan inputs (`runs/top_route_2.rst`).
 
 ## Building and testing
 
@@ -86,7 +93,9 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make` | every result: both levels to GDS, the bank's views and the pictures |
-| `make signoff` | rebuilds both levels, runs `signoff` on each and the own checks (outside CI) |
+| `make signoff` | rebuilds both levels, runs `signoff` on each (the bank's beside the top's flow) and the own checks (outside CI) |
+| `make handoff` | the hand-off views of both levels and their manifest in `build/handoff` |
+| `make scan-stitch` | the scan stitcher on the synchronizer test cases |
 | `make lib` | the restricted Liberty and LEF in `build/lib` |
 | `make synth-wsf_bank`, `make synth-wsf_top` | synthesis of one level |
 | `make place-wsf_bank`, `make place-wsf_top` | floorplan, power grid and placement |
