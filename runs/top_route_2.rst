@@ -133,3 +133,52 @@ Stage figures
    * - instances after the clock stage
      - 22,237
      - 19,424
+
+Placement density
+-----------------
+
+Standard-cell area in 5 um bins after the clock stage (``clock.odb``), fill and taps left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed top
+     - second pass
+   * - densest bin
+     - 0.94 (x 325 to 330, y 85 to 90 um)
+     - 0.86 (x 335 to 340, y 95 to 100 um)
+   * - bins over 0.75
+     - 40
+     - 3
+
+Detailed routing
+----------------
+
+The routing stage of this pass ran inside a ``make signoff`` run of a clean checkout of
+``c1e8b97`` (8 threads), after the bank had been built and signed off there. Global routing
+had no overflow, and repair on the global routes found 15 nets over the slew limit with its
+30% margin and buffered them::
+
+  [INFO RSZ-0034] Found 15 slew violations.
+  [INFO RSZ-0038] Inserted 18 buffers in 15 nets.
+
+The detailed router's counts after each iteration, against the first routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - first routed top
+     - second pass
+   * - 1
+     - 7,531
+     - 8,624
+   * - 2
+     - 1,086
+     - 1,819
+
+So the route did not get shorter, although the cells are far less crowded. The pass adds about
+13 mm of scan wire in the centre column and 956 channel repeaters where the first had 125, which are the
+likely cause. The router's marker map at the end of the route will show where the violations
+stand; the figures of the routed top follow once the run ends.
