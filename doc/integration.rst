@@ -129,16 +129,18 @@ counts are read from the hand-off LEFs.
      - M5
      - eight under each bank, within 10 um of the bank's pin edge
    * - ``wsf_top``, west
-     - ``reg_*``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_en``,
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
        ``test_mode``, ``scan_in[18:16]``, ``scan_out[18:16]``
      - 86
      - M4
      - y from 57.0 to 130.3 um
    * - ``wsf_top``, west
-     - ``core_clk``
-     - 1
+     - ``core_clk``, ``core_rst_n``
+     - 2
      - M4
-     - y 119.76 um, level with the north channel where the spine runs
+     - level with the north channel, where the spine and the raw reset run
+       (``core_clk`` at y 119.76 um in the first routed pass; ``core_rst_n``
+       joined it in the second)
    * - ``wsf_bank``, east
      - ``res_*``, ``ack_*``, ``req_*``, ``cfg_*``, ``log_*``,
        ``init_done``, ``core_rst_n``, ``scan_en``, ``test_mode``,
@@ -349,11 +351,15 @@ The runs are named by their records:
 - *top sign-off*, the second sign-off run in "Top clock tree, routing, ECO and
   first sign-off runs" (SIGNOFF OPEN, database of ``f684e24``);
 - *flat timing*, ``make flat-timing`` on those databases at ``35653e2``
-  (Sign-off run and own checks).
+  (Sign-off run and own checks);
+- *second pass*, the top's second routed pass in a ``make signoff`` run of a
+  clean checkout of ``c1e8b97``, judged by ``signoff`` on IR drop, slew and
+  timing only, before its ECO stage ("Top second routed pass").
 
-The top's figures come from its first routed database. Its next routed pass
-brings denser M7 straps over the banks and slew margins on the global routes,
-and it will change the top's power grid, clock and IR figures in this table.
+The top's figures come from its first routed database except where a row
+names the second pass. The second pass moved ``core_rst_n``, doubled the M7
+straps over the banks and changed the top's clock tree, so its clock figures
+will change too once it is judged in full.
 
 .. list-table::
    :header-rows: 1
@@ -388,12 +394,14 @@ and it will change the top's power grid, clock and IR figures in this table.
      - flat timing
    * - M7 strap pitch over the banks
      - no M7
-     - 10.8 um
-     - top sign-off
+     - 5.4 um, one pair on each bank's middle column (second pass; 10.8 um
+       in the first)
+     - ``flow/top/power.tcl``
    * - static IR drop, VDD and VSS
      - 0.71% and 0.65% of 1.0%
-     - 2.06% and 2.01% of 2.0% (open)
-     - bank and top sign-off
+     - 1.56% and 1.93% of 2.0% (second pass before its ECO stage; 2.06% and
+       2.01% in the first)
+     - bank and top sign-off, second pass
    * - power at TT on the sustained workload
      - 33.86 mW, of which 28.66 mW in the arrays
      - 156.0 mW, of which 4.5 mW in the top's own cells, the four banks at
@@ -401,8 +409,9 @@ and it will change the top's power grid, clock and IR figures in this table.
      - bank and top sign-off
    * - slew at the slow corner
      - no pin over 320 ps
-     - 72 pins over 320 ps, worst 476 ps (open)
-     - bank and top sign-off
+     - no pin over 320 ps, worst 283 ps (second pass before its ECO stage;
+       72 over in the first)
+     - bank and top sign-off, second pass
 
 The power figures exclude glitch power, because the activity comes from a
 simulation without cell delays.
@@ -428,7 +437,8 @@ What was not checked
 - DRC on the whole die. The deck ran on 36 of the bank's 180 windows and 185
   of the top's 924, and markers of the rules that stock blocks also break were
   not judged.
-- The top's slew and IR drop, which stand open in its sign-off run.
+- The top's second routed pass as a whole: only its IR drop, slew and
+  timing were judged (before its ECO stage), and setup missed by 20.6 ps.
 - The hand-off Liberty models against flat timing. They were read back into
   OpenSTA, but no chip-level timing has been run with them.
 

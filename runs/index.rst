@@ -138,3 +138,23 @@ models are estimates.
      - n/a
      - 86,093 um2 die, 19,424 instances
      - ``top_route_2.rst``
+   * - wsf_top second pass routed, in ``make signoff`` of a clean checkout
+     - ``c1e8b97``
+     - detailed route and fill; sign-off of ``ir``, ``electrical``, ``slack`` only
+     - -20.6
+     - -93.1
+     - +8.0
+     - 0
+     - 0
+     - 86,093 um2 die, 501,381 instances
+     - ``top_route_2.rst``
+   * - wsf_bank in ``make signoff`` of a clean checkout
+     - ``c1e8b97``
+     - GDS, ``SIGNOFF PASS``
+     - 0 (+39.6)
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 16,344.8 um2 die
+     - ``top_route_2.rst``

@@ -178,7 +178,107 @@ The detailed router's counts after each iteration, against the first routed top:
      - 1,086
      - 1,819
 
-So the route did not get shorter, although the cells are far less crowded. The pass adds about
-13 mm of scan wire in the centre column and 956 channel repeaters where the first had 125, which are the
-likely cause. The router's marker map at the end of the route will show where the violations
-stand; the figures of the routed top follow once the run ends.
+The router finished with no marker after 2 h 17 min, against 2 h 31 min in the first pass::
+
+  [INFO DRT-0199]   Number of violations = 61.
+  [INFO DRT-0267] cpu time = 15:28:02, elapsed time = 02:16:53, memory = 12377.76 (MB), peak = 14978.64 (MB)
+  wsf_top route: 0 router DRC markers
+
+The iterations after the second went faster than in the first pass (1,562 and 61, then none),
+but the route as a whole did not get much shorter, although the cells are far less crowded.
+The pass adds about 13 mm of scan wire in the centre column and 956 channel repeaters where
+the first had 125, which are the likely cause; the router's marker map was not examined.
+
+Routed results
+--------------
+
+On the extracted wires of the routed database, before the ECO stage::
+
+  wsf_top route: slow corner WNS -20.6 ps, TNS -93.1 ps (worst slack -20.6 ps)
+  wsf_top route: fast corner hold worst slack 8.0 ps, 501381 instances
+
+We ran ``signoff`` on that database (``final.odb``) for the three checks that were open or
+doubtful, with a copy of the configuration that names it
+(``signoff run ... --only ir,electrical,slack``)::
+
+  electrical slew/func/SS pass 0 pins over; worst wire8298/A 0.2828 ns (at most 0.32)
+  ir drop/VDD pass 1.562 % (at most 2), 10.9 mV at u_recall_queue.u_address_store.u_macro (320.944, 24.048)
+  ir drop/VSS pass 1.9284 % (at most 2), 13.5 mV at u_recall_queue.u_address_store.u_macro (320.944, 23.664)
+  fail setup/func/SS: -0.020581 ns (at least 0), u_bank0/init_done to ready$_DFF_P_/D; 5 of 8174 endpoints miss, by 0.09311 ns in all
+
+Both rows that the first pass had left in ``signoff/pending`` failed only as rows under which
+nothing fails, so they were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed top
+     - second pass, before its ECO stage
+   * - pins over 320 ps, slow corner
+     - 72, worst 476 ps
+     - 0, worst 283 ps
+   * - static drop, VDD and VSS
+     - 2.06% and 2.01% at the centre of bank 1
+     - 1.56% and 1.93% at a recall-queue register file
+   * - setup worst slack, slow corner (ps)
+     - +8.3 (after its ECO stage, which repaired nothing)
+     - -20.6 on 5 endpoints
+   * - hold worst slack, fast corner (ps)
+     - +4.4
+     - +8.0 (flow's extraction)
+   * - detailed route
+     - 2 h 31 min
+     - 2 h 17 min
+
+The banks no longer set the worst drop. VSS at the register file is 1.93%, inside the top's
+2.0% share but above the 1.8% that we aimed at. The register files' own grid (M5 straps 2.7 um
+apart over their M4 rails, reaching M6) is the next place to look.
+
+The setup miss is new. Each of the five paths leaves bank 0 on a slow output (``init_done``
+arrives 543 ps after the bank's clock pin) and crosses three ``BUFx4`` segments of about 100 um,
+which take 53, 122 and 136 ps. The slew spacing holds, but ``BUFx4`` is slow over that length.
+Repair on the global routes met these paths with its 10 ps margin, and the extracted wires lost
+about 30 ps. A larger repeater on the segments of bank outputs would recover that time.
+
+The ECO stage of the same run started repair on the extracted wires (8 nets touched) and was
+in its detailed route when this record was written; its result and the top's full sign-off run
+are not recorded here.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran from a fresh clone of ``c1e8b97`` with an empty ``build/``, at 8 threads
+and 6 sign-off cores, beside other runs on the same machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - started
+     - wall time
+     - result
+   * - restricted library, synthesis of both levels
+     - 07:47
+     - 1 min 48 s
+     - passed
+   * - ``wsf_bank`` from floorplan to GDS and views
+     - 07:49
+     - 82 min 55 s
+     - passed, databases byte-identical to the earlier bank's
+   * - ``signoff run signoff/wsf_bank.toml``
+     - 09:12
+     - 15 min 59 s
+     - SIGNOFF PASS, 27 passed
+   * - ``wsf_top`` from floorplan through fill
+     - 09:12
+     - about 2 h 45 min
+     - passed, with the setup miss above
+   * - ``wsf_top`` ECO stage, GDS, sign-off and the own checks
+     - 11:58
+     - not finished
+     - not judged
+
+The bank's detailed route took 68 minutes here against 25 minutes alone, because it shared the
+machine. The top's stages up to the clock tree repeated the figures of the trial runs exactly.
+So the run proves the bank end to end, and it does not yet give a verdict for the top.

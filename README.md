@@ -14,11 +14,13 @@ with the banks as black boxes, from the run recorded in `runs/top_route.rst` (fl
 to `f684e24`). The routed bank is `runs/wsf_bank_route.png` (`runs/bank_route_2.rst`).
 
 **Status: the bank is signed off, the top is open.** A `make signoff` run of a clean checkout
-of `c1e8b97` rebuilt the bank from RTL to GDS and gave SIGNOFF PASS at `wsf_bank`. The top's
-second routed pass, which answers the slew, IR-drop and hold-buffer findings of the first, had
-reached the clock tree when these figures were written (`runs/top_route_2.rst`). The top's
-routed figures below are still those of its first routed pass, and its two misses stand in
-`signoff/pending`. The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/` has
+of `c1e8b97` rebuilt the bank from RTL to GDS and gave SIGNOFF PASS at `wsf_bank`. In the same
+run the top's second routed pass, which answers the slew, IR-drop and hold-buffer findings of
+the first, routed with no marker. `signoff` on that routed top, before its ECO stage, finds no
+pin over the slew limit and a drop of 1.56% and 1.93%, inside the top's 2.0% share, but setup
+misses by 20.6 ps on five endpoints (`signoff/pending`). The ECO stage, the top's full sign-off
+run and the own checks of that run had not finished when these figures were written
+(`runs/top_route_2.rst`). The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/` has
 changed since.
 
 ## Targets and results
@@ -31,13 +33,13 @@ changed since.
 | bank size | about 24,000 cells (first estimate) | 17,294 cells synthesized | bank sign-off, `c1e8b97` |
 | top size | about 15,000 cells (first estimate) | 11,318 cells synthesized | top sign-off, `f684e24` |
 | bank timing, 909 ps | no setup or hold miss | setup +39.6 ps, hold +1.7 ps (SIGNOFF PASS) | bank sign-off, `c1e8b97` |
-| top timing, 909 ps | no setup or hold miss | setup +8.3 ps, hold +4.4 ps (first routed pass) | `runs/top_route.rst`, `f684e24` |
+| top timing, 909 ps | no setup or hold miss | setup -20.6 ps on 5 endpoints, hold +8.0 ps (second pass before its ECO stage; the first pass had +8.3 and +4.4 ps) | `runs/top_route_2.rst`, `c1e8b97` |
 | flat timing across the hierarchy | no setup or hold miss | setup +8.3 ps, hold +1.7 ps (first routed pass) | `make flat-timing`, `35653e2` |
 | core-domain skew across the hierarchy | at most 100 ps | 81.5 ps slow, 74.1 ps fast (first routed pass) | `make flat-timing`, `35653e2` |
-| slew at the top | at most 320 ps | 72 pins over, worst 476 ps (first routed pass) | `runs/top_route.rst`; open |
-| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.71%; top 2.06% (first routed pass), 1.23% estimated for the second | bank sign-off, `c1e8b97`; `runs/top_route_2.rst` |
+| slew at the top | at most 320 ps | 0 pins over, worst 283 ps (second pass before its ECO stage; the first had 72 over) | `runs/top_route_2.rst`, `c1e8b97` |
+| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.71%; top 1.56% VDD, 1.93% VSS (second pass before its ECO stage; the first had 2.06%) | bank sign-off and `runs/top_route_2.rst`, `c1e8b97` |
 | hold buffers at the top's clock stage | none set | 226, against 3,156 in the first pass | `runs/top_route_2.rst`, `c1e8b97` |
-| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels | bank `c1e8b97`, top `f684e24` |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (top: first routed pass; the second routed with no router marker) | bank `c1e8b97`, top `f684e24` |
 | partition utilization | 54% | 54.0% synthesized, 58.8% routed | bank sign-off, `c1e8b97` |
 | plain channel widths | at most 12 um | 10.01 and 10.01 um | `make check-floorplan-routed-wsf_top`, `35653e2` |
 | excluded cells | 0 | 0 in every netlist and routed database | `make signoff` checks, `35653e2` |
@@ -66,17 +68,22 @@ Closed:
   (`make scan-stitch` shows it refusing them).
 
 Open (`signoff/pending`):
-- Top slew and IR drop, measured on the first routed top: 72 pins over 320 ps and 2.06%
-  against the top's 2.0% share. The second pass repeats the outer banks' nets by the slew limit,
-  repairs with the bank's margins and doubles the M7 straps over the banks
-  (`runs/top_route_2.rst`); its routed figures are not yet recorded.
-- The top's detailed route: 8,624 router violations after the first iteration of the second
-  pass, against 7,531 in the first, although its hold buffers fell from 3,156 to 226.
-- `make signoff` has not yet given SIGNOFF PASS at both levels in one run.
+- Top setup: -20.6 ps on five paths from bank 0's outputs through three `BUFx4` channel
+  repeaters, on the second routed top before its ECO stage. The ECO stage repairs setup on the
+  extracted wires; its result has not been judged.
+- `make signoff` has not yet run to its end, so the top's verdict and the own checks do not yet
+  come from one complete run, and the top's routed picture and flat timing are still those of
+  the first routed pass.
+- The top's detailed route still takes 2 h 17 min, although its hold buffers fell from 3,156 to
+  226 (`runs/top_route_2.rst`).
+- The top's VSS drop, 1.93%, is inside its 2.0% share but above the 1.8% aimed at; the worst
+  point is now at a recall-queue register file.
+- The ECO stage still re-checks the whole design in its detailed route, and its handling of
+  lost pin access (DRT-1231) is not in place.
 - The flow's own routed netlists (`final.v`, `eco.v`) still hold fill and tap cells; the
   hand-off netlists leave them out.
 - The bank's scan chains keep their location order, and 3,752 of its 3,873 hold buffers sit on
-  scan inputs (`runs/top_route_2.rst`).
+  scan inputs.
 
 ## Building and testing
 
