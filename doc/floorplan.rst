@@ -514,3 +514,10 @@ No chain ends on the first stage of a synchronizer.
 A bank's 4,758 flip-flops give chains of 1,189 and 1,190, which shift in
 about 11.9 us at 100 MHz. The top's two ``core_clk`` chains have 1,907
 flip-flops each and take about 19.1 us.
+
+The chains are cut by location after global placement, in columns 10 um
+wide. At the top the clock stage then stitches each chain again in the
+clock tree's depth-first order, so that consecutive flip-flops share most of
+their clock path and a shift hop holds without a delay cell. In location
+order 3,021 hops needed a hold buffer; in tree order 94 do
+(``runs/top_route_2.rst``). The bank keeps the location order.
