@@ -241,6 +241,32 @@ which take 53, 122 and 136 ps. The slew spacing holds, but ``BUFx4`` is slow ove
 Repair on the global routes met these paths with its 10 ps margin, and the extracted wires lost
 about 30 ps. A larger repeater on the segments of bank outputs would recover that time.
 
+The project's own checks ran on the same database, called directly on ``final.odb``,
+``final.v`` and ``route.spef`` (the make targets read the ECO stage's files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through every chain (``scripts/scan_shift.sh``)
+     - PASS: 3,867 flops on 19 chains, the bank chains through the bank views, 296 s
+   * - excluded cells (``scripts/count_excluded.py``)
+     - 0 of 501,381 in the database and in the netlist
+   * - SLVT share (``scripts/slvt_share.py``)
+     - 0.28% (40 of the standard cells)
+   * - floorplan (``scripts/check_floorplan.py``)
+     - PASS: plain channels 10.01 and 10.01 um, pin sides, layers, scan flops
+   * - flat timing, slow corner
+     - FAIL: setup -28.2 ps (TNS -158.5 ps); ``core_clk`` skew 92.3 ps
+   * - flat timing, fast corner
+     - PASS: hold +1.7 ps; ``core_clk`` skew 79.1 ps
+
+The scan shift confirms that the chains stitched again in tree order still shift end to end.
+Flat timing agrees with sign-off on the setup miss (7.6 ps worse, as the bank's hold was in the
+first pass). The skew across the hierarchy grew from 81.5 to 92.3 ps at the slow corner, still
+under 100 ps.
+
 The ECO stage of the same run started repair on the extracted wires (8 nets touched) and was
 in its detailed route when this record was written; its result and the top's full sign-off run
 are not recorded here.
