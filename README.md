@@ -34,8 +34,8 @@ changed since.
 | top size | about 15,000 cells (first estimate) | 11,318 cells synthesized | top sign-off, `f684e24` |
 | bank timing, 909 ps | no setup or hold miss | setup +39.6 ps, hold +1.7 ps (SIGNOFF PASS) | bank sign-off, `c1e8b97` |
 | top timing, 909 ps | no setup or hold miss | setup -20.6 ps on 5 endpoints, hold +8.0 ps (second pass before its ECO stage; the first pass had +8.3 and +4.4 ps) | `runs/top_route_2.rst`, `c1e8b97` |
-| flat timing across the hierarchy | no setup or hold miss | setup +8.3 ps, hold +1.7 ps (first routed pass) | `make flat-timing`, `35653e2` |
-| core-domain skew across the hierarchy | at most 100 ps | 81.5 ps slow, 74.1 ps fast (first routed pass) | `make flat-timing`, `35653e2` |
+| flat timing across the hierarchy | no setup or hold miss | setup -28.2 ps, hold +1.7 ps (second pass before its ECO stage; the first had +8.3 ps) | `scripts/flat_timing.tcl`, `runs/top_route_2.rst`, `c1e8b97` |
+| core-domain skew across the hierarchy | at most 100 ps | 92.3 ps slow, 79.1 ps fast (second pass before its ECO stage) | `scripts/flat_timing.tcl`, `runs/top_route_2.rst`, `c1e8b97` |
 | slew at the top | at most 320 ps | 0 pins over, worst 283 ps (second pass before its ECO stage; the first had 72 over) | `runs/top_route_2.rst`, `c1e8b97` |
 | static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.71%; top 1.56% VDD, 1.93% VSS (second pass before its ECO stage; the first had 2.06%) | bank sign-off and `runs/top_route_2.rst`, `c1e8b97` |
 | hold buffers at the top's clock stage | none set | 226, against 3,156 in the first pass | `runs/top_route_2.rst`, `c1e8b97` |
@@ -72,8 +72,9 @@ Open (`signoff/pending`):
   repeaters, on the second routed top before its ECO stage. The ECO stage repairs setup on the
   extracted wires; its result has not been judged.
 - `make signoff` has not yet run to its end, so the top's verdict and the own checks do not yet
-  come from one complete run, and the top's routed picture and flat timing are still those of
-  the first routed pass.
+  come from one complete run. The own checks ran on the second routed top before its ECO stage:
+  scan shift, excluded cells, SLVT share and floorplan pass, flat timing misses setup by 28.2 ps.
+  The top's routed picture is still that of the first routed pass.
 - The top's detailed route still takes 2 h 17 min, although its hold buffers fell from 3,156 to
   226 (`runs/top_route_2.rst`).
 - The top's VSS drop, 1.93%, is inside its 2.0% share but above the 1.8% aimed at; the worst
