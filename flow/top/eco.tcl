@@ -1,10 +1,20 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $project_root flow common clock.tcl]
+set stage_start [clock seconds]
 open_stage $level final {slow fast} $bank_views
 read_constraints $sdc_func 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set block [ord::get_db_block]
+
+# STEP TIMES
+set step_start $stage_start
+proc step_done {name} {
+  global level step_start
+  set now [clock seconds]
+  puts [format "%s eco: %s took %.1f min" $level $name [expr {($now - $step_start) / 60.0}]]
+  set step_start $now
+}
 
 # EXTRACTED TIMING
 # The routing stage's SPEF, read once for each corner.
@@ -16,16 +26,16 @@ read_extracted [file join $level_dir route.spef]
 report_stage_timing $level eco_before
 report_hold $level eco_before
 
-# The repair aims above zero because the router moves wires next to the
-# patched nets as well, and on the bank's first routed pass the change from
-# global routes to extracted wires reached 38.7 ps.
-set setup_margin 10.0
-set hold_margin 5.0
-set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-set hold_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-set repair [expr {$setup_worst < 0.0 || $hold_worst < 0.0}]
-puts [format "%s eco: setup %.1f ps, hold %.1f ps, repair %s" $level $setup_worst $hold_worst \
-  [expr {$repair ? "needed" : "not needed"}]]
+proc eco_misses {} {
+  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+  return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+lassign [eco_misses] setup_worst hold_worst slew_pins cap_pins
+set repair [expr {$setup_worst < 0.0 || $hold_worst < 0.0 || $slew_pins > 0 || $cap_pins > 0}]
+puts [format "%s eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, repair %s" \
+  $level $setup_worst $hold_worst $slew_pins $cap_pins [expr {$repair ? "needed" : "not needed"}]]
+step_done "loading and timing"
 
 # ROUTER MARKERS
 proc router_markers {report} {
@@ -38,60 +48,315 @@ proc router_markers {report} {
   return $markers
 }
 
-# PLACEMENT SNAPSHOT
-# Master and location of every instance, to find what the repair touched.
+# SNAPSHOTS
+# Footprint, location and orientation of every instance, and the terminals
+# of every net, to find what the repair touched. The three threshold
+# flavours of a cell share one layout, so a swap between them keeps its
+# wires.
+proc placement_state {inst} {
+  set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+  return [list $footprint [$inst getLocation] [$inst getOrient]]
+}
+
 proc placement_snapshot {} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set snapshot [$inst getName] [placement_state $inst]
   }
   return $snapshot
+}
+
+proc net_terminals {net} {
+  set terminals {}
+  foreach iterm [$net getITerms] {
+    lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terminals [$bterm getName]
+  }
+  return [lsort $terminals]
+}
+
+proc connection_snapshot {} {
+  set snapshot [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set snapshot [$net getName] [net_terminals $net]
+    }
+  }
+  return $snapshot
+}
+
+proc release_wires {nets} {
+  set released 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+  return $released
+}
+
+# Nets with a pin over its slew or capacitance limit.
+proc violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL"} {
+      error "no net found for the violating pin $name"
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+# Holds every net outside keep from repair, and returns the nets it held.
+proc hold_nets {keep} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $keep [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# DETAILED ROUTE
+# A pin that loses its last access point stops the router (DRT-1231). The
+# wires of its own net and of the signal nets on its instance and on the
+# instances around it are removed, so that the pin can be reached again,
+# and the router runs once more, a few rounds at most. A clock net that
+# loses its wires gets its non-default rule back first.
+proc route_eco {report rounds neighbourhood} {
+  global level lifted_rules
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return $round
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log match pin_name]} {
+      error "detailed routing stopped: $message"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "detailed routing stopped on pin $pin_name, which is not in the design"
+    }
+    set nets [dict create]
+    if {[$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    set reach [expr {round($neighbourhood * $dbu)}]
+    set box [[$iterm getInst] getBBox]
+    set x1 [expr {[$box xMin] - $reach}]
+    set y1 [expr {[$box yMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set y2 [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMin] > $x2 || [$other xMax] < $x1 || [$other yMin] > $y2 || [$other yMax] < $y1} {
+        continue
+      }
+      foreach other_iterm [$inst getITerms] {
+        set net [$other_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {[dict exists $lifted_rules $name]} {
+        $net setNonDefaultRule [dict get $lifted_rules $name]
+        dict unset lifted_rules $name
+      }
+    }
+    set released [release_wires [dict values $nets]]
+    puts "$level eco: round $round stopped on $pin_name, $released wires removed within $neighbourhood um"
+  }
+  error "detailed routing still stops on DRT-1231 after $rounds rounds"
 }
 
 if {$repair} {
   remove_fillers
   global_route -start_incremental
-  set before [placement_snapshot]
+  set placement_before [placement_snapshot]
+  set connections_before [connection_snapshot]
 
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-  detailed_placement
+  # SLEW AND CAPACITANCE
+  # On the extracted wires only the nets with a pin over its limit are
+  # repaired, to the bank's margins, and the others are held. Repair puts
+  # one buffer at the driving end of a net that crosses a bank and leaves it
+  # the whole crossing, and four crossings that read 224 to 328 ps read up to
+  # 410 ps once routed again. For the same reason the HB delay cells and
+  # every buffer below BUFx6f are barred (a BUFx2 there read 436 ps).
+  set repaired_nets [violating_nets]
+  set held_nets [hold_nets $repaired_nets]
+  set barred [get_lib_cells {*/HB* */BUFx2_ASAP7* */BUFx3_ASAP7* */BUFx4_ASAP7* */BUFx4f_ASAP7* */BUFx5_ASAP7*}]
+  set_dont_use $barred
+  repair_design -slew_margin 30 -cap_margin 20
+  set_flow_dont_use
+  release_nets $held_nets
+  puts "$level eco: slew and capacitance repair on [dict size $repaired_nets] nets"
 
-  # TOUCHED NETS
-  # Every net on a new, resized or moved instance loses its wires and is
-  # routed again. Supply and clock nets keep theirs.
-  set touched [dict create]
+  # SETUP AND HOLD
+  # The repair aims above zero because the router moves wires next to the
+  # patched nets as well, and on the bank's first routed pass the change from
+  # global routes to extracted wires reached 38.7 ps.
+  repair_timing -setup -setup_margin 10.0 -repair_tns 100
+  repair_timing -hold -hold_margin 5.0 -max_buffer_percent 2
+
+  # NEW NETS ON ESTIMATES
+  # Repair judges the nets it makes without wire parasitics, so they get a
+  # second pass on placement estimates, with every other net held.
+  estimate_parasitics -placement
+  set new_nets [dict create]
+  foreach net [$block getNets] {
+    if {![dict exists $connections_before [$net getName]]} {
+      dict set new_nets [$net getName] $net
+    }
+  }
+  set held_nets [hold_nets $new_nets]
+  set_dont_use $barred
+  repair_design -slew_margin 30 -cap_margin 20
+  set_flow_dont_use
+  release_nets $held_nets
+  step_done "repair"
+
+  # PLACEMENT OF NEW AND RESIZED CELLS
+  # Cells the repair left alone are locked, so that legalisation moves only
+  # new and resized cells and the wires of the rest stay valid.
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placement_before $name]
+        && [dict get $placement_before $name] eq [placement_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # TOUCHED NETS
+  # A net is routed again when it is new, when its terminals changed (buffer
+  # insertion and removal, pin swaps), or when one of its instances is new,
+  # resized or moved.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placement_before $name] || [dict get $placement_before $name] ne [placement_state $inst]} {
+      lappend changed $inst
+    }
+  }
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
+    set name [$net getName]
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne [net_terminals $net]} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
     }
   }
-  set rewired 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rewired
+  set released [release_wires [dict values $touched]]
+  puts "$level eco: [llength $changed] instances changed, [dict size $touched] nets touched, $released wires removed"
+  global_route -end_incremental
+  step_done "placement and global route"
+
+  # The clock nets carry the tree's non-default rule (double spacing). Their
+  # wires take the default spacing next to pins, which the router allows only
+  # while it routes them, so on a routed database it reports every clock pin
+  # again (208 markers in a quarter of the die) and spends most of its time on
+  # them. The rule is lifted from the nets that keep their wires and put back
+  # after routing.
+  set lifted_rules [dict create]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      dict set lifted_rules [$net getName] $rule
     }
   }
-  puts "$level eco: [dict size $touched] nets touched, $rewired wires removed"
-
-  global_route -end_incremental
   set drc_report [file join $level_dir reports eco_drc.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  if {[dict size $touched] > 0} {
+    set rounds [route_eco $drc_report 3 3.0]
+    set markers [router_markers $drc_report]
+  } else {
+    set rounds 0
+    set markers 0
+  }
+  dict for {name rule} $lifted_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  puts "$level eco: $markers router DRC markers after $rounds routing rounds"
+  step_done "detailed route"
+
+  # FILL
+  set fillers {}
+  foreach flavor {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  filler_placement $fillers
   check_placement -verbose
-  set markers [router_markers $drc_report]
-  puts "$level eco: $markers router DRC markers"
+
+  # SUPPLIES OF THE FIXED CLOCK CELLS
+  # global_connect skips cells marked do-not-touch, as in the final stage.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+  puts "$level eco: [llength $held] fixed clock cells connected, $open_supplies open supply pins"
+  step_done "fill and supplies"
+  if {$open_supplies > 0} {
+    write_db [file join $level_dir eco_failed.odb]
+    error "$open_supplies supply pins are open"
+  }
   if {$markers > 0} {
+    write_db [file join $level_dir eco_failed.odb]
     error "$markers router DRC markers remain in $drc_report"
   }
 }
@@ -106,5 +371,10 @@ set spef [file join $level_dir eco.spef]
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $spef
 read_extracted $spef
+step_done "outputs and extraction"
 report_stage_timing $level eco
 report_hold $level eco
+lassign [eco_misses] setup_worst hold_worst slew_pins cap_pins
+puts [format "%s eco: after the stage setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  $level $setup_worst $hold_worst $slew_pins $cap_pins]
+puts [format "%s eco: stage took %.1f min" $level [expr {([clock seconds] - $stage_start) / 60.0}]]
