@@ -158,3 +158,13 @@ models are estimates.
      - 0
      - 16,344.8 um2 die
      - ``top_route_2.rst``
+   * - wsf_top ECO stage reworked, on a copy of the first routed top (4 threads)
+     - ``eaff286``
+     - ECO route and fill
+     - 0 (+15.1)
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 32 buffers on 72 nets; 2 pins over 320 ps
+     - ``top_eco.rst``

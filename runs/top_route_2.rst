@@ -267,9 +267,11 @@ Flat timing agrees with sign-off on the setup miss (7.6 ps worse, as the bank's 
 first pass). The skew across the hierarchy grew from 81.5 to 92.3 ps at the slow corner, still
 under 100 ps.
 
-The ECO stage of the same run started repair on the extracted wires (8 nets touched) and was
-in its detailed route when this record was written; its result and the top's full sign-off run
-are not recorded here.
+The ECO stage of the same run, still the stage of ``c1e8b97``, started repair on the extracted
+wires (8 nets touched) and then spent 59 minutes in a detailed route over the whole die, at
+10% of its first pass, when the run was stopped so that the session could close. That is the
+behaviour that ``top_eco.rst`` explains and that the reworked ECO stage of ``eaff286`` avoids.
+The top's GDS, full sign-off run and the run's own checks therefore did not happen.
 
 make signoff from a clean checkout
 ----------------------------------
@@ -300,10 +302,10 @@ and 6 sign-off cores, beside other runs on the same machine:
      - 09:12
      - about 2 h 45 min
      - passed, with the setup miss above
-   * - ``wsf_top`` ECO stage, GDS, sign-off and the own checks
+   * - ``wsf_top`` ECO stage (scripts of ``c1e8b97``)
      - 11:58
-     - not finished
-     - not judged
+     - stopped at 12:57
+     - not finished; GDS, sign-off and own checks not run
 
 The bank's detailed route took 68 minutes here against 25 minutes alone, because it shared the
 machine. The top's stages up to the clock tree repeated the figures of the trial runs exactly.

@@ -79,8 +79,10 @@ Open (`signoff/pending`):
   226 (`runs/top_route_2.rst`).
 - The top's VSS drop, 1.93%, is inside its 2.0% share but above the 1.8% aimed at; the worst
   point is now at a recall-queue register file.
-- The ECO stage still re-checks the whole design in its detailed route, and its handling of
-  lost pin access (DRT-1231) is not in place.
+- The ECO stage was reworked (`runs/top_eco.rst`): on a copy of the first routed top it
+  repaired slew from 72 pins over to 2 and routed to no marker in 46.5 min at 4 threads. It has
+  not yet run inside `make signoff`, and its retry on lost pin access (DRT-1231) has not been
+  exercised.
 - The flow's own routed netlists (`final.v`, `eco.v`) still hold fill and tap cells; the
   hand-off netlists leave them out.
 - The bank's scan chains keep their location order, and 3,752 of its 3,873 hold buffers sit on
