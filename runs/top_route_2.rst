@@ -273,6 +273,19 @@ wires (8 nets touched) and then spent 59 minutes in a detailed route over the wh
 behaviour that ``top_eco.rst`` explains and that the reworked ECO stage of ``eaff286`` avoids.
 The top's GDS, full sign-off run and the run's own checks therefore did not happen.
 
+The reworked stage was then started by hand at 8 threads on a copy of that run's routed top
+(``final.odb`` and ``route.spef``). Its repair changed 4 instances on 8 nets and found no net
+over the slew or capacitance limit. Its router stopped twice on a pin without access point, and
+the stage's retry freed the nets around it each time::
+
+  [ERROR DRT-1231] Pin llc_rsp_sharers\[24\]$_SDFF_PN0_/SE does not have access point
+  wsf_top eco: round 1 stopped on llc_rsp_sharers\[24\]$_SDFF_PN0_/SE, 243 wires removed within 3.0 um
+  wsf_top eco: round 2 stopped on u_merge.g_bank\[1\].g_entry\[5\].data\[15\]$_DFF_P_/SE, 221 wires removed within 3.0 um
+
+Both pins are scan-enable inputs of flops in the centre column. The third and last round was
+running when the session closed, so this test has no result. Each round costs a first pass over
+the whole die (about 5 minutes at 8 threads here), and the stage allows three.
+
 make signoff from a clean checkout
 ----------------------------------
 
