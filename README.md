@@ -18,8 +18,8 @@ of `c1e8b97` rebuilt the bank from RTL to GDS and gave SIGNOFF PASS at `wsf_bank
 run the top's second routed pass, which answers the slew, IR-drop and hold-buffer findings of
 the first, routed with no marker. `signoff` on that routed top, before its ECO stage, finds no
 pin over the slew limit and a drop of 1.56% and 1.93%, inside the top's 2.0% share, but setup
-misses by 20.6 ps on five endpoints (`signoff/pending`). The ECO stage, the top's full sign-off
-run and the own checks of that run had not finished when these figures were written
+misses by 20.6 ps on five endpoints (`signoff/pending`). The run was stopped in the top's ECO
+stage, so the top's full sign-off run and the run's own checks did not happen
 (`runs/top_route_2.rst`). The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/` has
 changed since.
 
