@@ -110,11 +110,12 @@ if [ -n "$bank_signoff" ]; then
 else
   record signoff wsf_bank "not run, the level was not built" FAIL
 fi
+# The top's sign-off run goes on beside the own checks, which read only the
+# built databases; its verdict is recorded after them.
+top_signoff=""
 if [ $built_wsf_top = 1 ]; then
-  step signoff_wsf_top signoff run signoff/wsf_top.toml -j "$cores" --record
-  judge wsf_top
-else
-  record signoff wsf_top "not run, the level was not built" FAIL
+  step signoff_wsf_top signoff run signoff/wsf_top.toml -j "$cores" --record &
+  top_signoff=$!
 fi
 
 # OWN CHECKS
@@ -209,7 +210,16 @@ else
   record xcheck rtl "$(xcheck_figure < "$out/xcheck_rtl.log") (exit $(recipe_status "$out/xcheck_rtl.log"))" FAIL
 fi
 
+if [ -n "$top_signoff" ]; then
+  wait "$top_signoff"
+  judge wsf_top
+else
+  record signoff wsf_top "not run, the level was not built" FAIL
+fi
+
 # SUMMARY
+# The sign-off runs' --record rewrites runs/signoff.csv, which is not counted
+# as a change of the checkout.
 {
   printf "\n%-12s %-10s %-8s %s\n" check level result figure
   for row in "${rows[@]}"; do
@@ -217,7 +227,7 @@ fi
     printf "%-12s %-10s %-8s %s\n" "$name" "$level" "$result" "$figure"
   done
   printf "\ncommit %s%s, %d threads, wall time %d h %02d min\n" "$(git rev-parse --short HEAD)" \
-    "$(git diff --quiet HEAD && echo "" || echo " (modified)")" "$threads" $(( SECONDS / 3600 )) $(( SECONDS % 3600 / 60 ))
+    "$(git diff --quiet HEAD -- . ":(exclude)runs/signoff.csv" && echo "" || echo " (modified)")" "$threads" $(( SECONDS / 3600 )) $(( SECONDS % 3600 / 60 ))
   printf "make signoff: %s\n" "$([ $status = 0 ] && echo PASS || echo FAIL)"
 } | tee "$out/summary.txt"
 exit $status
