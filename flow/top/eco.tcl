@@ -195,32 +195,73 @@ proc route_eco {report rounds neighbourhood} {
   error "detailed routing still stops on DRT-1231 after $rounds rounds"
 }
 
+# WIRED NETS
+# Signal and clock nets with two or more pins and no wires. Every one of
+# them is an open in the layout, and extraction reads it as a net of no
+# length, so the stage stops on any.
+proc unwired_nets {} {
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  return $unwired
+}
+
 # THRESHOLD SWAPS FIRST
 # The L, R and SL flavours of a cell share one layout, so a swap between
 # them needs no new wires. When setup is the only miss, the stage tries
 # swaps alone first, on the extracted wires, and routes nothing if they
-# close it. Any other change of footprint here would be an error.
+# close it. The resizer chooses the swaps inside a global-route session,
+# which removes the wires of every net on a swapped cell (the six nets of
+# three swapped buffers in the run of 13ea264, which extraction then read
+# as nets of no length). So a separate OpenROAD run (eco_swaps.tcl) chooses
+# them and writes a list, and they are made here with the database's own
+# master swap, which keeps the wires. Any other change would be an error.
 if {$repair && $setup_worst < 0.0 && $hold_worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
-  set placement_before [placement_snapshot]
-  set masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-  # The global router's callbacks follow each swap (without an incremental
-  # session open, the first swap crashed the tool in addDirtyNet).
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5.0 -repair_tns 100 -sequence vt_swap \
-    -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
-  global_route -end_incremental
+  set swap_list [file join $level_dir reports eco_swaps.txt]
+  file delete $swap_list
+  set ::env(WSF_ECO_SWAPS) $swap_list
+  exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_swaps.tcl] \
+    > [file join $level_dir eco_swaps.log] 2>@1
+  set channel [open $swap_list]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set unwired_before [llength [unwired_nets]]
+  set db [ord::get_db]
   set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placement_before $name] || [dict get $placement_before $name] ne [placement_state $inst]} {
-      error "threshold swaps changed the footprint or place of $name"
+  foreach line $lines {
+    if {[string match "#*" $line]} {
+      continue
     }
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-      incr swapped
+    if {[llength $line] != 3} {
+      error "unreadable line in $swap_list: $line"
     }
+    lassign $line name before after
+    set inst [$block findInst $name]
+    set master [$db findMaster $after]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "$swap_list names an unknown instance or master: $line"
+    }
+    if {[[$inst getMaster] getName] ne $before} {
+      error "$name is [[$inst getMaster] getName], not $before as $swap_list says"
+    }
+    set footprint {_ASAP7_75t_(L|R|SL)$}
+    if {[regsub $footprint $before {}] ne [regsub $footprint $after {}]} {
+      error "$swap_list changes the footprint of $name: $before to $after"
+    }
+    if {![$inst swapMaster $master]} {
+      error "the master of $name could not be swapped to $after"
+    }
+    incr swapped
+  }
+  set unwired_after [llength [unwired_nets]]
+  if {$unwired_after != $unwired_before} {
+    error "threshold swaps left [expr {$unwired_after - $unwired_before}] more nets without wires"
   }
   lassign [eco_misses] setup_worst hold_worst slew_pins cap_pins
   set repair [expr {$setup_worst < 0.0 || $hold_worst < 0.0 || $slew_pins > 0 || $cap_pins > 0}]
@@ -398,6 +439,11 @@ if {$repair} {
 # OUTPUTS
 # The stage always writes its database, DEF, netlist and SPEF, so that the
 # GDS and sign-off read one set of files whether or not a repair was needed.
+set unwired [unwired_nets]
+if {[llength $unwired] > 0} {
+  write_db [file join $level_dir eco_failed.odb]
+  error "[llength $unwired] nets have no wires: [lrange $unwired 0 9]"
+}
 save_stage $level eco
 write_def [file join $level_dir eco.def]
 write_verilog [file join $level_dir eco.v]

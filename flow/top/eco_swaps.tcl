@@ -1,0 +1,50 @@
+# Chooses the ECO stage's threshold swaps and writes them to a list; it saves
+# no database. The resizer's swaps, made inside a global-route session,
+# remove the wires of every net on a swapped cell, so eco.tcl runs this
+# script as a separate OpenROAD run and applies the list itself with the
+# database's own master swap, which keeps every wire.
+# usage: openroad -no_init -no_splash -exit flow/top/eco_swaps.tcl
+#        (WSF_ECO_SWAPS names the list to write)
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $project_root flow common clock.tcl]
+if {![info exists ::env(WSF_ECO_SWAPS)]} {
+  error "WSF_ECO_SWAPS must name the list to write"
+}
+open_stage $level final {slow fast} $bank_views
+read_constraints $sdc_func 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set block [ord::get_db_block]
+set spef [file join $level_dir route.spef]
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+# The global router's callbacks follow each swap (without an incremental
+# session open, the first swap crashed the tool in addDirtyNet).
+global_route -start_incremental
+repair_timing -setup -setup_margin 5.0 -repair_tns 100 -sequence vt_swap \
+  -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+global_route -end_incremental
+
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "the threshold swaps added the instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters_before $name] ne $master} {
+    lappend swaps "$name [dict get $masters_before $name] $master"
+  }
+}
+set channel [open $::env(WSF_ECO_SWAPS) w]
+puts $channel "# instance, master before, master after: threshold swaps chosen by flow/top/eco_swaps.tcl"
+foreach swap $swaps {
+  puts $channel $swap
+}
+close $channel
+puts "$level eco swaps: [llength $swaps] threshold swaps written to $::env(WSF_ECO_SWAPS)"
