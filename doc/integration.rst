@@ -9,11 +9,12 @@ each 140.13 x 116.64 um (16,345 um²), which chip integration sees only through
 the block's own views. What the block does at its ports and registers is in
 the Wimborne-SF interface specification.
 
-The bank is signed off. The top is not: its sign-off run is open on slew and
-static IR drop, so its views come from its best routed database, that of the
-ECO stage. Every figure below names the run that produced it, and the figures
-that will change with the top's next routed pass are kept in one table
-(Figures).
+Both levels are signed off: release 1.0 (``0e2e89e``) gave SIGNOFF PASS at
+``wsf_bank`` and ``wsf_top`` in a ``make signoff`` run of a clean checkout
+("Release run: make signoff of 13ea264 from an empty build, then of
+0e2e89e"). The hand-off views come from that run's databases: the bank's
+``final.odb`` and the top's ``eco.odb``. Every figure below names the run that
+produced it (Figures).
 
 Hand-off views
 --------------
@@ -72,9 +73,9 @@ none (warning STA-0354 in the stage log) and the option receives an empty
 list. The hand-off script passes the cells by name, found by their LEF class,
 which ``write_verilog`` matches against the design's cells.
 
-The whole hand-off took 1 min 16 s with 2 threads on the databases of the
-runs named below (scripts of ``e1951e0``). Each top Liberty view took 22 to
-26 s.
+The whole hand-off took 1 min 10 s at 8 threads on the databases of the
+release run (``0e2e89e``, manifest in its record). Each top Liberty view took
+22 to 28 s.
 
 Notes on the views:
 
@@ -83,11 +84,10 @@ Notes on the views:
 - The Liberty models are written from an SDC copy without
   ``set_driving_cell``, because the model would otherwise add the driver's
   delay to every input arc, and with the source latency set to zero. In the
-  top's slow model, ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-  ``core_clk`` are 299 and 342 ps. That is near the arrival at the bank clock
-  pins (309 ps at the earliest) and well short of the top's registers (up to
-  639 ps), so these attributes must not be read as the insertion delay, which
-  is in the Figures table.
+  top's slow model of the release run, ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` of ``core_clk`` are 277 and 329 ps, well short of
+  the mean arrival at the top's registers (616 ps at SS), so these attributes
+  must not be read as the insertion delay, which is in the Figures table.
 - The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``,
   which places every port budget against the mean clock arrival at the
   block's registers (Port timing). A chip flow without that file must set the
@@ -346,15 +346,10 @@ Figures
 
 The runs are named by their records:
 
-- *bank sign-off*, the bank's sign-off run in the clean ``make signoff`` run of ``c2a1f74``
-  ("make signoff of a clean checkout of c2a1f74"; SIGNOFF PASS, databases byte-identical to
-  those of ``c1e8b97``);
-- *top sign-off*, the top's sign-off run in the same ``make signoff`` run, on the top's third
-  routed pass ("Top third routed pass"). It is SIGNOFF FAIL on function (equiv, rtl, crossings,
-  gatesim): the clock stage's scan reorder had fed one write-data bit of the register block
-  from another flop. The fix (``785245a``) changes one connection and leaves the tree, the
-  placement and the routing as they are, so the physical figures below are expected to hold
-  for the fixed flow, but they are not yet from a signed-off top;
+- *bank sign-off* and *top sign-off*, the two sign-off runs of the release run, ``make
+  signoff`` at ``0e2e89e`` ("Release run: make signoff of 13ea264 from an empty build, then of
+  0e2e89e"; SIGNOFF PASS at both levels). The bank's databases there are byte-identical to
+  those of the earlier clean runs;
 - *flat timing*, ``make flat-timing`` in the same run.
 
 .. list-table::
@@ -366,26 +361,26 @@ The runs are named by their records:
      - run
    * - setup worst slack, slow corner, ``func``
      - +39.6 ps
-     - +0.3 ps
+     - +5.35 ps
      - bank and top sign-off
    * - hold worst slack, fast corner
      - +1.7 ps
-     - +9.5 ps
+     - +9.8 ps
      - bank and top sign-off
    * - ``core_clk`` mean arrival at the registers, SS, TT, FF
      - 291.2, 213.2, 168.8 ps
-     - 616.3, 460.7, 373.9 ps
+     - 616.0, 460.5, 373.6 ps
      - bank and top sign-off
    * - ``core_clk`` port registers from that mean, at most (sign-off's port skew)
      - 13.9 ps
-     - 20.2 ps
+     - 20.0 ps
      - bank and top sign-off
    * - ``reg_clk`` mean arrival at the registers, SS, TT, FF
      - no ``reg_clk``
-     - 122.6, 90.4, 72.5 ps
+     - 122.5, 90.3, 72.4 ps
      - top sign-off
    * - ``core_clk`` skew across the hierarchy, slow and fast
-     - 89.6 and 78.9 ps together
+     - 89.7 and 79.0 ps together
      -
      - flat timing
    * - M7 strap pitch over the banks
@@ -430,8 +425,6 @@ What was not checked
 - DRC on the whole die. The deck ran on 36 of the bank's 180 windows and 185
   of the top's 924, and markers of the rules that stock blocks also break were
   not judged.
-- A signed-off top: the third routed pass fails sign-off on function (see
-  Figures), and the fixed flow has not been run to sign-off yet.
 - The hand-off Liberty models against flat timing. They were read back into
   OpenSTA, but no chip-level timing has been run with them.
 

@@ -175,7 +175,7 @@ models are estimates.
      - 0
      - +8.0
      - n/a
-     - unchanged wires
+     - not run; the swapped cells' nets lost their wires (found in the run of ``13ea264``)
      - 2 threshold swaps
      - ``top_eco.rst``
    * - make signoff of a clean checkout: wsf_bank to GDS and its sign-off (SIGNOFF PASS)
@@ -208,4 +208,63 @@ models are estimates.
      - n/a
      - 29,563 functional inputs keep their sources
      - ``release_run.rst``
-
+   * - make signoff from an empty build: wsf_bank (SIGNOFF PASS, databases byte-identical)
+     - ``13ea264``
+     - sign-off
+     - 0 (+39.6)
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 16,344.8 um2 die
+     - ``release_1_0.rst``
+   * - make signoff from an empty build: wsf_top routed with the fixed scan reorder
+     - ``13ea264``
+     - detailed route
+     - -2.7
+     - -2.7
+     - +9.8
+     - 0
+     - 0 router markers
+     - 2 h 10 min detailed route
+     - ``release_1_0.rst``
+   * - same run: ECO stage, 3 threshold swaps that removed six nets' wires (sign-off stopped)
+     - ``13ea264``
+     - ECO outputs, sign-off
+     - 0 (+6.0, six nets unwired)
+     - 0
+     - +9.8
+     - n/a
+     - routing, lvs, parasitics fail on 6 nets
+     - 3 threshold swaps
+     - ``release_1_0.rst``, ``top_eco.rst``
+   * - ECO stage with swaps that keep the wires, on that run's routed top (8 threads)
+     - ``0e2e89e``
+     - ECO outputs
+     - 0 (+5.3)
+     - 0
+     - +9.8
+     - n/a
+     - 0 nets without wires
+     - 3 threshold swaps
+     - ``top_eco.rst``
+   * - release run, make signoff at 0e2e89e: wsf_bank (SIGNOFF PASS)
+     - ``0e2e89e``
+     - sign-off
+     - 0 (+39.6)
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 16,344.8 um2 die
+     - ``release_1_0.rst``
+   * - release run, make signoff at 0e2e89e: wsf_top (SIGNOFF PASS)
+     - ``0e2e89e``
+     - sign-off
+     - 0 (+5.35)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 86,093 um2 die; IR 1.56% / 1.93%
+     - ``release_1_0.rst``

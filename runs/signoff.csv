@@ -24,11 +24,11 @@ wsf_top,core_area_um2,84397.5
 wsf_top,die_area_um2,86093.4
 wsf_top,excepted_endpoints,204
 wsf_top,exceptions,12
-wsf_top,hold_slack_ns,0.009518
+wsf_top,hold_slack_ns,0.0098
 wsf_top,max_delays_ns,0.909
 wsf_top,period_ns,0.909
-wsf_top,power_mw,156.101
-wsf_top,setup_slack_ns,0.000285
+wsf_top,power_mw,156.102
+wsf_top,setup_slack_ns,0.00535
 wsf_top,synth_cells,11318
 wsf_top,timed_endpoints,16694
-wsf_top,wire_length_um,262391
+wsf_top,wire_length_um,262373

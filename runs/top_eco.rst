@@ -186,3 +186,48 @@ The slack after the stage is from the stage's own extraction of the unchanged wi
 was not run on this database. The routed repair and its DRT-1231 retry stay as the second step
 for hold, slew or capacitance misses, or for setup that swaps cannot close; why the router
 loses access points on scan-enable pins of untouched flops was not found.
+
+Swaps removed the wires of their nets (``0e2e89e``)
+---------------------------------------------------
+
+The stage of ``afc4820`` was wrong in one point: the resizer's swaps, made inside the
+global-route session, remove the wires of every net on a swapped cell. In the ``make signoff``
+run of ``13ea264`` (``release_1_0.rst``) the routed top read -2.7 ps and the stage made three
+swaps (``place6006``, ``place6028``, ``place6043``, buffers from L to SL). Its own extraction
+then read +6.0 ps, and sign-off failed three checks on the six nets of those buffers::
+
+  FAIL  parasitics   0 of 3 items passed
+        fail SS: 6 of 15172 loaded nets have no or partial parasitics (unrouted or open?): _00789_, _00851_, net6005, net6004, net6026 and 1 more
+  FAIL  routing      5 of 6 items passed
+        fail opens: 6 of 15258 signal nets open: _00789_ (_16760_/B on M1 at 321.543 87.630 um does not reach _11417_/B), ...
+  FAIL  lvs          6 of 7 items passed
+        fail opens: 6 of 15260 nets open: ...
+
+Comparing ``final.odb`` and ``eco.odb`` of that run net by net: the six nets on the three
+swapped buffers (``net6005``, ``net6004``, ``_00789_``, ``net6026``, ``_00851_``,
+``net6041``, 14 to 27 pins each) had wires before and none after, and no other net lost its
+wires. The +6.0 ps read them as nets of no length; the resizer's own figure on the routing
+stage's SPEF was +5.3 ps. The test of ``afc4820`` above made the same kind of database; its
++7.2 ps is the stage's extraction with the swapped cells' nets unwired, and that database was
+never signed off.
+
+On that run's ``final.odb``, in a session without the resizer, ``dbInst::swapMaster`` made the
+same three swaps, every one of the six nets kept its wires, the tool did not crash, and timing on
+the routing stage's SPEF read +5.3 ps.
+
+Fix. A separate OpenROAD run (``flow/top/eco_swaps.tcl``) chooses the swaps as before and writes
+them to ``reports/eco_swaps.txt``; it saves no database. The stage reads that list, checks each
+line (the instance, its present master and a footprint that does not change) and makes the
+swaps with ``swapMaster``. It counts the nets of two or more pins that have no wires before and
+after the swaps, and again before writing its outputs, and stops on any. That count is 0 on the
+run's ``final.odb`` and 6 on its faulty ``eco.odb`` (the six nets above). The stage on that
+run's ``final.odb`` and ``route.spef`` at 8 threads::
+
+  wsf_top eco: setup -2.7 ps, hold 9.8 ps, 0 slew and 0 capacitance violations, repair needed
+  wsf_top eco: 3 threshold swaps, then setup 5.3 ps, hold 9.8 ps, 0 slew and 0 capacitance violations, further repair not needed
+  wsf_top eco: slow corner WNS 0.0 ps, TNS 0.0 ps (worst slack 5.3 ps)
+  wsf_top eco: fast corner hold worst slack 9.8 ps, 499955 instances
+  wsf_top eco: stage took 2.5 min
+
+The routed repair of the stage's second step already rerouted the nets it touched, so it is not
+affected; the check before the outputs now covers it as well.
