@@ -27,5 +27,17 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# RECORD
+# Sign-off runs of the built databases that rewrite runs/signoff.csv, which
+# make signoff then compares against. The top's run reads the bank's report,
+# so the two run in turn. RECORD_ONLY limits both to the checks named, whose
+# figures alone are renewed.
+SIGNOFF_CORES ?= 6
+RECORD_ONLY ?=
+.PHONY: record
+record:
+	signoff run signoff/wsf_bank.toml -j $(SIGNOFF_CORES) --record $(if $(RECORD_ONLY),--only $(RECORD_ONLY))
+	signoff run signoff/wsf_top.toml -j $(SIGNOFF_CORES) --record $(if $(RECORD_ONLY),--only $(RECORD_ONLY))
+
 clean:
 	rm -rf build/*

@@ -32,7 +32,7 @@ log to ``build/signoff_run``.
      - ``make final-wsf_top eco-wsf_top gds-wsf_top``
      - ``build_wsf_top.log``
    * - sign-off, bank then top
-     - ``signoff run signoff/LEVEL.toml -j SIGNOFF_CORES --record``
+     - ``signoff run signoff/LEVEL.toml -j SIGNOFF_CORES``
      - ``signoff_LEVEL.log``
    * - own checks of each level
      - the targets of the next table
@@ -47,6 +47,14 @@ log to ``build/signoff_run``.
 The bank is signed off first, because the top's levels check reads the
 bank's report. ``SIGNOFF_CORES`` is 6 unless set, and the top's time-outs are
 stretched by ``patience`` in its configuration.
+
+The sign-off runs of ``make signoff`` do not record. Their ``record`` check
+compares the run's main figures with the committed ``runs/signoff.csv``, so a
+rebuild that drifts by more than 2% fails. After a change that moves the
+figures on purpose, ``make record`` runs both levels' sign-off on the built
+databases with ``--record`` (bank, then top), the file is committed, and only
+then does a ``make signoff`` run count. ``RECORD_ONLY`` limits both runs to
+the checks that it names, whose figures alone are renewed.
 
 Every stage has a stamp and runs again only when a script, an input, the
 thread count or the tool changes. On a clean checkout everything is built,

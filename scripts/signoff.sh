@@ -89,7 +89,7 @@ if step build_lib flow lib && step build_synth flow synth-wsf_bank synth-wsf_top
   if step build_wsf_bank flow final-wsf_bank gds-wsf_bank views-wsf_bank; then
     built_wsf_bank=1
     record build wsf_bank "final.odb, final.v, route.spef, final.gds, views" PASS
-    step signoff_wsf_bank signoff run signoff/wsf_bank.toml -j "$cores" --record &
+    step signoff_wsf_bank signoff run signoff/wsf_bank.toml -j "$cores" &
     bank_signoff=$!
     if step build_wsf_top flow final-wsf_top eco-wsf_top gds-wsf_top; then
       built_wsf_top=1
@@ -114,7 +114,7 @@ fi
 # built databases; its verdict is recorded after them.
 top_signoff=""
 if [ $built_wsf_top = 1 ]; then
-  step signoff_wsf_top signoff run signoff/wsf_top.toml -j "$cores" --record &
+  step signoff_wsf_top signoff run signoff/wsf_top.toml -j "$cores" &
   top_signoff=$!
 fi
 
@@ -218,8 +218,6 @@ else
 fi
 
 # SUMMARY
-# The sign-off runs' --record rewrites runs/signoff.csv, which is not counted
-# as a change of the checkout.
 {
   printf "\n%-12s %-10s %-8s %s\n" check level result figure
   for row in "${rows[@]}"; do
@@ -227,7 +225,7 @@ fi
     printf "%-12s %-10s %-8s %s\n" "$name" "$level" "$result" "$figure"
   done
   printf "\ncommit %s%s, %d threads, wall time %d h %02d min\n" "$(git rev-parse --short HEAD)" \
-    "$(git diff --quiet HEAD -- . ":(exclude)runs/signoff.csv" && echo "" || echo " (modified)")" "$threads" $(( SECONDS / 3600 )) $(( SECONDS % 3600 / 60 ))
+    "$(git diff --quiet HEAD && echo "" || echo " (modified)")" "$threads" $(( SECONDS / 3600 )) $(( SECONDS % 3600 / 60 ))
   printf "make signoff: %s\n" "$([ $status = 0 ] && echo PASS || echo FAIL)"
 } | tee "$out/summary.txt"
 exit $status

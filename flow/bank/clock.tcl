@@ -44,9 +44,21 @@ detailed_placement
 # Budgets at the ports count from the registers' mean latency, so the SDC is
 # read again now that the tree is final.
 read_constraints $sdc_func 1
+
+# SCAN ORDER
+# Each chain is stitched again in the tree's depth-first order, with the same
+# flops, so that a shift hop shares most of its clock path. The route stage
+# stitches them again after its balance, so scan inputs get no hold repair
+# here.
+estimate_parasitics -placement
+order_scan_chains_by_clock {0 1 2 3} [file join $level_dir synchronizers.txt] arrival
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+set scan_inputs [get_pins */SI]
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+unset_path_exceptions -hold -to $scan_inputs
 detailed_placement
 check_placement -verbose
 

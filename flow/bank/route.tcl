@@ -25,6 +25,19 @@ balance_clock_tree core_clk BUFx2_ASAP7_75t_L 24 6 refresh_global_routes
 detailed_placement
 global_route -end_incremental
 
+# SCAN ORDER ON GLOBAL ROUTES
+# The balance delays whole subtrees, so the chains are stitched again in the
+# tree's order with the arrivals of the global routes, before any scan input
+# is repaired. The stitcher edits the database directly, and the estimate
+# that followed it stopped with EST-0104 while the global routes were its
+# source, so the placement estimate is taken up first and the block is
+# routed globally again.
+estimate_parasitics -global_routing
+order_scan_chains_by_clock {0 1 2 3} [file join $level_dir synchronizers.txt] arrival
+estimate_parasitics -placement
+detailed_placement
+global_route -congestion_report_file [file join $level_dir reports route_congestion.rpt]
+
 # REPAIR ON GLOBAL ROUTES
 # Wire parasitics from the global routes replace the placement estimate, and
 # each repair is followed by an incremental route of the cells it moved. The
@@ -40,7 +53,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+repair_hold_by_class $hold_margin $scan_hold_margin $scan_hop_levels 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -27,3 +27,79 @@ set pin_layer_vertical M5
 
 # PLACEMENT
 set place_density 0.60
+
+# HOLD MARGINS
+# A shift hop whose two flops meet within three clock cells of their common
+# one gets the scan margin, derived in the floorplan notes from such hops'
+# change between the global routes and the extracted wires. Every other
+# endpoint keeps the first margin.
+set hold_margin 15.0               ;# register D pins, array inputs, ports, distant shift hops
+set scan_hold_margin 11.0          ;# near shift hops, on the global routes
+set scan_hop_levels 3
+
+# NEAR SHIFT HOPS
+# The flop that drives a scan input, seen through buffers, or nothing.
+proc scan_hop_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Scan inputs whose hop leaves at most levels clock cells below the common
+# one on either side.
+proc near_scan_inputs {levels} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [scan_hop_source $inst]
+    if {$source eq ""} {
+      continue
+    }
+    set launch [scan_clock_path $source]
+    set capture [scan_clock_path $inst]
+    set common 0
+    foreach launch_cell $launch capture_cell $capture {
+      if {$launch_cell ne $capture_cell} {
+        break
+      }
+      incr common
+    }
+    if {max([llength $launch], [llength $capture]) - $common <= $levels} {
+      lappend pins [get_pins "[$inst getName]/SI"]
+    }
+  }
+  return $pins
+}
+
+# HOLD REPAIR
+# Every endpoint but the near shift hops is repaired at the first margin,
+# while a temporary false path takes those out. They are then repaired at
+# their own margin, which the other endpoints already meet.
+proc repair_hold_by_class {margin scan_margin levels buffer_percent} {
+  set scan_inputs [near_scan_inputs $levels]
+  puts "near shift hops: [llength $scan_inputs]"
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  unset_path_exceptions -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $scan_margin -max_buffer_percent $buffer_percent
+}

@@ -257,8 +257,13 @@ proc scan_clock_path {inst} {
 
 # Flops of a subtree in depth-first order, nearest item first. Returns the
 # order and the last position.
+# In the arrival order, a node with subtrees takes its items latest first,
+# by the fast corner's early clock arrival (a subtree's mean). A hop from one
+# item to the next then launches from the later clock into the earlier one,
+# which adds to its hold slack. Flops of a leaf net stay nearest first.
 proc scan_tree_order {node x y} {
   upvar #0 scan_tree_children children scan_tree_flops flops scan_tree_centre centre
+  upvar #0 scan_tree_arrival arrival scan_tree_sibling_order sibling_order
   set items {}
   foreach inst $flops($node) {
     lassign [$inst getLocation] item_x item_y
@@ -267,12 +272,32 @@ proc scan_tree_order {node x y} {
   foreach child $children($node) {
     lappend items [list tree $child {*}$centre($child)]
   }
+  set nearest 1
+  if {$sibling_order eq "arrival" && [llength $children($node)] > 0} {
+    set keyed {}
+    foreach item $items {
+      lassign $item kind object
+      if {$kind eq "flop"} {
+        lappend keyed [list [scan_flop_arrival $object] $item]
+      } else {
+        lappend keyed [list $arrival($object) $item]
+      }
+    }
+    set items {}
+    foreach entry [lsort -real -decreasing -index 0 $keyed] {
+      lappend items [lindex $entry 1]
+    }
+    set nearest 0
+  }
   set order {}
   while {[llength $items] > 0} {
     set best 0
     set best_distance -1
     set index 0
     foreach item $items {
+      if {!$nearest} {
+        break
+      }
       set distance [expr {abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best $index
@@ -294,26 +319,38 @@ proc scan_tree_order {node x y} {
   return [list $order $x $y]
 }
 
-# Sum of flop positions and their count in a subtree.
+proc scan_flop_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+}
+
+# Sum of flop positions and their count in a subtree, and in the arrival
+# order the mean clock arrival of its flops.
 proc scan_tree_sums {node} {
   upvar #0 scan_tree_children children scan_tree_flops flops scan_tree_centre centre
+  upvar #0 scan_tree_arrival arrival scan_tree_sibling_order sibling_order
   set sum_x 0.0
   set sum_y 0.0
+  set sum_arrival 0.0
   set count 0
   foreach inst $flops($node) {
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
+    if {$sibling_order eq "arrival"} {
+      set sum_arrival [expr {$sum_arrival + [scan_flop_arrival $inst]}]
+    }
     incr count
   }
   foreach child $children($node) {
-    lassign [scan_tree_sums $child] child_x child_y child_count
+    lassign [scan_tree_sums $child] child_x child_y child_count child_arrival
     set sum_x [expr {$sum_x + $child_x}]
     set sum_y [expr {$sum_y + $child_y}]
+    set sum_arrival [expr {$sum_arrival + $child_arrival}]
     incr count $child_count
   }
   set centre($node) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  return [list $sum_x $sum_y $count]
+  set arrival($node) [expr {$sum_arrival / $count}]
+  return [list $sum_x $sum_y $count $sum_arrival]
 }
 
 proc scan_si_loads {net} {
@@ -451,8 +488,10 @@ proc net_source {net} {
   return "loop at [$net getName]"
 }
 
-proc order_scan_chains_by_clock {chains synchronizer_list} {
+# sibling_order: nearest, or arrival (see scan_tree_order).
+proc order_scan_chains_by_clock {chains synchronizer_list {sibling_order nearest}} {
   set block [ord::get_db_block]
+  set ::scan_tree_sibling_order $sibling_order
   set first_stages [synchronizer_first_stages $synchronizer_list]
   set sources_before [functional_sources]
   set touched {}
@@ -488,10 +527,11 @@ proc order_scan_chains_by_clock {chains synchronizer_list} {
     set tail [scan_port_tail $scan_out]
 
     # New order
-    global scan_tree_children scan_tree_flops scan_tree_centre
+    global scan_tree_children scan_tree_flops scan_tree_centre scan_tree_arrival
     array unset scan_tree_children
     array unset scan_tree_flops
     array unset scan_tree_centre
+    array unset scan_tree_arrival
     set scan_tree_children(root) {}
     set scan_tree_flops(root) {}
     foreach inst $members {
