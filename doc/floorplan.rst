@@ -551,8 +551,84 @@ about 11.9 us at 100 MHz. The top's two ``core_clk`` chains have 1,907
 flip-flops each and take about 19.1 us.
 
 The chains are cut by location after global placement, in columns 10 um
-wide. At the top the clock stage then stitches each chain again in the
+wide. The clock stage of each level then stitches each chain again in the
 clock tree's depth-first order, so that consecutive flip-flops share most of
-their clock path and a shift hop holds without a delay cell. In location
-order 3,021 hops needed a hold buffer; in tree order 94 do
-(``runs/top_route_2.rst``). The bank keeps the location order.
+their clock path and a shift hop holds without a delay cell. Chain
+membership, the scan ports and the chain count stay as cut, so the top's
+chains through the banks are unchanged. At the top, in location order 3,021
+hops needed a hold buffer and in tree order 94 do (``runs/top_route_2.rst``).
+
+The bank takes the items of a clock cell that has subtrees latest first, by
+the fast corner's early arrival, instead of nearest first. A hop between two
+subtrees then launches from the later clock into the earlier one, which
+adds to its hold slack. The flip-flops of one leaf net stay nearest first.
+The route stage balances the bank's tree again on the global routes, which
+moves the subtrees' arrivals, so it stitches the chains once more after that
+balance and before its hold repair. The clock stage repairs no scan input.
+
+Hold margins in the bank
+------------------------
+
+A shift hop launches from ``QN`` (28.6 ps at the fast corner) into ``SI``
+(5 ps hold time), so with the 10 ps hold uncertainty it has 13.6 ps of hold
+slack when both clocks arrive together. The bank's repair margin of 15 ps is
+larger than that, so with one margin for every endpoint every hop took a
+buffer, whatever its order. Scan inputs therefore get a margin of their own,
+taken from their own change between the repair's estimate and the extracted
+wires.
+
+We read the hold slack of every register data pin of the release 1.0 bank
+with the placement estimate, with its global routes and with its extracted
+wires (``scripts/hold_estimate_change.tcl`` on its routed database). The
+hops are grouped by how far below their common clock cell the launch and
+capture flip-flops sit (the four hops from the ``scan_in`` ports are left
+out).
+
+.. list-table:: Change of hold slack to the extracted wires, release 1.0 bank (ps)
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - from global routes, worst
+     - 0.1%
+     - 1%
+     - from placement, worst
+     - 1%
+   * - ``SI``, flops on one leaf net
+     - 1,295
+     - -7.1
+     - -7.0
+     - -3.7
+     - -6.2
+     - -1.9
+   * - ``SI``, one to three cells below the common one
+     - 1,256
+     - -8.4
+     - -6.9
+     - -4.8
+     - -13.8
+     - -4.5
+   * - ``SI``, four or more cells below
+     - 2,203
+     - -13.9
+     - -12.3
+     - -7.3
+     - -33.8
+     - -21.4
+   * - ``D``
+     - 4,758
+     - -19.2
+     - -15.1
+     - -8.7
+     - -37.5
+     - -21.3
+
+From the placement estimate, the spread on scan inputs is wider than a
+hop's whole slack, so no margin there can tell the hops that need a buffer
+from those that do not. That is why the clock stage leaves them alone. From
+the global routes, hops within three cells of their common clock cell, which
+are nearly all hops in tree order, moved by at most 8.4 ps. Their margin on
+the global routes is 11 ps, which keeps 2.6 ps of hold at the worst change
+seen, above the bank's release 1.0 hold of 1.7 ps. Hops further apart moved
+by up to 13.9 ps and keep the 15 ps margin, as do the ``D`` pins, the array
+inputs and the ports, for which no run has shown 15 ps to be too large.

@@ -14,18 +14,23 @@ with the banks as black boxes, from the release run (`runs/release_1_0.rst`) at 
 routed bank is `runs/wsf_bank_route.png` (`runs/bank_route_2.rst`; the bank's databases of the
 release run are byte-identical to those).
 
-**Status: release 1.0 is `0e2e89e`.** A `make signoff` run of a clean checkout of that commit
-gave SIGNOFF PASS at `wsf_bank` and at `wsf_top`, and every own check passed
-(`runs/release_1_0.rst`). That run rebuilt what had changed since the run before it in the same
-clone: the first run, of `13ea264` from an empty `build/`, built the library, the netlists,
-every stage of the bank and the top's stages through detailed routing (4 h 5 min at 8 threads),
-and failed sign-off on six nets whose wires the ECO stage's threshold swaps had removed. The
-fix, `0e2e89e`, changes only the ECO stage, so the second run, on the same clone pulled to
-`0e2e89e`, reused the earlier stages by their content stamps and ran the top's ECO and GDS
-stages, both sign-off runs and all own checks again (1 h 18 min). No single run has gone from an
-empty `build/` to SIGNOFF PASS at both levels; the record says which run built each database.
-`signoff/pending` is empty. The RTL is frozen at `2ff5eb1`: nothing under `rtl/` or `macros/`
-has changed since. The tag `v1.0` marks `0e2e89e`.
+**Status: release 1.0 is `0e2e89e`; release 1.1 is in progress on `main`.** A `make signoff`
+run of a clean checkout of that commit gave SIGNOFF PASS at `wsf_bank` and at `wsf_top`, and
+every own check passed (`runs/release_1_0.rst`). That run reused stages that an earlier run in
+the same clone had built from empty; the record says which run built each database. A later
+`make signoff` of a clean checkout of `94dd23d` (the release commit, whose flow is that of
+`0e2e89e`), placed beside the locked limits and run with an empty `HOME` and an empty `build/`,
+went to its end in 2 h 32 min at 8 threads on an otherwise idle machine: SIGNOFF PASS at both
+levels (28 and 29 checks passed, lock included), every own check passed, `runs/signoff.csv`
+rewritten byte for byte as committed, the top's detailed route 1 h 0 min with 0 markers, and
+routed setup -2.7 ps closed to +5.3 ps by the same three threshold swaps; `make handoff` then
+gave HANDOFF CHECK PASS. `signoff/pending` is empty. The RTL is frozen at `2ff5eb1`: nothing
+under `rtl/` or `macros/` has changed since. The tag `v1.0` marks `0e2e89e`.
+
+Release 1.1 changes only the flow: the bank's scan chains are stitched in clock-tree order and
+its shift hops get a hold margin of their own (`doc/floorplan.rst`, sections Scan and Hold
+margins in the bank). The tables below still give the release 1.0 figures until the 1.1
+databases are signed off.
 
 ## Targets and results
 
@@ -72,6 +77,8 @@ Closed:
   branches; mutants 30 of 30 and 20 of 20 in the bank, 30 of 30 and 18 of 20 at the top.
 - The bank: SIGNOFF PASS in three `make signoff` runs from empty builds (`c1e8b97`,
   `c2a1f74`, `13ea264`), whose databases are byte-identical.
+- A single `make signoff` run of a clean checkout of `94dd23d` from an empty `build/` and `HOME`
+  to SIGNOFF PASS at both levels with every own check passed (2 h 32 min at 8 threads, above).
 - The top's slew (72 pins over 320 ps in the first pass), IR drop, setup miss of the second pass
   and scan-reorder defect of the third (`runs/top_route_2.rst`, `runs/top_route_3.rst`,
   `runs/release_run.rst`).
@@ -85,23 +92,22 @@ Closed:
   reorder keeps every functional input's source (`make scan-stitch` shows both).
 
 Open:
-- No single `make signoff` run has gone from an empty `build/` to SIGNOFF PASS at both levels:
-  the release run reused the stages that the run of `13ea264` built from empty (above). A run
-  from empty takes about 6 h at 8 threads.
 - The top's setup margin is thin: routed -2.7 ps, closed by the ECO stage's three threshold
   swaps to +5.35 ps. The worst paths are inside the top (the merge's take registers to
   the `snp_addr` and `snp_targets` output registers); about 21 ps is lost between global routes
   and extracted wires.
-- The top's detailed route takes 2 h 10 min at 8 threads (9,035 markers after the first pass,
-  most of them M2 end-of-line keep-outs), against the one hour aimed at.
+- The top's detailed route took 2 h 10 min at 8 threads in the release run, beside the bank's
+  sign-off run, and 1 h 0 min in the run from empty on an idle machine (9,035 markers after the
+  first pass, most of them M2 end-of-line keep-outs).
 - The top's VSS drop, 1.93%, is inside its 2.0% share but above the 1.8% aimed at; the worst
   point is at the recall queue's address store, which has no VSS strap on M7 over it.
 - The routed repair in the ECO stage can stop on DRT-1231 on scan-enable pins of untouched
   flops; its retry frees the nets around the pin, but its cause was not found.
 - The flow's own routed netlists (`final.v`, `eco.v`) still hold fill and tap cells; the
   hand-off netlists leave them out.
-- The bank's scan chains keep their location order, and 3,752 of its 3,873 hold buffers sit on
-  scan inputs.
+- Release 1.1: at release 1.0 the bank's chains kept their location order, and 3,680 of its
+  4,015 hold buffers drove scan inputs alone. The 1.1 flow (tree order, a scan margin of its
+  own) is being built and signed off.
 
 ## Building and testing
 
@@ -118,7 +124,8 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make` | every result: both levels to GDS, the bank's views and the pictures |
-| `make signoff` | rebuilds both levels, runs `signoff` on each (the bank's beside the top's flow, the top's beside the own checks) and the own checks (outside CI) |
+| `make signoff` | rebuilds both levels, runs `signoff` on each (the bank's beside the top's flow, the top's beside the own checks) and the own checks (outside CI); its `record` check compares with the committed `runs/signoff.csv` |
+| `make record` | runs `signoff --record` on the built databases of both levels, which rewrites `runs/signoff.csv` (`RECORD_ONLY` limits it to the checks named) |
 | `make handoff` | the hand-off views of both levels and their manifest in `build/handoff` |
 | `make scan-stitch` | the scan stitcher on the synchronizer test cases, and the scan reorder on a chain with a shared tail buffer |
 | `make lib` | the restricted Liberty and LEF in `build/lib` |
