@@ -1,0 +1,194 @@
+Bank scan chains in clock-tree order and a hold margin for shift hops
+=====================================================================
+
+Release 1.1 changes the bank's flow only: the RTL stays frozen at ``2ff5eb1`` and ``tb/`` is
+the locked testbench of release 1.0. The runs below used 8 threads unless stated. The release
+1.0 figures come from the databases of its release run (``runs/release_1_0.rst``).
+
+Hold buffers at release 1.0
+---------------------------
+
+``scripts/hold_buffer_classes.tcl`` follows each hold buffer's output through any further
+buffers to the pins that it protects, and counts a stage's own buffers by leaving out those of
+the stage before. "Other logic" is a buffer in front of a gate whose output leads on to a
+register ``D`` pin.
+
+.. list-table:: Release 1.0 bank, hold buffers by the pins that they protect
+   :header-rows: 1
+
+   * - class
+     - clock stage
+     - route stage
+     - routed bank
+   * - scan ``SI`` only
+     - 3,599
+     - 81
+     - 3,680
+   * - scan ``SI`` and other logic
+     - 165
+     - 9
+     - 174
+   * - other logic
+     - 56
+     - 45
+     - 101
+   * - register ``D`` behind an input port
+     - 53
+     - 6
+     - 59
+   * - array input
+     - 0
+     - 1
+     - 1
+   * - total
+     - 3,873
+     - 142
+     - 4,015
+
+This confirms the count read from the routed database before this release (4,015 instances
+named ``hold*``), with 3,680 driving scan inputs alone where that read had 3,676, because the
+script also follows a hold buffer through the next one.
+
+A shift hop has 13.6 ps of hold slack when both clocks arrive together, and the bank repaired
+every endpoint to a 15 ps margin, so every hop took a buffer whatever its order. The chains
+were cut by location, 11.93 mm of hops between flop origins.
+
+Shift-hop margin
+----------------
+
+``scripts/hold_estimate_change.tcl`` read the hold slack of every register data pin of the
+release 1.0 bank with the placement estimate, its global routes and its extracted wires::
+
+  SI pins, placement to extracted: 4758 pins, change min -33.8 ps, 0.1% -23.9, 1% -18.3, median -0.2, max 33.7
+  SI pins, routes to extracted: 4758 pins, change min -13.9 ps, 0.1% -10.0, 1% -6.4, median -1.2, max 11.5
+  D pins, placement to extracted: 4758 pins, change min -37.5 ps, 0.1% -34.8, 1% -21.3, median 2.0, max 46.8
+  D pins, routes to extracted: 4758 pins, change min -19.2 ps, 0.1% -15.1, 1% -8.7, median 0.6, max 55.9
+
+Split by how far below their common clock cell the two flops of a hop sit, hops within three
+cells moved by at most 8.4 ps from the global routes, and hops further apart by up to 13.9 ps.
+The floorplan notes (section Hold margins in the bank) give the table and the margins taken
+from it: 11 ps on the global routes for near hops, 15 ps as before for distant hops, ``D``
+pins, array inputs and ports, and no scan repair on the placement estimate, whose spread is
+wider than a hop's whole slack.
+
+Attempts, judged at global route
+--------------------------------
+
+Each attempt ran the bank from its placement database through the route stage's global route
+and hold repair at 8 threads, in a scratch build; the figures are that stage's counts by
+``scripts/hold_buffer_classes.tcl`` and its log.
+
+.. list-table:: Attempts on the bank, hold buffers at global route
+   :header-rows: 1
+
+   * - attempt
+     - order and margins
+     - clock stage
+     - route stage
+     - total
+     - chains
+     - setup at global route
+   * - A
+     - tree order, nearest item first; no shift repair at the clock stage, 11 ps on the
+       global routes
+     - 264 (243 ``D`` side, 21 ``SI``)
+     - 376 (92 ``D`` side, 284 ``SI``)
+     - 640
+     - 13.96 mm
+     - not read
+   * - B, chosen
+     - tree order, latest subtree first, again after the route stage's balance; near hops
+       (up to three cells below their common clock cell) at 11 ps, distant hops at 15 ps
+     - 236 (``D`` side)
+     - 290 (77 ``D`` side, 213 ``SI``)
+     - 526
+     - 17.92 mm
+     - +19.2 ps
+   * - C
+     - as B, with no ``D`` repair at the clock stage
+     - 107
+     - 364 (142 ``D`` side, 222 ``SI``)
+     - 471
+     - as B
+     - +9.1 ps
+
+In A, every hop inside one leaf cluster kept at least 11.9 ps at global route, but 283 hops
+that crossed a branch fell below 11 ps: nearest-first order leaves a chain to step from an
+early branch to a late one at random. B takes the subtrees below each clock cell latest
+first, so that a hop crosses from a later branch to an earlier one, which adds hold slack,
+and only 190 hops were below 11 ps before repair. C moves the ``D`` repair from the clock
+stage to the route stage; its buffers then came after the route stage's setup repair and cost
+10 ps of setup, so B was kept.
+
+The aim of at most 300 hold buffers a bank is missed. The ``D`` side alone takes about 310 in
+B (236 + 77), against 335 of release 1.0's 4,015 that protect a ``D`` pin, alone or beside a
+shift hop (the table above): the bank's ``D`` endpoints that sit within 25 ps of their hold margin (121 of them
+at release 1.0, most in ``u_queue.entry_rest``) are fixed by the margin that the arrays and
+ports keep, not by the scan order. Lowering that margin needs a run that shows it too large,
+which none of these did.
+
+Working build of ``5a2b588``
+----------------------------
+
+``make NUM_THREADS=8 layout`` from an empty build (bank 10:20 to 11:36, top to GDS by 14:19;
+a CI rehearsal ran beside it for 15 minutes, and the bank's sign-off run beside the top's
+detailed route), then ``signoff run signoff/wsf_bank.toml -j 6 --record`` on the bank. The
+top's sign-off run, flat timing and the own checks were not run on this build.
+
+.. list-table:: Bank, release 1.0 against this build
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - this build
+   * - hold buffers, clock stage
+     - 3,873
+     - 236 (183 other logic, 53 ``D`` behind an input port)
+   * - hold buffers, route stage
+     - 142
+     - 290 (213 ``SI``, 71 other logic, 5 port ``D``, 1 mixed)
+   * - instances without fill, tap and decap
+     - 22,838
+     - 19,352
+   * - standard-cell area (sign-off ``cell_area_um2``)
+     - 3,584.0 um2
+     - 3,229.4 um2
+   * - routed utilization (flow)
+     - 58.8%
+     - 57%
+   * - chains (hops between flop origins)
+     - 11.93 mm
+     - 17.92 mm
+   * - detailed route, 8 threads
+     - 1 h 8 min
+     - 59 min
+   * - wire length (sign-off)
+     - 176,962 um
+     - 182,552 um
+   * - ``power_mw`` (sign-off)
+     - 33.862
+     - 33.892
+   * - setup (sign-off)
+     - +39.6 ps
+     - +17.4 ps
+   * - hold (sign-off)
+     - +1.7 ps
+     - -0.74 ps: SIGNOFF FAIL
+   * - functional inputs keeping their source
+     - n/a
+     - 41,102 (reorder's count, clock and route stages)
+
+The bank's sign-off run failed ``slack`` on one endpoint, in the func and shift modes at the
+fast corner: ``scan_in[2]`` to ``u_plru.g_set[131].bits[6]/SI``, the head of chain 2, by
+0.74 ps. The order takes the latest subtree first, so every chain's head is among the
+latest-clocked flops (176.1 ps at the fast corner, against a mean of 149.2 ps), and the
+port's hold budget is measured from the register clock pin nearest the mean arrival, which
+the SDC's ``at_mean_arrival`` picks anew in each session. The route stage repaired this path
+against a reference chosen on the placement estimate; read again from the extracted wires,
+the same path is -5.0 ps with both corners loaded and -2.0 ps with the fast corner alone,
+where the route stage had reported a worst hold of +6.1 ps. Setup fell to +17.4 ps, below the
+aim of +20 ps, and power rose by 0.03 mW although 3,486 instances went: the longer chains load
+every flop's ``QN``. The top was rebuilt on these bank views: its clock stage carried 222 hold
+buffers, setup +0.1 ps, hold +10.0 ps; its route stage ended at setup +6.0 ps and hold +9.2 ps
+with 0 router markers, the ECO stage changed nothing, and its detailed route took 2 h 20 min at
+8 threads. None of these figures is recorded: ``runs/signoff.csv`` keeps release 1.0's.
