@@ -106,8 +106,11 @@ Open:
 - The flow's own routed netlists (`final.v`, `eco.v`) still hold fill and tap cells; the
   hand-off netlists leave them out.
 - Release 1.1: at release 1.0 the bank's chains kept their location order, and 3,680 of its
-  4,015 hold buffers drove scan inputs alone. The 1.1 flow (tree order, a scan margin of its
-  own) is being built and signed off.
+  4,015 hold buffers drove scan inputs alone. A working build of the 1.1 flow (`5a2b588`,
+  `runs/bank_scan_order.rst`) cut the bank to 526 hold buffers and 3,229 um2 of cells, but its
+  sign-off run fails hold by 0.74 ps from `scan_in[2]` to its chain's head, a late-clocked flop
+  that the tree order puts first, and its setup is +17.4 ps against an aim of +20 ps. Power did
+  not fall (33.89 against 33.86 mW). The fix is open; nothing of this build is recorded.
 
 ## Building and testing
 
