@@ -632,3 +632,34 @@ the global routes is 11 ps, which keeps 2.6 ps of hold at the worst change
 seen, above the bank's release 1.0 hold of 1.7 ps. Hops further apart moved
 by up to 13.9 ps and keep the 15 ps margin, as do the ``D`` pins, the array
 inputs and the ports, for which no run has shown 15 ps to be too large.
+
+Port hold and the bank's ECO stage
+----------------------------------
+
+The bank's port budgets are timed from the register clock pin nearest the
+registers' mean arrival, which the SDC's ``at_mean_arrival`` picks when it is
+read, from the arrivals of the parasitics loaded at that moment. Sign-off
+loads the extracted wires first and one corner at a time. A chain's head is
+among the latest-clocked flip-flops, since the order takes the latest
+subtree first, so the hop from its ``scan_in`` port has the least hold of
+any input and moves with the reference. In the working build of
+``5a2b588`` the route stage had read the SDC before the balance, on the
+clock stage's tree, and sign-off read -0.74 ps from ``scan_in[2]`` to the
+head of chain 2.
+
+The route stage now reads the SDC again on the global routes of the
+balanced tree, before its repair, and once more on its extracted wires
+before its timing report. After the route stage, an ECO stage
+(``flow/bank/eco.tcl``) reads the routed, filled bank with its extracted
+wires, the SDC after them, and the fast corner alone, as sign-off does, and
+takes every endpoint below 5 ps of hold: the buffer or inverter nearest the
+endpoint on the data part of its path that is not yet of the R flavour
+becomes so, and the timing is read again, one swap at a time. The flavours
+share one layout, so the swaps keep every wire and the stage routes
+nothing; it stops if a swap leaves a net without wires, or if setup falls
+below zero. The 5 ps is the 4 to 6 ps by which hold inside a block read
+worse in flat timing than in the block alone (sign-off tool, notes on
+closing). An endpoint driven straight from a flip-flop has no such cell and
+stays as it is; the stage lists it. The ECO stage's database, DEF, netlist
+and SPEF are the ones that sign-off, the views, the GDS and the hand-off
+read.

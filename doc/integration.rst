@@ -31,24 +31,24 @@ missing or out of date. The folder is written anew on each call.
      - made from
    * - GDS
      - ``LEVEL.gds``
-     - the DEF of the bank's ``final.odb`` and of the top's ``eco.odb``, with
+     - the DEF of each level's ``eco.odb``, with
        the kit's cell layouts and, at the top, the bank's GDS merged
    * - LEF abstract
      - ``LEVEL.lef``
-     - the bank's views stage (``route.odb``), and the top's ``eco.odb``
+     - the bank's views stage (``eco.odb``), and the top's ``eco.odb``
    * - Liberty, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C)
      - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
      - the same databases with their SPEF, one corner in each OpenROAD
        session, in the ``func`` mode
    * - logical netlist
      - ``LEVEL.v``
-     - ``final.odb`` and ``eco.odb``, without fill, tap and decap cells
+     - each level's ``eco.odb``, without fill, tap and decap cells
    * - physical netlist
      - ``LEVEL_physical.v``
      - the same databases, with supply connections, fill and taps, for LVS
    * - SPEF
      - ``LEVEL.spef``, listed for the slow and the fast corner
-     - the extraction of the bank's routing stage and of the top's ECO stage
+     - the extraction of each level's ECO stage
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - ``constraints/``, unchanged

@@ -72,10 +72,10 @@ shown as OPEN and does not fail the run.
 Checks on the routed results
 ----------------------------
 
-The checks read the database and netlist that sign-off reads. For the bank
-they are the routing stage's ``final.odb`` and ``final.v``, and for the top
+The checks read the database and netlist that sign-off reads: at each level
 the ECO stage's ``eco.odb`` and ``eco.v``, which the ECO stage writes whether
-or not it had to repair anything. Both hold every cell that the clock tree,
+or not it had to repair anything (the bank's from release 1.1; before it,
+the bank's routing stage's ``final.odb`` and ``final.v``). Both hold every cell that the clock tree,
 repair, hold fixing, tap insertion and fill added.
 ``WSF_ROUTED_DB_LEVEL`` and ``WSF_ROUTED_NETLIST_LEVEL`` name other files.
 
@@ -105,8 +105,7 @@ repair, hold fixing, tap insertion and fill added.
      - every chain shifts
    * - flat timing
      - ``flat-timing``
-     - the bank's ``final.v`` and ``route.spef``, the top's ``eco.v`` and
-       ``eco.spef``
+     - the ``eco.v`` and ``eco.spef`` of both levels
      - no negative setup or hold slack, ``core_clk`` skew at most 100 ps
    * - four-state run
      - ``xcheck``
@@ -213,9 +212,9 @@ against and the mean arrival.
    * - variable
      - default
    * - ``WSF_FLAT_TOP_NETLIST``, ``WSF_FLAT_BANK_NETLIST``
-     - ``build/wsf_top/eco.v``, ``build/wsf_bank/final.v``
+     - ``build/wsf_top/eco.v``, ``build/wsf_bank/eco.v``
    * - ``WSF_FLAT_TOP_SPEF``, ``WSF_FLAT_BANK_SPEF``
-     - ``build/wsf_top/eco.spef``, ``build/wsf_bank/route.spef``
+     - ``build/wsf_top/eco.spef``, ``build/wsf_bank/eco.spef``
        (``CORNER`` in a path is replaced by ``slow`` or ``fast``)
    * - ``WSF_FLAT_SDC``
      - ``constraints/wsf_top_func.sdc``

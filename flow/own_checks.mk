@@ -61,12 +61,12 @@ scan-stitch: $(WSF_STITCH_FILES)
 	exit $$status
 
 # ROUTED RESULTS
-# The database and netlist that sign-off reads: the bank's routing stage
-# output and the top's ECO stage output. Both hold every cell that the tree,
+# The database and netlist that sign-off reads: the ECO stage output of each
+# level. Both hold every cell that the tree,
 # repair, hold fixing, taps and fill added. The floorplan check reads the
 # synthesized netlist beside the database.
-WSF_ROUTED_DB_wsf_bank ?= build/wsf_bank/final.odb
-WSF_ROUTED_NETLIST_wsf_bank ?= build/wsf_bank/final.v
+WSF_ROUTED_DB_wsf_bank ?= build/wsf_bank/eco.odb
+WSF_ROUTED_NETLIST_wsf_bank ?= build/wsf_bank/eco.v
 WSF_ROUTED_DB_wsf_top ?= build/wsf_top/eco.odb
 WSF_ROUTED_NETLIST_wsf_top ?= build/wsf_top/eco.v
 
@@ -93,9 +93,9 @@ $(foreach level,wsf_bank wsf_top,$(eval $(call wsf_routed_checks,$(level))))
 # under each of its four instances, with setup at the slow corner and hold
 # at the fast one, each corner in a run of its own.
 WSF_FLAT_TOP_NETLIST ?= build/wsf_top/eco.v
-WSF_FLAT_BANK_NETLIST ?= build/wsf_bank/final.v
+WSF_FLAT_BANK_NETLIST ?= build/wsf_bank/eco.v
 WSF_FLAT_TOP_SPEF ?= build/wsf_top/eco.spef
-WSF_FLAT_BANK_SPEF ?= build/wsf_bank/route.spef
+WSF_FLAT_BANK_SPEF ?= build/wsf_bank/eco.spef
 WSF_FLAT_SKEW_LIMIT ?= 100
 WSF_FLAT_CLOCKS ?= propagated
 

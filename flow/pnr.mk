@@ -1,7 +1,7 @@
 NUM_THREADS ?= 8
 WSF_OPENROAD := openroad -no_init -no_splash -exit
 WSF_FLOW_COMMON := $(addprefix flow/common/,library.tcl parasitics.tcl scan.tcl stage.tcl)
-WSF_BANK_ABSTRACT_STAGE ?= route
+WSF_BANK_ABSTRACT_STAGE ?= eco
 export NUM_THREADS
 
 # STAGES
@@ -48,6 +48,15 @@ $(WSF_BANK_FINAL): build/wsf_bank/route.sha256 ;
 .PHONY: final-wsf_bank
 final-wsf_bank: $(WSF_BANK_FINAL)
 
+# BANK ECO
+# Threshold swaps for the hold misses of the extracted wires, on the filled
+# database. The stage writes its database, DEF, netlist and SPEF in any case,
+# and they are what sign-off, the views, the GDS and the hand-off read.
+$(eval $(call wsf_stage,wsf_bank,eco,build/wsf_bank/final.odb build/wsf_bank/route.spef constraints/wsf_bank_func.sdc flow/bank/eco_swaps.tcl))
+
+WSF_BANK_ECO := $(addprefix build/wsf_bank/,eco.def eco.v eco.spef)
+$(WSF_BANK_ECO): build/wsf_bank/eco.sha256 ;
+
 # BANK GDS
 # KLayout streams the DEF with the platform's layer map and merges the kit's
 # cell layouts, keeping every cell as an instance. The arrays have no layout
@@ -66,8 +75,8 @@ gds-wsf_bank: build/wsf_bank/gds.sha256
 
 build/wsf_bank/final.gds: build/wsf_bank/gds.sha256 ;
 
-build/wsf_bank/gds.sha256: build/wsf_bank/final.def $(WSF_GDS_LEFS) $(WSF_GDS_CELLS) wsf-always
-	@{ sha256sum build/wsf_bank/final.def $(WSF_GDS_LEFS) $(WSF_GDS_CELLS) $(WSF_GDS_TOOLS); \
+build/wsf_bank/gds.sha256: build/wsf_bank/eco.def $(WSF_GDS_LEFS) $(WSF_GDS_CELLS) wsf-always
+	@{ sha256sum build/wsf_bank/eco.def $(WSF_GDS_LEFS) $(WSF_GDS_CELLS) $(WSF_GDS_TOOLS); \
 	    klayout -v 2>&1; } > $@.new
 	@if cmp -s $@.new $@ && [ -f build/wsf_bank/final.gds ]; then \
 	  rm $@.new; \
@@ -75,7 +84,7 @@ build/wsf_bank/gds.sha256: build/wsf_bank/final.def $(WSF_GDS_LEFS) $(WSF_GDS_CE
 	  echo "wsf_bank: gds"; \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(WSF_PLATFORM)/KLayout/asap7.lyt \
 	    --output build/wsf_bank/klayout.lyt --reference-dir build/wsf_bank --lef-files $(WSF_GDS_LEFS) \
-	  && GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=wsf_bank -rd in_def=build/wsf_bank/final.def \
+	  && GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=wsf_bank -rd in_def=build/wsf_bank/eco.def \
 	    -rd in_files="$(WSF_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd tech_file=build/wsf_bank/klayout.lyt \
 	    -rd out_file=build/wsf_bank/final.gds -r $(FLOW_HOME)/util/def2stream.py > build/wsf_bank/gds.log 2>&1 \
 	  || { tail -20 build/wsf_bank/gds.log; rm -f $@.new; exit 1; }; \
@@ -87,7 +96,8 @@ build/wsf_bank/gds.sha256: build/wsf_bank/final.def $(WSF_GDS_LEFS) $(WSF_GDS_CE
 # The abstract LEF and one timing model for each corner, each corner in a
 # session of its own.
 WSF_BANK_VIEW_FILES := $(addprefix build/wsf_bank/views/,wsf_bank.lef wsf_bank_slow.lib wsf_bank_typical.lib wsf_bank_fast.lib)
-WSF_BANK_VIEW_INPUTS := build/wsf_bank/$(WSF_BANK_ABSTRACT_STAGE).odb constraints/wsf_bank_func.sdc
+WSF_BANK_VIEW_INPUTS := build/wsf_bank/$(WSF_BANK_ABSTRACT_STAGE).odb \
+  $(if $(filter eco,$(WSF_BANK_ABSTRACT_STAGE)),build/wsf_bank/eco.spef) constraints/wsf_bank_func.sdc
 
 .PHONY: views-wsf_bank
 views-wsf_bank: build/wsf_bank/views.sha256

@@ -66,11 +66,11 @@ if {$corner ni {slow fast}} {
   fail "WSF_FLAT_CORNER must be slow or fast" 2
 }
 set top_netlist [require_file [setting WSF_FLAT_TOP_NETLIST [file join $build_root wsf_top eco.v]]]
-set bank_netlist [require_file [setting WSF_FLAT_BANK_NETLIST [file join $build_root wsf_bank final.v]]]
+set bank_netlist [require_file [setting WSF_FLAT_BANK_NETLIST [file join $build_root wsf_bank eco.v]]]
 set top_spef [require_file [string map [list CORNER $corner] \
   [setting WSF_FLAT_TOP_SPEF [file join $build_root wsf_top eco.spef]]]]
 set bank_spef [require_file [string map [list CORNER $corner] \
-  [setting WSF_FLAT_BANK_SPEF [file join $build_root wsf_bank route.spef]]]]
+  [setting WSF_FLAT_BANK_SPEF [file join $build_root wsf_bank eco.spef]]]]
 set sdc [require_file [setting WSF_FLAT_SDC [file join $project_root constraints wsf_top_func.sdc]]]
 set skew_limit [setting WSF_FLAT_SKEW_LIMIT 100.0]
 set parasitics [setting WSF_FLAT_PARASITICS extracted]

@@ -10,14 +10,13 @@ openroad_run="openroad -no_init -no_splash -exit -threads $threads"
 export WSF_BANK_VIEWS=${WSF_BANK_VIEWS:-$build/wsf_bank/views}
 
 # SIGNED-OFF DATABASES
-# The bank's routing stage output and the top's ECO stage output, as
-# sign-off reads them. The bank's LEF and Liberty come from the views stage,
-# which reads the routed database before fill.
-bank_db=$build/wsf_bank/final.odb
-bank_views_db=$build/wsf_bank/route.odb
+# The ECO stage output of each level, as sign-off reads it. The bank's LEF
+# and Liberty come from the views stage, which reads the same database.
+bank_db=$build/wsf_bank/eco.odb
+bank_views_db=$build/wsf_bank/eco.odb
 bank_gds=$build/wsf_bank/final.gds
-bank_def=$build/wsf_bank/final.def
-bank_spef=$build/wsf_bank/route.spef
+bank_def=$build/wsf_bank/eco.def
+bank_spef=$build/wsf_bank/eco.spef
 top_db=$build/wsf_top/eco.odb
 top_gds=$build/wsf_top/final.gds
 top_def=$build/wsf_top/eco.def
@@ -90,7 +89,7 @@ done
 # the fast corner and is listed for both.
 cp "$bank_gds" "$out/wsf_bank/wsf_bank.gds"
 cp "$top_gds" "$out/wsf_top/wsf_top.gds"
-entry "$out/wsf_bank/wsf_bank.gds" wsf_bank gds layout "$bank_def" "streamed from the DEF of final.odb, arrays as empty cells"
+entry "$out/wsf_bank/wsf_bank.gds" wsf_bank gds layout "$bank_def" "streamed from the DEF of eco.odb, arrays as empty cells"
 entry "$out/wsf_top/wsf_top.gds" wsf_top gds layout "$top_def" "streamed from the DEF of eco.odb, banks merged, memories as empty cells"
 cp "$bank_spef" "$out/wsf_bank/wsf_bank.spef"
 cp "$top_spef" "$out/wsf_top/wsf_top.spef"

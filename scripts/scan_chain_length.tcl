@@ -1,4 +1,4 @@
-# usage: CHAIN_DB=build/wsf_bank/final.odb openroad -no_init -no_splash -exit scripts/scan_chain_length.tcl
+# usage: CHAIN_DB=build/wsf_bank/eco.odb openroad -no_init -no_splash -exit scripts/scan_chain_length.tcl
 source [file join [file dirname [info script]] .. flow common library.tcl]
 read_physical_views
 read_db $::env(CHAIN_DB)

@@ -86,9 +86,9 @@ built_wsf_top=0
 bank_signoff=""
 if step build_lib flow lib && step build_synth flow synth-wsf_bank synth-wsf_top; then
   record build all "library and netlists" PASS
-  if step build_wsf_bank flow final-wsf_bank gds-wsf_bank views-wsf_bank; then
+  if step build_wsf_bank flow eco-wsf_bank gds-wsf_bank views-wsf_bank; then
     built_wsf_bank=1
-    record build wsf_bank "final.odb, final.v, route.spef, final.gds, views" PASS
+    record build wsf_bank "eco.odb, eco.v, eco.spef, final.gds, views" PASS
     step signoff_wsf_bank signoff run signoff/wsf_bank.toml -j "$cores" &
     bank_signoff=$!
     if step build_wsf_top flow final-wsf_top eco-wsf_top gds-wsf_top; then

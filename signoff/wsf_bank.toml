@@ -3,7 +3,7 @@ design = "designs/wsf_bank.json"
 
 [files]
 synth = "build/wsf_bank/synth.v"
-odb = "build/wsf_bank/final.odb"
+odb = "build/wsf_bank/eco.odb"
 gds = "build/wsf_bank/final.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # every model gets the slow corner's clock-to-output, which hides hold
 # misses at the top.
 set corner $::env(WSF_CORNER)
-set stage [expr {[info exists ::env(WSF_ABSTRACT_STAGE)] ? $::env(WSF_ABSTRACT_STAGE) : "route"}]
+set stage [expr {[info exists ::env(WSF_ABSTRACT_STAGE)] ? $::env(WSF_ABSTRACT_STAGE) : "eco"}]
 set views_dir [file join $level_dir views]
 file mkdir $views_dir
 
@@ -16,8 +16,10 @@ set ::env(WSF_TIMING_MODEL) 1
 set ::clock_tree_built [expr {$stage ni {floorplan power place}}]
 read_sdc $sdc_func
 
-if {$stage eq "route"} {
-  read_spef -corner $corner [file join $level_dir route.spef]
+# The routed stages read their extracted wires: the ECO stage's own SPEF, or
+# the routing stage's.
+if {$stage in {route eco}} {
+  read_spef -corner $corner [file join $level_dir $stage.spef]
 } else {
   estimate_parasitics -placement
 }

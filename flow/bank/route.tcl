@@ -45,7 +45,17 @@ global_route -congestion_report_file [file join $level_dir reports route_congest
 # first routed run, which had none, two paths met timing at global route and
 # missed by up to 38.7 ps after extraction, and ten pins that met the 320 ps
 # slew limit reached 401 ps.
+#
+# The port budgets are timed from the clock pin nearest the registers' mean
+# arrival (at_mean_arrival), picked when the SDC is read from the arrivals
+# of the parasitics then loaded. The stage read it before any, on the clock
+# stage's tree, which the balance above then changed. The SDC is read again
+# here, on the global routes of the balanced tree, so that the ports' hold is
+# repaired against the reference that the routed bank will have. In the run
+# of 5a2b588, repaired on the old reference, sign-off read -0.74 ps from
+# scan_in[2] to the head of chain 2.
 estimate_parasitics -global_routing
+read_constraints $sdc_func 1
 repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
@@ -105,6 +115,7 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $level_dir route.spef]
 read_spef -corner slow [file join $level_dir route.spef]
 read_spef -corner fast [file join $level_dir route.spef]
+read_constraints $sdc_func 1
 report_register_latency
 report_stage_timing $level route
 report_hold $level route

@@ -37,6 +37,14 @@ set hold_margin 15.0               ;# register D pins, array inputs, ports, dist
 set scan_hold_margin 11.0          ;# near shift hops, on the global routes
 set scan_hop_levels 3
 
+# ECO ON THE ROUTED BANK
+# Endpoints below this hold slack on the extracted wires, read as sign-off
+# reads them, get threshold swaps in the ECO stage. Hold inside a bank read
+# 4 to 6 ps worse in flat timing across the hierarchy than in the bank
+# alone (sign-off tool's closing notes), so the stage leaves that much.
+set eco_hold_margin 5.0
+set eco_swap_rounds 200
+
 # NEAR SHIFT HOPS
 # The flop that drives a scan input, seen through buffers, or nothing.
 proc scan_hop_source {inst} {
