@@ -8,6 +8,7 @@
 # fast corner alone and writes a list, which this stage checks and applies
 # with the database's own master swap.
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $project_root flow common clock.tcl]
 set stage_start [clock seconds]
 open_stage $level final {slow fast}
 set block [ord::get_db_block]
