@@ -192,3 +192,99 @@ every flop's ``QN``. The top was rebuilt on these bank views: its clock stage ca
 buffers, setup +0.1 ps, hold +10.0 ps; its route stage ended at setup +6.0 ps and hold +9.2 ps
 with 0 router markers, the ECO stage changed nothing, and its detailed route took 2 h 20 min at
 8 threads. None of these figures is recorded: ``runs/signoff.csv`` keeps release 1.0's.
+
+Port reference read again, and the bank's ECO stage (``494dad3``, ``eed8914``)
+-------------------------------------------------------------------------------
+
+The fix goes at the cause: the route stage now reads the SDC again on the global routes of the
+balanced tree, before its repair, so that ``at_mean_arrival`` picks the port reference from the
+tree that the bank will have (floorplan notes, section Port hold and the bank's ECO stage). A
+new ECO stage, ``flow/bank/eco.tcl``, then reads the routed, filled bank with its extracted
+wires and the SDC after them, and lifts any endpoint below 5 ps of hold by threshold swaps,
+which keep every wire. Its database, DEF, netlist and SPEF (``eco.*``) are what sign-off, the
+views, the GDS, the own checks and the hand-off read from this release.
+
+The stage was tried before the routed build on the clock stage's database, in a scratch copy
+with placement estimates: the chooser lifted ``scan_in[2]`` to its chain head from -10.7 ps by
+one swap (``input2867``, ``HB3xp67`` from L to R). Its first version also swapped clock
+buffers, since a path's pins run on through the launching clock's tree; it now stops at the
+launching register. On the routed bank, in a scratch copy with the margin raised to 12 ps, it
+made 2 swaps and the stage ended with every net wired; 69 endpoints below 12 ps had no cell to
+swap, all but one a hop driven straight from a flip-flop's ``QN``. With a list that changed a
+cell's footprint, and with one that named the wrong master, the stage stopped as it must.
+
+Working build of ``eed8914``: ``make NUM_THREADS=8`` from an empty build, the bank from 16:55
+to 17:50 (a CI rehearsal of ``494dad3`` ran beside its detailed route for 11 minutes), then
+``signoff run signoff/wsf_bank.toml -j 6 --record`` beside the top's flow. The route stage's
+repair found 217 and then 109 endpoints below their margins. Its log then read setup +42.2 ps
+and hold +7.5 ps on the extracted wires, and the ECO stage found nothing below 5 ps and made no
+swap.
+
+.. list-table:: Bank, release 1.0 against the working build of ``eed8914``
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ``eed8914``
+   * - hold buffers, clock stage
+     - 3,873
+     - 236 (183 other logic, 53 ``D`` behind an input port)
+   * - hold buffers, route stage
+     - 142
+     - 291 (214 ``SI``, 71 other logic, 5 port ``D``, 1 mixed)
+   * - hold buffers in all
+     - 4,015
+     - 527
+   * - instances without fill, tap and decap
+     - 22,838
+     - 19,353
+   * - standard-cell area (sign-off ``cell_area_um2``)
+     - 3,584.0 um2
+     - 3,229.5 um2
+   * - routed utilization (flow)
+     - 58.8%
+     - 57%
+   * - chains (hops between flop origins)
+     - 11.93 mm
+     - 17.92 mm
+   * - detailed route, 8 threads
+     - 1 h 8 min
+     - 29 min 52 s
+   * - wire length (sign-off)
+     - 176,962 um
+     - 182,527 um
+   * - ``power_mw`` (sign-off, TT corner, workload run)
+     - 33.862
+     - 33.893
+   * - leakage (sign-off's power check, TT)
+     - not read
+     - 0.538 mW
+   * - setup (sign-off)
+     - +39.6 ps
+     - +41.2 ps (``req_credit`` output, SS)
+   * - hold (sign-off)
+     - +1.7 ps
+     - +7.5 ps (a shift hop into ``u_queue.pick_set[1]``, FF)
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
+   * - functional inputs keeping their source
+     - n/a
+     - 41,102 (reorder's count, clock and route stages)
+
+The path that failed at ``5a2b588``, ``scan_in[2]`` to the head of chain 2, is now the worst
+shift-mode setup path (+5.2 ns against the 4.5 ns scan budget) and is not among the hold
+misses. The detailed route took half its time at ``5a2b588`` (59 min); why was not looked
+into.
+
+Aims: bank hold (+7.5 ps against +1.7 ps) and setup (+41.2 ps against +20 ps) are met. Hold
+buffers, 527 against at most 300, stay missed for the cause above (the ``D`` side alone takes
+about 310). Power is not lower: 33.893 mW against 33.862 mW, +0.03 mW, in both builds of this
+order. Of it 28.67 mW is the arrays' (the power check's ``macro_power_mw``), so the cells'
+share is about 5.2 mW. The cause is by reasoning, not by a run that separates it: 3,488
+hold buffers fewer save their internal power and leakage, while the ``SI`` nets, each driven
+from a flop's ``QN``, which toggles with the data, now run 17.92 mm of hops against 11.93 mm.
+Release 1.0's power
+breakdown was not read, since its databases are not on this machine, and the nearest-first
+order (attempt A, 13.96 mm) was taken only to global route, so no second order has a sign-off
+power figure.
