@@ -138,7 +138,7 @@ $(WSF_TOP_FINAL): build/wsf_top/final.sha256 ;
 # TOP ECO
 # Repairs what the extracted wires still miss on the routed database, and
 # writes its database, DEF, netlist and SPEF in any case.
-$(eval $(call wsf_stage,wsf_top,eco,build/wsf_top/final.odb build/wsf_top/route.spef constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl flow/top/eco_swaps.tcl))
+$(eval $(call wsf_stage,wsf_top,eco,build/wsf_top/final.odb build/wsf_top/route.spef constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl flow/top/eco_swaps.tcl flow/top/eco_hold_swaps.tcl))
 
 WSF_TOP_ECO := $(addprefix build/wsf_top/,eco.def eco.v eco.spef)
 $(WSF_TOP_ECO): build/wsf_top/eco.sha256 ;

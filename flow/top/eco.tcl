@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $project_root flow common clock.tcl]
 set stage_start [clock seconds]
 open_stage $level final {slow fast} $bank_views
-read_constraints $sdc_func 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set block [ord::get_db_block]
@@ -17,10 +16,16 @@ proc step_done {name} {
 }
 
 # EXTRACTED TIMING
-# The routing stage's SPEF, read once for each corner.
+# The routing stage's SPEF, read once for each corner, and the SDC after it,
+# as sign-off reads them: the port budgets' reference pin (at_mean_arrival)
+# is picked from the arrivals of the wires then loaded. With the SDC read
+# first, the run of eed8914 read +0.9 ps of hold where sign-off read
+# -0.52 ps, from scan_in[1] to the head of a bank's chain.
 proc read_extracted {spef} {
+  global sdc_func
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  read_constraints $sdc_func 1
 }
 read_extracted [file join $level_dir route.spef]
 report_stage_timing $level eco_before
@@ -214,20 +219,17 @@ proc unwired_nets {} {
 
 # THRESHOLD SWAPS FIRST
 # The L, R and SL flavours of a cell share one layout, so a swap between
-# them needs no new wires. When setup is the only miss, the stage tries
-# swaps alone first, on the extracted wires, and routes nothing if they
-# close it. The resizer chooses the swaps inside a global-route session,
+# them needs no new wires. When setup misses and slew and capacitance are
+# met, the stage tries swaps alone first, on the extracted wires, and routes
+# nothing if they and the hold swaps below close every miss. The resizer chooses the swaps inside a global-route session,
 # which removes the wires of every net on a swapped cell (the six nets of
 # three swapped buffers in the run of 13ea264, which extraction then read
 # as nets of no length). So a separate OpenROAD run (eco_swaps.tcl) chooses
 # them and writes a list, and they are made here with the database's own
 # master swap, which keeps the wires. Any other change would be an error.
-if {$repair && $setup_worst < 0.0 && $hold_worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
-  set swap_list [file join $level_dir reports eco_swaps.txt]
-  file delete $swap_list
-  set ::env(WSF_ECO_SWAPS) $swap_list
-  exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_swaps.tcl] \
-    > [file join $level_dir eco_swaps.log] 2>@1
+# Makes the swaps of a list written by a chooser, and returns their count.
+proc apply_swap_list {swap_list} {
+  set block [ord::get_db_block]
   set channel [open $swap_list]
   set lines [split [string trim [read $channel]] "\n"]
   close $channel
@@ -263,11 +265,47 @@ if {$repair && $setup_worst < 0.0 && $hold_worst >= 0.0 && $slew_pins == 0 && $c
   if {$unwired_after != $unwired_before} {
     error "threshold swaps left [expr {$unwired_after - $unwired_before}] more nets without wires"
   }
+  return $swapped
+}
+
+if {$repair && $setup_worst < 0.0 && $slew_pins == 0 && $cap_pins == 0} {
+  set swap_list [file join $level_dir reports eco_swaps.txt]
+  file delete $swap_list
+  set ::env(WSF_ECO_SWAPS) $swap_list
+  exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_swaps.tcl] \
+    > [file join $level_dir eco_swaps.log] 2>@1
+  set swapped [apply_swap_list $swap_list]
   lassign [eco_misses] setup_worst hold_worst slew_pins cap_pins
   set repair [expr {$setup_worst < 0.0 || $hold_worst < 0.0 || $slew_pins > 0 || $cap_pins > 0}]
   puts [format "%s eco: %d threshold swaps, then setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, further repair %s" \
     $level $swapped $setup_worst $hold_worst $slew_pins $cap_pins [expr {$repair ? "needed" : "not needed"}]]
   step_done "threshold swaps"
+}
+
+# HOLD SWAPS
+# With setup met and no slew or capacitance miss, a second chooser
+# (eco_hold_swaps.tcl) reads the database as it stands with the fast corner
+# alone, as sign-off does, and slows down by threshold swaps the paths below
+# a 3 ps margin, where a cell on the path can be slowed. A path that has
+# none, such as a scan input whose one buffer is already of the R flavour,
+# is left to the routed repair below.
+set eco_hold_margin 3.0
+if {$setup_worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
+  set hold_list [file join $level_dir reports eco_hold_swaps.txt]
+  file delete $hold_list
+  write_db [stage_db $level eco_setup]
+  set ::env(WSF_ECO_SWAPS) $hold_list
+  set ::env(WSF_ECO_STAGE) eco_setup
+  set ::env(WSF_ECO_HOLD_MARGIN) $eco_hold_margin
+  exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_hold_swaps.tcl] \
+    > [file join $level_dir eco_hold_swaps.log] 2>@1
+  file delete [stage_db $level eco_setup]
+  set swapped [apply_swap_list $hold_list]
+  lassign [eco_misses] setup_worst hold_worst slew_pins cap_pins
+  set repair [expr {$setup_worst < 0.0 || $hold_worst < 0.0 || $slew_pins > 0 || $cap_pins > 0}]
+  puts [format "%s eco: %d hold threshold swaps, then setup %.1f ps, hold %.1f ps, further repair %s" \
+    $level $swapped $setup_worst $hold_worst [expr {$repair ? "needed" : "not needed"}]]
+  step_done "hold threshold swaps"
 }
 
 if {$repair} {

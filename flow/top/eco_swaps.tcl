@@ -15,6 +15,14 @@ read_constraints $sdc_func 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set block [ord::get_db_block]
+
+# The flow bars the fractional drives (*xp*), so that repair adds no weak
+# cell. A threshold swap keeps the size of a cell that synthesis placed, but
+# with the other flavours of INVxp67 barred the resizer took INVx1 at SL for
+# an INVxp67 at R, a change of layout that eco.tcl refuses (run of eed8914).
+# Here the bar is lifted, since this session only swaps flavours; eco.tcl
+# still stops on any footprint change.
+unset_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
 set spef [file join $level_dir route.spef]
 read_spef -corner slow $spef
 read_spef -corner fast $spef

@@ -1,0 +1,119 @@
+# Chooses the top ECO stage's threshold swaps for hold and writes them to a
+# list; it saves no database. eco.tcl runs it as a separate OpenROAD run and
+# makes the swaps itself with the database's own master swap, which keeps
+# every wire. It follows the bank's chooser (flow/bank/eco_swaps.tcl), with
+# the bank's views and the top's margin; the two are kept apart so that a
+# change to one does not rebuild the other level.
+# usage: openroad -no_init -no_splash -exit flow/top/eco_hold_swaps.tcl
+#        (WSF_ECO_SWAPS names the list to write, WSF_ECO_STAGE the database's
+#        stage, WSF_ECO_HOLD_MARGIN the margin in ps)
+#
+# The session holds the fast corner alone and reads the extracted wires
+# before the SDC, so that the port budgets' reference pin (at_mean_arrival)
+# is picked from the extracted clock arrivals, as sign-off picks it, one
+# corner at a time. Every endpoint below the ECO margin is taken in turn:
+# the buffer or inverter on its path nearest the endpoint that is not yet
+# of the slowest flavour (R) becomes so, and the timing is read again.
+source [file join [file dirname [info script]] setup.tcl]
+foreach name {WSF_ECO_SWAPS WSF_ECO_STAGE WSF_ECO_HOLD_MARGIN} {
+  if {![info exists ::env($name)]} {
+    error "$name must be set: the list to write, the database's stage and the hold margin"
+  }
+}
+set eco_hold_margin $::env(WSF_ECO_HOLD_MARGIN)
+set eco_swap_rounds 200
+open_stage $level $::env(WSF_ECO_STAGE) {fast} $bank_views
+read_spef -corner fast [file join $level_dir route.spef]
+read_constraints $sdc_func 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc hold_worst {} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+}
+
+# The cell on a path's data part nearest its endpoint that a swap can slow
+# down. The path's pins run from the endpoint back to its start, and with
+# propagated clocks on through the launching clock's tree, so the search
+# stops at the launching register or array: a clock buffer slowed down
+# would move every register below it.
+proc slowable_cell {path_end} {
+  global block db
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cells [get_cells -of_objects $pin]
+    if {[llength $cells] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [lindex $cells 0]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram|fakeregfile|wsf_bank)} $master]} {
+      return {}
+    }
+    if {![regexp {^((BUF|INV|HB)[^_]*_ASAP7_75t)_(L|SL)$} $master match footprint]} {
+      continue
+    }
+    set slower ${footprint}_R
+    if {[$db findMaster $slower] eq "NULL"} {
+      continue
+    }
+    return [list $inst $master $slower]
+  }
+  return {}
+}
+
+set before [hold_worst]
+puts [format "%s eco swaps: hold %.2f ps before, margin %.1f ps" $level $before $eco_hold_margin]
+set swaps {}
+set stuck {}
+for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set made 0
+  foreach path_end $ends {
+    set endpoint [get_full_name [$path_end pin]]
+    set choice [slowable_cell $path_end]
+    if {![llength $choice]} {
+      dict set stuck $endpoint [expr {1e12 * [$path_end slack]}]
+      continue
+    }
+    lassign $choice inst master slower
+    if {![$inst swapMaster [$db findMaster $slower]]} {
+      error "the master of [$inst getName] could not be swapped to $slower"
+    }
+    lappend swaps [list [$inst getName] $master $slower]
+    incr made
+    # One swap a round: a swapped cell can lie on the next path too.
+    break
+  }
+  if {$made == 0} {
+    break
+  }
+}
+set after [hold_worst]
+puts [format "%s eco swaps: %d swaps, hold %.2f ps after, %d endpoints below the margin with no cell left to slow" \
+  $level [llength $swaps] $after [dict size $stuck]]
+dict for {endpoint slack} $stuck {
+  puts [format "%s eco swaps: no swap left on the path to %s (%.2f ps)" $level $endpoint $slack]
+}
+
+# The list is written with the original masters, in the order made; a cell
+# swapped twice (SL, then L) appears once, from its first master to its last.
+set first [dict create]
+set last [dict create]
+foreach swap $swaps {
+  lassign $swap name master slower
+  if {![dict exists $first $name]} {
+    dict set first $name $master
+  }
+  dict set last $name $slower
+}
+set channel [open $::env(WSF_ECO_SWAPS) w]
+puts $channel "# instance, master before, master after: hold threshold swaps chosen by flow/top/eco_hold_swaps.tcl"
+dict for {name master} $first {
+  puts $channel "$name $master [dict get $last $name]"
+}
+close $channel
+puts "$level eco swaps: [dict size $first] threshold swaps written to $::env(WSF_ECO_SWAPS)"
