@@ -280,11 +280,150 @@ into.
 Aims: bank hold (+7.5 ps against +1.7 ps) and setup (+41.2 ps against +20 ps) are met. Hold
 buffers, 527 against at most 300, stay missed for the cause above (the ``D`` side alone takes
 about 310). Power is not lower: 33.893 mW against 33.862 mW, +0.03 mW, in both builds of this
-order. Of it 28.67 mW is the arrays' (the power check's ``macro_power_mw``), so the cells'
-share is about 5.2 mW. The cause is by reasoning, not by a run that separates it: 3,488
-hold buffers fewer save their internal power and leakage, while the ``SI`` nets, each driven
-from a flop's ``QN``, which toggles with the data, now run 17.92 mm of hops against 11.93 mm.
-Release 1.0's power
-breakdown was not read, since its databases are not on this machine, and the nearest-first
-order (attempt A, 13.96 mm) was taken only to global route, so no second order has a sign-off
+order. To split it, the release 1.0 bank was built again from ``94dd23d`` in a clean clone
+(8 threads, on 6 cores beside this build's top) and signed off: SIGNOFF PASS with the
+recorded figures of release 1.0 to the last digit (``power_mw`` 33.8622, setup +39.581 ps,
+hold +1.746 ps, 3,584 um2, 176,962 um). The power check's figures of the two runs:
+
+.. list-table:: Bank power by group, sign-off power check (TT, workload run), mW
+   :header-rows: 1
+
+   * - group
+     - release 1.0
+     - ``eed8914``
+     - change
+   * - arrays (``macro_power_mw``)
+     - 28.6645
+     - 28.6658
+     - +0.0013
+   * - clock network (``clock_power_mw``)
+     - 2.3939
+     - 2.4323
+     - +0.0384
+   * - registers (``sequential_power_mw``)
+     - 1.5306
+     - 1.5511
+     - +0.0205
+   * - other cells (``combinational_power_mw``)
+     - 1.2732
+     - 1.2442
+     - -0.0290
+   * - leakage (``leakage_power_mw``)
+     - 0.5381
+     - 0.5379
+     - -0.0002
+   * - total (``power_mw``)
+     - 33.8622
+     - 33.8933
+     - +0.0311
+
+The 3,488 hold buffers fewer show in the other cells' group (-0.029 mW); their leakage was
+negligible. The registers' group rose by 0.021 mW: the flops' ``QN`` pins now drive 17.92 mm
+of hops in all against 11.93 mm, and a flop's internal power grows with its output load (``req_credit``'s ``QN``, for one, carries 6.1 fF against 3.5 fF). The clock network rose
+by 0.038 mW with 569 tree delay cells against 581; its cause was not found. The nearest-first
+order (attempt A, 13.96 mm) was taken only to global route, so no shorter order has a sign-off
 power figure.
+
+The top on release 1.0's bank views, again
+------------------------------------------
+
+The current flow of the top (its own scripts up to the clock stage are release 1.0's; the
+common scan code took an argument whose default keeps the top's order) was run
+from floorplan to clock stage in a scratch build on the views of the release 1.0 bank rebuilt
+above from ``94dd23d``, at 8 threads: 226 hold buffers, setup +0.9 ps, hold +10.0 ps at the
+clock stage, the figures of release 1.0 (``runs/top_route_2.rst``). So the figures below that
+differ come from the new bank.
+
+The top on the bank views of ``eed8914``
+----------------------------------------
+
+``make NUM_THREADS=8`` after the bank (top from 17:52; its detailed route, 53 min 34 s at 8
+threads, ran beside the release 1.0 bank's rebuild on 6 other cores), then the ECO stage three
+times, as below.
+
+- Clock stage: 213 hold buffers (release 1.0: 226), setup +14.1 ps (+0.9), hold +10.0 ps
+  (+10.0).
+- Route stage: 0 router markers; setup -10.6 ps (release 1.0: -2.7 ps), hold +0.9 ps.
+- The worst path runs from ``u_bank0/core_clk`` through the bank's ``req_credit`` output to
+  ``mesh_req_ready``. The new bank's slow view gives ``req_credit`` a clock-to-output of
+  558.9 ps at its table's lightest load, against 544.0 ps at release 1.0. Inside the bank the
+  ``req_credit`` flip-flop's ``QN`` carries 6.1 fF against 3.5 fF, its next chain hop being
+  longer, and its output buffer is now SL; at the bank's own 10 fF budget load the port's
+  arrival is unchanged (688.1 ps against 687.4 ps), so the bank's sign-off, at +41.2 ps on that
+  port, does not see it, while the top's light load does. The cause is thus the bank's tree
+  order; it was fixed at the top by threshold swaps, as release 1.0's -2.7 ps was, and a bank
+  order that keeps port-driving flip-flops' hops short is open.
+- ECO stage, first run: the setup chooser swapped ``_16812_`` from ``INVxp67`` at R to
+  ``INVx1`` at SL, because the flow bars the other flavours of the fractional drives, and the
+  stage stopped on the footprint change, as it must. The chooser's session now lifts that bar
+  (it only swaps flavours); the second run swapped ``_16812_`` to ``INVxp67`` at SL and
+  ``place6093`` (``BUFx2``) from L to SL: setup +5.5 ps, hold +0.9 ps as the stage read it.
+- Sign-off of that second run failed ``slack`` on one endpoint: hold -0.52 ps from
+  ``scan_in[1]`` to ``u_bank0/scan_in[1]``, func and shift, fast corner. The bank's view asks
+  87.06 ps of hold there, the head of its chain 1 being a late-clocked flip-flop, and the path
+  is one ``BUFx2`` at R. The ECO stage had read the SDC before the extracted wires, so that
+  ``at_mean_arrival`` picked the reference without them; its reading was +0.9 ps. A hold swap
+  chooser (``flow/top/eco_hold_swaps.tcl``, the bank's with the bank's views), reading as
+  sign-off does, read -0.52 ps on the same path and found no cell to slow.
+- ECO stage, third run (``b105918``): the SDC is read after the extracted wires; the stage read
+  setup -10.6 ps and hold -0.1 ps, made the same two setup swaps, no hold swap, then its routed
+  repair: one cell sized up and 2 hold buffers, 6 nets routed again in 7.8 min, 0 markers.
+  After the stage: setup +12.9 ps, hold +6.0 ps.
+
+Then ``signoff run signoff/wsf_top.toml -j 6 --record`` gave SIGNOFF PASS (29 passed, lock
+included; ``record`` not applicable with ``--record``), and the project's own checks ran on the
+same databases (``make flat-timing``, ``excluded-routed-LEVEL``, ``slvt-routed-LEVEL``,
+``check-floorplan-routed-LEVEL``, ``scan-shift-routed-LEVEL`` and ``make xcheck``, each
+passed). ``runs/signoff.csv`` holds the figures of both sign-off runs of this build.
+
+.. list-table:: Top and whole block, release 1.0 against the working build of ``b105918``
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ``b105918``
+   * - top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed
+   * - top setup / hold (sign-off)
+     - +5.35 ps / +9.8 ps
+     - +12.9 ps / +6.0 ps
+   * - top routed setup before the ECO stage
+     - -2.7 ps
+     - -10.6 ps
+   * - top ECO changes
+     - 3 threshold swaps
+     - 2 threshold swaps, 1 cell sized up, 2 hold buffers
+   * - top instances (with fill and taps) / without fill, tap and decap
+     - 499,955 / not read
+     - 500,032 / 14,420
+   * - top standard-cell area (sign-off)
+     - 2,523.1 um2
+     - 2,519.5 um2
+   * - top detailed route, 8 threads
+     - 1 h 0 min (run from empty of ``94dd23d``)
+     - 53 min 34 s
+   * - power, whole block (top sign-off, TT, workload run)
+     - 156.10 mW
+     - 156.20 mW (151.67 mW in the banks and register files, 0.28 mW top leakage)
+   * - block instances without fill, tap and decap (top and four banks)
+     - not read
+     - 91,832 (14,420 + 4 x 19,353)
+   * - flat timing, setup / hold
+     - +5.3 ps / +1.7 ps
+     - +5.6 ps / +8.0 ps
+   * - ``core_clk`` skew across the hierarchy, slow / fast
+     - 89.7 ps / 79.0 ps
+     - 95.1 ps / 73.6 ps
+   * - IR drop, bank VDD / VSS; top VDD / VSS
+     - 0.71% / 0.65%; 1.56% / 1.93%
+     - 0.75% / 0.68%; 1.56% / 1.93%
+   * - SLVT share, bank / top
+     - 0.02% / 0.39%
+     - 0.02% / 0.26%
+
+The skew across the hierarchy at the slow corner rose to 95.1 ps, 4.9 ps inside the 100 ps
+limit (earliest flop in ``u_bank3``, latest in ``u_bank0``); its cause was not looked into.
+Not done on this build: a ``make signoff`` run of a clean checkout from an empty build and
+``HOME``, which must show ``record`` passing against the committed figures, and ``make
+handoff``.

@@ -19,16 +19,16 @@ wsf_top,bench_lookup_latency_cycles,11
 wsf_top,bench_requests_per_kcycle,1000
 wsf_top,bench_workload_window_end_ns,16610.6
 wsf_top,bench_workload_window_start_ns,9338.6
-wsf_top,cell_area_um2,2523.08
+wsf_top,cell_area_um2,2519.51
 wsf_top,core_area_um2,84397.5
 wsf_top,die_area_um2,86093.4
 wsf_top,excepted_endpoints,204
 wsf_top,exceptions,12
-wsf_top,hold_slack_ns,0.0098
+wsf_top,hold_slack_ns,0.006003
 wsf_top,max_delays_ns,0.909
 wsf_top,period_ns,0.909
-wsf_top,power_mw,156.102
-wsf_top,setup_slack_ns,0.00535
+wsf_top,power_mw,156.199
+wsf_top,setup_slack_ns,0.012884
 wsf_top,synth_cells,11318
 wsf_top,timed_endpoints,16694
-wsf_top,wire_length_um,262373
+wsf_top,wire_length_um,262090
