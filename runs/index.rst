@@ -268,3 +268,43 @@ models are estimates.
      - 0
      - 86,093 um2 die; IR 1.56% / 1.93%
      - ``release_1_0.rst``
+   * - release 1.1 working build, wsf_bank, tree-order chains (SIGNOFF FAIL, hold)
+     - ``5a2b588``
+     - sign-off
+     - 0 (+17.4)
+     - 0
+     - -0.74
+     - 0
+     - 0
+     - 3,229.4 um2 cells, 526 hold buffers
+     - ``bank_scan_order.rst``
+   * - release 1.1 working build, wsf_bank, SDC read again before repair, bank ECO stage (SIGNOFF PASS)
+     - ``eed8914``
+     - sign-off
+     - 0 (+41.2)
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,229.5 um2 cells, 527 hold buffers
+     - ``bank_scan_order.rst``
+   * - same build, wsf_top ECO stage with swaps only (sign-off FAIL, hold at a bank scan input)
+     - ``eed8914`` and the chooser change of ``b105918``
+     - sign-off
+     - 0 (+5.5; routed -10.6)
+     - 0
+     - -0.52
+     - 0
+     - 0
+     - 2 threshold swaps
+     - ``bank_scan_order.rst``
+   * - same build, wsf_top ECO stage reading the SDC after the wires (SIGNOFF PASS)
+     - ``b105918``
+     - sign-off
+     - 0 (+12.9)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,519.5 um2 cells; IR 1.56% / 1.93%
+     - ``bank_scan_order.rst``
