@@ -663,3 +663,11 @@ closing). An endpoint driven straight from a flip-flop has no such cell and
 stays as it is; the stage lists it. The ECO stage's database, DEF, netlist
 and SPEF are the ones that sign-off, the views, the GDS and the hand-off
 read.
+
+The same reference governs the top's inputs that feed a bank's chain. The
+bank's view asks 87 ps of hold at ``scan_in[1]`` of ``u_bank0``, whose
+chain head is a late-clocked flip-flop, and the top's path there is one
+buffer. The top's ECO stage therefore also reads the SDC after its extracted
+wires, so that it sees the misses that sign-off sees. After its threshold
+swaps for setup, a hold swap chooser like the bank's slows down the paths
+below 3 ps where it can; what remains goes to the stage's routed repair.
