@@ -424,6 +424,7 @@ passed). ``runs/signoff.csv`` holds the figures of both sign-off runs of this bu
 
 The skew across the hierarchy at the slow corner rose to 95.1 ps, 4.9 ps inside the 100 ps
 limit (earliest flop in ``u_bank3``, latest in ``u_bank0``); its cause was not looked into.
-Not done on this build: a ``make signoff`` run of a clean checkout from an empty build and
-``HOME``, which must show ``record`` passing against the committed figures, and ``make
-handoff``.
+``make NUM_THREADS=8 handoff`` on this build (at ``c916453``, whose flow is that of
+``b105918``) gave HANDOFF CHECK PASS, 20 listed files. Not done on this build: a ``make
+signoff`` run of a clean checkout from an empty build and ``HOME``, which must show ``record``
+passing against the committed figures.

@@ -121,7 +121,8 @@ Open:
   hand-off netlists leave them out.
 - Release 1.1 is not made: its working build of `b105918` signed off at both levels, but no
   `make signoff` of a clean 1.1 checkout from an empty build and `HOME` has run, which must show
-  `record` passing against the committed `runs/signoff.csv`; nor `make handoff` on 1.1.
+  `record` passing against the committed `runs/signoff.csv`. `make handoff` on the working
+  build gave HANDOFF CHECK PASS.
 - Release 1.1 aims missed (`runs/bank_scan_order.rst`): 527 hold buffers per bank against at
   most 300 (the `D` side alone takes about 310 at the present margin); power per bank 33.893 mW
   against 33.862 mW (the hold buffers removed save 0.029 mW; the registers, which now drive
