@@ -320,7 +320,18 @@ hold +1.746 ps, 3,584 um2, 176,962 um). The power check's figures of the two run
 The 3,488 hold buffers fewer show in the other cells' group (-0.029 mW); their leakage was
 negligible. The registers' group rose by 0.021 mW: the flops' ``QN`` pins now drive 17.92 mm
 of hops in all against 11.93 mm, and a flop's internal power grows with its output load (``req_credit``'s ``QN``, for one, carries 6.1 fF against 3.5 fF). The clock network rose
-by 0.038 mW with 569 tree delay cells against 581; its cause was not found. The nearest-first
+by 0.038 mW with 569 tree delay cells against 581. A read of the two databases (the rebuilt
+release 1.0 bank's ``final.odb`` and ``route.spef``, this build's ``eco.odb`` and ``eco.spef``;
+an OpenROAD script that walks the tree from ``core_clk`` through buffers and clock gates, and the
+SPEF's total capacitance of each net it finds) shows the same tree in both: 388 BUFx12, 115
+BUFx8 and 308 clock gates at the same places, and 4,762 sinks, of which only 5 flops and 2
+clock gates moved. The clock nets' extracted capacitance rose from 2.286 to 2.330 pF
+(+43.7 fF, +1.9%): +34.7 fF on the 98 nets between BUFx12 stages, spread over many of them
+(-5.4 to +4.4 fF each), +18 fF on the leaf nets and -4.1 fF on the delay cells' nets. So the
+rise comes from the detailed routes of unchanged clock nets through a block whose hops are
+longer, not from the tree. At C V^2 f (0.7 V, 1.1 GHz) the 43.7 fF give about 0.024 mW of the
+0.038 mW; the rest, the tree cells' internal power at their new loads, was not split further.
+The nearest-first
 order (attempt A, 13.96 mm) was taken only to global route, so no shorter order has a sign-off
 power figure.
 

@@ -126,7 +126,8 @@ Open:
 - Release 1.1 aims missed (`runs/bank_scan_order.rst`): 527 hold buffers per bank against at
   most 300 (the `D` side alone takes about 310 at the present margin); power per bank 33.893 mW
   against 33.862 mW (the hold buffers removed save 0.029 mW; the registers, which now drive
-  longer hops, take 0.021 mW more, and the clock network 0.038 mW more for a cause not found).
+  longer hops, take 0.021 mW more, and the clock network 0.038 mW more: the same tree at the
+  same places, whose routed wires carry 43.7 fF more, about 0.024 mW of it).
 - The bank's tree order lengthens the hop on each flip-flop's `QN`; at `req_credit` this slowed
   the bank's clock-to-output at the top's light load by about 15 ps, and the top's routed setup
   fell to -10.6 ps, closed in the ECO stage. A bank order that keeps port-driving flip-flops'
