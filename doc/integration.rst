@@ -9,12 +9,11 @@ each 140.13 x 116.64 um (16,345 um²), which chip integration sees only through
 the block's own views. What the block does at its ports and registers is in
 the Wimborne-SF interface specification.
 
-Both levels are signed off: release 1.0 (``0e2e89e``) gave SIGNOFF PASS at
-``wsf_bank`` and ``wsf_top`` in a ``make signoff`` run of a clean checkout
-("Release run: make signoff of 13ea264 from an empty build, then of
-0e2e89e"). The hand-off views come from that run's databases: the bank's
-``final.odb`` and the top's ``eco.odb``. Every figure below names the run that
-produced it (Figures).
+Both levels are signed off: release 1.1 (``84532e0``) gave SIGNOFF PASS at
+``wsf_bank`` and ``wsf_top`` in a ``make signoff`` run of a clean checkout from
+an empty build ("Release run of 1.1: make signoff of 84532e0 from an empty
+build"). The hand-off views come from that run's databases, each level's
+``eco.odb``. Every figure below names the run that produced it (Figures).
 
 Hand-off views
 --------------
@@ -73,9 +72,8 @@ none (warning STA-0354 in the stage log) and the option receives an empty
 list. The hand-off script passes the cells by name, found by their LEF class,
 which ``write_verilog`` matches against the design's cells.
 
-The whole hand-off took 1 min 10 s at 8 threads on the databases of the
-release run (``0e2e89e``, manifest in its record). Each top Liberty view took
-22 to 28 s.
+The whole hand-off took 42 s at 8 threads on the databases of release 1.1's
+run (``84532e0``, manifest in its record).
 
 Notes on the views:
 
@@ -84,9 +82,9 @@ Notes on the views:
 - The Liberty models are written from an SDC copy without
   ``set_driving_cell``, because the model would otherwise add the driver's
   delay to every input arc, and with the source latency set to zero. In the
-  top's slow model of the release run, ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` of ``core_clk`` are 277 and 329 ps, well short of
-  the mean arrival at the top's registers (616 ps at SS), so these attributes
+  top's slow model of release 1.1's run, ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` of ``core_clk`` are 272 and 335 ps, well short of
+  the mean arrival at the top's registers (584 ps at SS), so these attributes
   must not be read as the insertion delay, which is in the Figures table.
 - The SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``,
   which places every port budget against the mean clock arrival at the
@@ -346,11 +344,10 @@ Figures
 
 The runs are named by their records:
 
-- *bank sign-off* and *top sign-off*, the two sign-off runs of the release run, ``make
-  signoff`` at ``0e2e89e`` ("Release run: make signoff of 13ea264 from an empty build, then of
-  0e2e89e"; SIGNOFF PASS at both levels). The bank's databases there are byte-identical to
-  those of the earlier clean runs;
-- *flat timing*, ``make flat-timing`` in the same run.
+- *bank sign-off* and *top sign-off*, the two sign-off runs of release 1.1's run, ``make
+  signoff`` of ``84532e0`` from an empty build ("Release run of 1.1: make signoff of 84532e0
+  from an empty build"; SIGNOFF PASS at both levels);
+- *flat timing*, ``scripts/flat_timing.tcl`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -360,27 +357,27 @@ The runs are named by their records:
      - ``wsf_top``
      - run
    * - setup worst slack, slow corner, ``func``
-     - +39.6 ps
-     - +5.35 ps
+     - +41.2 ps
+     - +12.9 ps
      - bank and top sign-off
    * - hold worst slack, fast corner
-     - +1.7 ps
-     - +9.8 ps
+     - +7.5 ps
+     - +6.0 ps
      - bank and top sign-off
    * - ``core_clk`` mean arrival at the registers, SS, TT, FF
-     - 291.2, 213.2, 168.8 ps
-     - 616.0, 460.5, 373.6 ps
+     - 276.2, 202.1, 160.0 ps
+     - 584.3, 435.9, 353.2 ps
      - bank and top sign-off
    * - ``core_clk`` port registers from that mean, at most (sign-off's port skew)
-     - 13.9 ps
-     - 20.0 ps
+     - 14.5 ps
+     - 12.7 ps
      - bank and top sign-off
    * - ``reg_clk`` mean arrival at the registers, SS, TT, FF
      - no ``reg_clk``
      - 122.5, 90.3, 72.4 ps
      - top sign-off
    * - ``core_clk`` skew across the hierarchy, slow and fast
-     - 89.7 and 79.0 ps together
+     - 95.1 and 73.6 ps together
      -
      - flat timing
    * - M7 strap pitch over the banks
@@ -388,13 +385,13 @@ The runs are named by their records:
      - 5.4 um, one pair on each bank's middle column
      - ``flow/top/power.tcl``
    * - static IR drop, VDD and VSS
-     - 0.71% and 0.65% of 1.0%
+     - 0.75% and 0.68% of 1.0%
      - 1.56% and 1.93% of 2.0%
      - bank and top sign-off
    * - power at TT on the sustained workload
-     - 33.86 mW, of which 28.66 mW in the arrays
-     - 156.1 mW, of which 151.5 mW in the four banks (33.86 mW each) and the
-       register files, and 4.6 mW in the top's own cells
+     - 33.89 mW, of which 28.67 mW in the arrays
+     - 156.2 mW, of which 151.7 mW in the four banks (33.89 mW each) and the
+       register files, and 4.5 mW in the top's own cells
      - bank and top sign-off
    * - slew at the slow corner
      - no pin over 320 ps
@@ -413,7 +410,7 @@ therefore estimates:
 
 - every setup and hold slack on a path to or from a memory, in the flow, in
   sign-off and in the Liberty models of both levels;
-- the memories' share of the power (28.66 mW per bank) and the IR drop,
+- the memories' share of the power (28.67 mW per bank) and the IR drop,
   whose loads are the 4 mW and 2 mW per macro given above;
 - the memories' place in the GDS, which holds them as empty cells.
 

@@ -308,3 +308,23 @@ models are estimates.
      - 0
      - 2,519.5 um2 cells; IR 1.56% / 1.93%
      - ``bank_scan_order.rst``
+   * - release run of 1.1, make signoff of 84532e0 from an empty build and HOME: wsf_bank (SIGNOFF PASS, lock and record passed)
+     - ``84532e0``
+     - sign-off
+     - 0 (+41.2)
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,229.5 um2 cells, 527 hold buffers; detailed route 27 min 21 s
+     - ``release_1_1.rst``
+   * - same run: wsf_top (SIGNOFF PASS, lock, levels and record passed; every own check passed; 2 h 19 min)
+     - ``84532e0``
+     - sign-off
+     - 0 (+12.9; routed -10.6)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,519.5 um2 cells; IR 1.56% / 1.93%; detailed route 53 min 40 s
+     - ``release_1_1.rst``

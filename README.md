@@ -10,130 +10,142 @@ four 256x128 SRAMs each) and a top (`wsf_top`: ingress, merge, a 128-entry recal
 ![wsf_top routed: four banks, the centre column and the north channel](runs/wsf_top_route.png)
 
 The picture is the routed `wsf_top` (656.10 x 131.22 um), wires of M3 to M6 drawn from its GDS,
-with the banks as black boxes, from the working build of `b105918` (`runs/bank_scan_order.rst`).
-The routed bank, `runs/wsf_bank_route.png`, is from the same build.
+with the banks as black boxes. The routed bank is `runs/wsf_bank_route.png`. Both were drawn
+from the GDS of release 1.1's release run (`84532e0`, `runs/release_1_1.rst`) and are
+byte-identical to those of its working build.
 
-**Status: release 1.0 is `0e2e89e`; release 1.1 is in progress on `main`.** A `make signoff`
-run of a clean checkout of that commit gave SIGNOFF PASS at `wsf_bank` and at `wsf_top`, and
-every own check passed (`runs/release_1_0.rst`). That run reused stages that an earlier run in
-the same clone had built from empty; the record says which run built each database. A later
-`make signoff` of a clean checkout of `94dd23d` (the release commit, whose flow is that of
-`0e2e89e`), placed beside the locked limits and run with an empty `HOME` and an empty `build/`,
-went to its end in 2 h 32 min at 8 threads on an otherwise idle machine: SIGNOFF PASS at both
-levels (28 and 29 checks passed, lock included), every own check passed, `runs/signoff.csv`
-rewritten byte for byte as committed, the top's detailed route 1 h 0 min with 0 markers, and
-routed setup -2.7 ps closed to +5.3 ps by the same three threshold swaps; `make handoff` then
-gave HANDOFF CHECK PASS. `signoff/pending` is empty. The RTL is frozen at `2ff5eb1`: nothing
-under `rtl/` or `macros/` has changed since. The tag `v1.0` marks `0e2e89e`.
+**Status: release 1.1 is `84532e0`, tag `v1.1`.** A `make signoff` run of a clean checkout of
+that commit, placed beside the locked limits and testbench and run with an empty `HOME` and an
+empty `build/`, went to its end in 2 h 19 min at 8 threads on an otherwise idle machine:
+SIGNOFF PASS at `wsf_bank` (29 checks passed, lock and record included) and at `wsf_top` (30
+passed, lock, levels and record included), and every own check passed. Its `record` check
+compared the run with the committed `runs/signoff.csv` and passed. `make handoff` on that
+run's databases gave HANDOFF CHECK PASS (manifest in the record). `signoff/pending` is empty.
+The RTL is frozen at `2ff5eb1`, and `tb/` equals the locked testbench.
 
 Release 1.1 changes only the flow: the bank's scan chains are stitched in clock-tree order,
 its shift hops get a hold margin of their own, its route stage reads the SDC again on the
 balanced tree before repair, a bank ECO stage follows its route stage, and the top's ECO stage
 reads the SDC after the extracted wires (`doc/floorplan.rst`, sections Scan, Hold margins in the
-bank, and Port hold and the bank's ECO stage). A working build of `b105918` (`make
-NUM_THREADS=8` from an empty build, then `signoff run --record` at each level, the own checks
-and flat timing; `runs/bank_scan_order.rst`) gave SIGNOFF PASS at `wsf_bank` (28 passed) and at
-`wsf_top` (29 passed), and every own check run on it passed. `runs/signoff.csv` holds that
-build's figures. No `make signoff` of a clean 1.1 checkout from an empty build has been run
-yet, so release 1.1 is not made; the table below gives the working build's figures where 1.1
-changed them.
+bank, and Port hold and the bank's ECO stage). Release 1.0 is `0e2e89e`, tag `v1.0`
+(`runs/release_1_0.rst`); its lock check still passes in a clean clone of that commit.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the release run (`make signoff` at
-`0e2e89e`, `runs/release_1_0.rst`). Rows marked 1.1 give the working build of `b105918`
-(`runs/bank_scan_order.rst`) after the release 1.0 figure.
+Unless a row says otherwise, the figures come from release 1.1's release run (`make signoff`
+of `84532e0` from an empty build, `runs/release_1_1.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 998 | 1000.0 | bank and top sign-off, `0e2e89e` |
-| lookup latency without contention | at most 12 cycles | 11 | bank and top sign-off, `0e2e89e` |
-| hot line, one set | one request in 6 cycles (stated) | 166.7 per 1,000 | testbench `hotline`, `6778e77` |
-| bank size | about 24,000 cells (first estimate) | 17,294 cells synthesized | bank sign-off, `0e2e89e` |
-| top size | about 15,000 cells (first estimate) | 11,318 cells synthesized | top sign-off, `0e2e89e` |
-| bank timing, 909 ps | no setup or hold miss | setup +39.6 ps, hold +1.7 ps; 1.1: +41.2 ps, +7.5 ps | bank sign-off, `0e2e89e`; 1.1 `b105918` |
-| top timing, 909 ps | no setup or hold miss | setup +5.35 ps, hold +9.8 ps (routed -2.7 ps, closed by 3 threshold swaps in the ECO stage); 1.1: +12.9 ps, +6.0 ps (routed -10.6 ps, closed by 2 swaps, 1 resize, 2 hold buffers) | top sign-off, `0e2e89e`; 1.1 `b105918` |
-| top function after layout | equal to the RTL | equiv, rtl, crossings and gate-level runs pass | top sign-off, `0e2e89e` |
-| flat timing across the hierarchy | no setup or hold miss | setup +5.3 ps (slow), hold +1.7 ps (fast); 1.1: +5.6 ps, +8.0 ps | `scripts/flat_timing.tcl` in `make signoff`, `0e2e89e`; 1.1 `make flat-timing`, `b105918` |
-| core-domain skew across the hierarchy | at most 100 ps | 89.7 ps slow, 79.0 ps fast; 1.1: 95.1 ps, 73.6 ps | `scripts/flat_timing.tcl` in `make signoff`, `0e2e89e`; 1.1 `make flat-timing`, `b105918` |
-| slew at the top | at most 320 ps | no pin over the limit (the first pass had 72 over) | top sign-off, `0e2e89e` |
-| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.71% and 0.65%; top 1.56% VDD, 1.93% VSS; 1.1: bank 0.75% and 0.68%, top unchanged | bank and top sign-off, `0e2e89e`; 1.1 `b105918` |
-| hold buffers at the top's clock stage | none set | 226, against 3,156 in the first pass; 1.1: 213 | `runs/top_route_2.rst`, release run; 1.1 `b105918` |
-| hold buffers in a bank | at most 300 (release 1.1 aim) | 4,015; 1.1: 527 (aim missed) | `runs/bank_scan_order.rst` |
-| power per bank | lower than 1.0 (release 1.1 aim) | 33.862 mW; 1.1: 33.893 mW (aim missed) | bank sign-off, TT, `0e2e89e`; 1.1 `b105918` |
-| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on the windows that the tool draws: 36 of 180 in the bank, 185 of 924 at the top) | bank and top sign-off, `0e2e89e` |
-| partition utilization | 54% | 54.0% synthesized, 58.8% routed; 1.1: 57% routed, 3,229.5 um2 of cells against 3,584.0 | bank sign-off, `0e2e89e`; 1.1 `b105918` |
-| plain channel widths | at most 12 um | 10.01 and 10.01 um | `make signoff` own checks, `0e2e89e` |
-| excluded cells | 0 | 0 in every routed database and netlist of both levels | `make signoff` own checks, `0e2e89e` |
-| SLVT share | at most 28% per level | 0.02% bank, 0.39% top; 1.1: 0.02%, 0.26% | `make signoff` own checks, `0e2e89e`; 1.1 `b105918` |
-| die outline | bank 16,345 um2, top 86,094 um2 at most | 140.13 x 116.64 um (16,344.8 um2); 656.10 x 131.22 um (86,093 um2) | bank and top sign-off, `0e2e89e` |
+| sustained requests per 1,000 cycles | at least 998 | 1000.0 | bank and top sign-off, `84532e0` |
+| lookup latency without contention | at most 12 cycles | 11 | bank and top sign-off, `84532e0` |
+| hot line, one set | one request in 6 cycles (stated) | 166.7 per 1,000, on the RTL and the routed netlist | testbench `hotline` in the top sign-off, `84532e0` |
+| bank size | about 24,000 cells (first estimate) | 17,294 cells synthesized | bank sign-off, `84532e0` |
+| top size | about 15,000 cells (first estimate) | 11,318 cells synthesized | top sign-off, `84532e0` |
+| bank timing, 909 ps | no setup or hold miss | setup +41.2 ps, hold +7.5 ps | bank sign-off, `84532e0` |
+| top timing, 909 ps | no setup or hold miss | setup +12.9 ps, hold +6.0 ps (routed -10.6 ps, closed in the ECO stage by 2 threshold swaps, 1 resize and 2 hold buffers) | top sign-off, `84532e0` |
+| top function after layout | equal to the RTL | equiv, rtl, crossings and gate-level runs pass | top sign-off, `84532e0` |
+| flat timing across the hierarchy | no setup or hold miss | setup +5.6 ps (slow), hold +8.0 ps (fast) | `scripts/flat_timing.tcl` in `make signoff`, `84532e0` |
+| core-domain skew across the hierarchy | at most 100 ps | 95.1 ps slow, 73.6 ps fast | `scripts/flat_timing.tcl` in `make signoff`, `84532e0` |
+| slew | at most 320 ps | no pin over the limit (worst 291.7 ps in the bank, 264.0 ps at the top) | bank and top sign-off, `84532e0` |
+| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.75% VDD and 0.68% VSS; top 1.56% VDD, 1.93% VSS | bank and top sign-off, `84532e0` |
+| hold buffers at the top's clock stage | none set | 213 (226 at release 1.0, 3,156 in the first pass) | top clock stage, `84532e0` |
+| hold buffers in a bank | at most 300 (release 1.1 aim) | 527 (4,015 at release 1.0); aim missed | bank clock and route stages, `84532e0` |
+| power per bank | lower than 1.0 (release 1.1 aim) | 33.893 mW (33.862 mW at release 1.0); aim missed | bank sign-off, TT, `84532e0` |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on the windows that the tool draws: 36 of 180 in the bank, 185 of 924 at the top) | bank and top sign-off, `84532e0` |
+| partition utilization | 54% | 54.0% synthesized, 56.0% routed (3,229.5 um2 of cells) | `make signoff` own checks and bank sign-off, `84532e0` |
+| plain channel widths | at most 12 um | 10.01 and 10.01 um | `make signoff` own checks, `84532e0` |
+| excluded cells | 0 | 0 in every routed database and netlist of both levels | `make signoff` own checks, `84532e0` |
+| SLVT share | at most 28% per level | 0.02% bank, 0.26% top | `make signoff` own checks, `84532e0` |
+| die outline | bank 16,345 um2, top 86,094 um2 at most | 140.13 x 116.64 um (16,344.8 um2); 656.10 x 131.22 um (86,093 um2) | bank and top sign-off, `84532e0` |
 
 Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
+
+## Release 1.0 against release 1.1
+
+Release 1.0's figures come from its release run (`0e2e89e`) and the run of `94dd23d` from an
+empty build; release 1.1's from its release run (`84532e0`). The bank's hold buffers by class
+and its power by group are in `runs/bank_scan_order.rst`.
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| bank hold buffers, clock stage + route stage | 3,873 + 142 = 4,015 | 236 + 291 = 527 |
+| bank instances without fill, tap and decap | 22,838 | 19,353 |
+| bank standard-cell area | 3,584.0 um2 | 3,229.5 um2 |
+| bank routed utilization (own check) | 58.3% | 56.0% |
+| bank scan chains' wire length | 11.93 mm | 17.92 mm |
+| bank detailed route, 8 threads | 1 h 8 min | 27 min 21 s |
+| bank power, TT, workload run (leakage) | 33.862 mW (0.5381 mW) | 33.893 mW (0.5379 mW) |
+| bank setup / hold | +39.6 / +1.7 ps | +41.2 / +7.5 ps |
+| top setup / hold | +5.35 / +9.8 ps | +12.9 / +6.0 ps |
+| top standard-cell area | 2,523.1 um2 | 2,519.5 um2 |
+| whole block power, TT | 156.1 mW | 156.2 mW |
+| top detailed route, 8 threads | 1 h 0 min | 53 min 40 s |
+| flat timing, setup / hold | +5.3 / +1.7 ps | +5.6 / +8.0 ps |
+| core-domain skew, slow / fast | 89.7 / 79.0 ps | 95.1 / 73.6 ps |
+| `make signoff` from an empty build, 8 threads | 2 h 32 min | 2 h 19 min |
+
+The bank lost 3,488 hold buffers per bank, about 14,000 instances across the block, and 354.5
+um2 of cells. Its power did not fall: the buffers removed save 0.029 mW, the registers, whose
+`QN` pins now drive longer hops, take 0.021 mW more, and the clock network 0.038 mW more. The
+clock tree is the same at the same places, and its routed wires carry 43.7 fF more.
 
 ## What is closed and what is open
 
 Closed:
-- Release 1.0 (`0e2e89e`): SIGNOFF PASS at both levels and every own check passed in the
-  release run; hand-off views from its databases (`make handoff`, manifest in
-  `runs/release_1_0.rst`).
+- Release 1.1 (`84532e0`): SIGNOFF PASS at both levels, lock and record included, and every
+  own check passed, in one `make signoff` run from an empty build and `HOME`; hand-off views
+  from its databases (`make handoff`, manifest in `runs/release_1_1.rst`). Its stages repeated
+  the working build of `b105918` byte for byte.
+- Release 1.0 (`0e2e89e`): SIGNOFF PASS at both levels and every own check passed in its
+  release run and again in a run of `94dd23d` from an empty build (`runs/release_1_0.rst`).
 - The specification (`doc/interface.rst`, `doc/specification.rst`, `doc/floorplan.rst`), the
   review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`, figures
-  from the release run) and the library note (`doc/library.rst`).
+  from release 1.1's run) and the library note (`doc/library.rst`).
 - Two Murphi models (`make model`), both passing in under five minutes. Their findings are in
   `doc/models.rst` and the interface's rules for the mesh side.
 - Full-size RTL of both levels, frozen at `2ff5eb1`, the reference model and an eleven-run
   self-checking testbench. Coverage is 100% of lines at both levels and 100% and 99.5% of
   branches; mutants 30 of 30 and 20 of 20 in the bank, 30 of 30 and 18 of 20 at the top.
-- The bank: SIGNOFF PASS in three `make signoff` runs from empty builds (`c1e8b97`,
-  `c2a1f74`, `13ea264`), whose databases are byte-identical.
-- A single `make signoff` run of a clean checkout of `94dd23d` from an empty `build/` and `HOME`
-  to SIGNOFF PASS at both levels with every own check passed (2 h 32 min at 8 threads, above).
+- The bank's chains in clock-tree order: 527 hold buffers against 4,015, 19,353 instances
+  without fill, tap and decap against 22,838, bank hold +7.5 ps against +1.7 ps and setup
+  +41.2 ps, every functional input keeping its source (41,102), the top's own order unchanged
+  (`runs/bank_scan_order.rst`).
+- The bank's ECO stage (threshold swaps for hold on the extracted wires) and the top's ECO
+  stage reading the SDC as sign-off does; the top's setup, which the 1.1 bank views took to
+  -10.6 ps when routed, closed at +12.9 ps.
 - The top's slew (72 pins over 320 ps in the first pass), IR drop, setup miss of the second pass
   and scan-reorder defect of the third (`runs/top_route_2.rst`, `runs/top_route_3.rst`,
   `runs/release_run.rst`).
-- The ECO stage: threshold swaps first, made so that every wire stays; routed repair with its
-  DRT-1231 retry for other misses; it stops on any net left without wires (`runs/top_eco.rst`).
 - Hand-off: `make handoff` writes GDS, LEF, Liberty at the slow and fast corners, logical and
   physical netlists, SPEF and the SDC of each mode for both levels, with a manifest.
   `scripts/restrict_lib.py` and the list it generates, `flow/lib/removed_cells.txt`, are part
   of the hand-off (`doc/library.rst`).
 - The scan stitcher finds synchronizer first stages by their `wsf_sync` wrapper, and the scan
   reorder keeps every functional input's source (`make scan-stitch` shows both).
-- Release 1.1's working build of `b105918`: the bank's chains in clock-tree order carry 527
-  hold buffers against 4,015 (3,229.5 against 3,584.0 um2 of cells, 19,353 against 22,838
-  instances without fill, tap and decap), and both levels signed off with setup +41.2 / +12.9 ps
-  and hold +7.5 / +6.0 ps (`runs/bank_scan_order.rst`). The bank's ECO stage (threshold swaps
-  for hold on the extracted wires) and the top's ECO stage reading the SDC as sign-off does.
 
 Open:
-- The top's setup margin is thin: routed -2.7 ps at release 1.0 (-10.6 ps on the 1.1 bank
-  views), closed in the ECO stage to +5.35 ps (+12.9 ps). The worst paths are inside the top (the merge's take registers to
-  the `snp_addr` and `snp_targets` output registers); about 21 ps is lost between global routes
-  and extracted wires.
-- The top's detailed route took 2 h 10 min at 8 threads in the release run, beside the bank's
-  sign-off run, and 1 h 0 min in the run from empty on an idle machine (9,035 markers after the
-  first pass, most of them M2 end-of-line keep-outs).
+- Release 1.1 aims missed after the attempts recorded in `runs/bank_scan_order.rst`: 527 hold
+  buffers per bank against at most 300 (the `D` side alone takes about 310 at the present
+  margin); power per bank 33.893 mW against 33.862 mW (the hold buffers removed save 0.029 mW;
+  the registers, which now drive longer hops, take 0.021 mW more, and the clock network 0.038
+  mW more: the same tree at the same places, whose routed wires carry 43.7 fF more, about
+  0.024 mW of it).
+- The bank's tree order lengthens the hop on each flip-flop's `QN`; at `req_credit` this slowed
+  the bank's clock-to-output at the top's light load by about 15 ps, and the top's routed setup
+  fell to -10.6 ps, closed in the ECO stage. A bank order that keeps port-driving flip-flops'
+  hops short is not written.
+- The top's setup margin after routing is thin, and its ECO stage closes it: -10.6 ps routed,
+  +12.9 ps after the stage. The worst paths are inside the top (the merge's take registers to
+  the recall queue and the `snp_addr` and `snp_targets` output registers).
+- Core-domain skew across the hierarchy is 95.1 ps at the slow corner, 4.9 ps inside its
+  limit; not looked into.
 - The top's VSS drop, 1.93%, is inside its 2.0% share but above the 1.8% aimed at; the worst
   point is at the recall queue's address store, which has no VSS strap on M7 over it.
 - The routed repair in the ECO stage can stop on DRT-1231 on scan-enable pins of untouched
   flops; its retry frees the nets around the pin, but its cause was not found.
 - The flow's own routed netlists (`eco.v` of each level) still hold fill and tap cells; the
   hand-off netlists leave them out.
-- Release 1.1 is not made: its working build of `b105918` signed off at both levels, but no
-  `make signoff` of a clean 1.1 checkout from an empty build and `HOME` has run, which must show
-  `record` passing against the committed `runs/signoff.csv`. `make handoff` on the working
-  build gave HANDOFF CHECK PASS.
-- Release 1.1 aims missed (`runs/bank_scan_order.rst`): 527 hold buffers per bank against at
-  most 300 (the `D` side alone takes about 310 at the present margin); power per bank 33.893 mW
-  against 33.862 mW (the hold buffers removed save 0.029 mW; the registers, which now drive
-  longer hops, take 0.021 mW more, and the clock network 0.038 mW more: the same tree at the
-  same places, whose routed wires carry 43.7 fF more, about 0.024 mW of it).
-- The bank's tree order lengthens the hop on each flip-flop's `QN`; at `req_credit` this slowed
-  the bank's clock-to-output at the top's light load by about 15 ps, and the top's routed setup
-  fell to -10.6 ps, closed in the ECO stage. A bank order that keeps port-driving flip-flops'
-  hops short is not written.
-- Core-domain skew across the hierarchy is 95.1 ps at the slow corner on the 1.1 build, 4.9 ps
-  inside its limit; not looked into.
 - The top's hold swap chooser (`flow/top/eco_hold_swaps.tcl`) repeats the bank's
   (`flow/bank/eco_swaps.tcl`), kept apart so that a change to one does not rebuild the other
   level.
