@@ -436,6 +436,7 @@ passed). ``runs/signoff.csv`` holds the figures of both sign-off runs of this bu
 The skew across the hierarchy at the slow corner rose to 95.1 ps, 4.9 ps inside the 100 ps
 limit (earliest flop in ``u_bank3``, latest in ``u_bank0``); its cause was not looked into.
 ``make NUM_THREADS=8 handoff`` on this build (at ``c916453``, whose flow is that of
-``b105918``) gave HANDOFF CHECK PASS, 20 listed files. Not done on this build: a ``make
-signoff`` run of a clean checkout from an empty build and ``HOME``, which must show ``record``
-passing against the committed figures.
+``b105918``) gave HANDOFF CHECK PASS, 20 listed files. The ``make signoff`` run of a clean
+checkout from an empty build and ``HOME`` followed at ``84532e0``, whose flow is that of
+``b105918``: it repeated this build's databases byte for byte and passed, ``record`` included
+(``release_1_1.rst``).
