@@ -685,7 +685,7 @@ detailed placer then legalizes them with every other cell.
        queue's control)
    * - ``wsf_top``
      - 1
-     - 2, one with ``reg_clk`` and one with ``core_clk`` flip-flops
+     - 2, one with ``reg_clk`` flip-flops and one of gates only
      - the west region, beside the register block
    * - ``wsf_top``
      - 6
@@ -697,7 +697,14 @@ Two kits a register cluster let one cluster take two independent fixes, or
 one fix of twice the size. The channel kits serve a repeater or a gate on a
 bank's bus. They carry no flip-flop, since a sink there would stretch the
 top's register tree by 300 um for a register that the centre column can
-hold.
+hold. For the same reason the west cluster carries no ``core_clk``
+flip-flop: no ``core_clk`` tree reaches the west region. The 1.2 working
+build first had one such kit there; the clock stage hung its two flip-flops
+on a leaf in the centre column, 300 um away, at 285 ps of clock slew at
+the typical corner against the 60 ps limit. The leaf's port register
+``accepted`` then fell 48.2 ps from the mean arrival against 45.5 ps, and
+the flat ``core_clk`` skew at the fast corner read 111.3 ps, with the
+spare flip-flop the latest register (``runs/spares_working_build.rst``).
 
 .. list-table:: Spare amounts
    :header-rows: 1
@@ -716,10 +723,10 @@ hold.
      - 1.53% of 2,912.5 um²
    * - ``wsf_top``
      - 14
-     - 282
-     - 16
-     - 26.9
-     - 1.31% of 2,044 um²
+     - 280
+     - 14
+     - 26.1
+     - 1.28% of 2,044 um²
 
 The bank's outline is sized from its synthesized netlist at 54.0%, as
 before, and the spares take their place in the free area. The bank's routed

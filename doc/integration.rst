@@ -360,7 +360,8 @@ its master, place, cluster and clock (``wsf_bank_spares.tsv``,
 ``XOR2xp5``, ``XNOR2xp5``, ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5`` and
 ``OAI22xp5``, and in register clusters two ``SDFHx1`` flip-flops. Each bank
 has 10 clusters of two kits (420 cells) and the top 10 clusters of one or two
-kits (282 cells), placed beside the logic they serve. The floorplan notes
+kits (280 cells, 14 of them flip-flops: 12 on ``core_clk`` in the centre
+column, 2 on ``reg_clk`` in the west region), placed beside the logic they serve. The floorplan notes
 (Spare cells) give the mix, the places and the distance from any register to
 the nearest spare.
 

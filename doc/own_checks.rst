@@ -405,6 +405,19 @@ constraints with propagated clocks. The bank's constraints derate its arrays
 by 10% each way, and the top's constraints do not reach inside the bank, so
 the script sets that derate again.
 
+Every driver that the SPEF leaves unannotated is looked up in the netlist.
+A driver whose net has no load (an unused bit of a port or a macro output,
+the open output of a spare gate) has nothing to annotate and is counted
+apart; a driver with a load, a driver that cannot be found and a partly
+annotated driver count as wrong, and more than one wrong driver in a
+hundred instances stops the run with 2. Until release 1.2 the script
+counted every unannotated driver against that bound; the spares' open
+outputs (1,692 of the 1,778 unannotated drivers of the 1.2 working build)
+then took it over the bound although the SPEF matched the netlist. On that
+build the script reads 0 wrong and 1,778 without a load; with the 1.1 bank's
+SPEF read for the 1.2 bank it reads 2,284 unannotated drivers with a load
+and 28,488 partly annotated, and stops with 2.
+
 The constraints are read as the sign-off command reads them. The parasitics
 come first, ``::clock_tree_built`` is set, and the SDC is sourced from the
 project's root, so that its port budgets are taken against the propagated

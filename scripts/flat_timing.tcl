@@ -24,6 +24,47 @@ proc require_file {path} {
   return $path
 }
 
+# Loads of the net that a driver (a pin or a port, by the name that
+# report_parasitic_annotation prints) drives: leaf input pins and output
+# ports. -1 when the name is found as neither.
+proc driver_load_count {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set net {}
+  foreach pattern [list $name $escaped] {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 1} {
+      set net [get_nets -quiet -of_objects $pins]
+      if {$net eq ""} {
+        return 0
+      }
+      break
+    }
+    if {[llength [get_ports -quiet $pattern]] == 1} {
+      # A port's net carries the port's name in a netlist read from Verilog
+      set net [get_nets -quiet $pattern]
+      if {$net eq ""} {
+        return 0
+      }
+      break
+    }
+  }
+  if {$net eq ""} {
+    return -1
+  }
+  set loads 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] in {input inout}} {
+      incr loads
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] in {output inout}} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 if {[catch {source [file join $project_root flow common library.tcl]} message]} {
   fail "cannot read the library settings: $message" 2
 }
@@ -119,9 +160,11 @@ if {[catch {
   puts "  instances     $instances, banks $banks"
 
   # PARASITICS
-  # The bank's SPEF is read once for each instance, under its path. Nets
-  # without a load have no parasitics, so a few unannotated drivers are
-  # normal. More than one in a hundred instances means a wrong SPEF.
+  # The bank's SPEF is read once for each instance, under its path. A driver
+  # whose net has no load (an unused port bit or macro output, a spare
+  # gate's output) has no parasitics, and is counted apart. More than one
+  # unannotated driver with a load in a hundred instances means a wrong
+  # SPEF. A listed driver that cannot be found counts as one with a load.
   read_spef $top_spef
   foreach bank $banks {
     read_spef -path $bank $bank_spef
@@ -134,9 +177,54 @@ if {[catch {
   if {![regexp {Found (\d+) unannotated drivers} $text match unannotated]} {
     fail "no annotation summary in $annotation" 2
   }
-  puts "  unannotated   $unannotated drivers, listed in $annotation"
-  if {$unannotated * 100 > $instances} {
-    fail "$unannotated drivers have no parasitics: the SPEF does not match the netlist" 2
+  # A partly annotated driver counts as one with a load.
+  if {![regexp {Found (\d+) partially unannotated drivers} $text match partial]} {
+    fail "no partial annotation summary in $annotation" 2
+  }
+  set listed 0
+  set unloaded 0
+  set loaded {}
+  set partly_annotated {}
+  set section ""
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $name match partly]} {
+      set section [expr {$partly eq "" ? "none" : "partial"}]
+      continue
+    }
+    if {$name eq ""} {
+      continue
+    }
+    if {$section eq ""} {
+      fail "unread line in $annotation: $name" 2
+    }
+    if {$section eq "partial"} {
+      # a driver, then its loads without parasitics, indented further
+      if {![string match "  *" $line]} {
+        lappend partly_annotated $name
+      }
+      continue
+    }
+    incr listed
+    if {[driver_load_count $name] == 0} {
+      incr unloaded
+    } else {
+      lappend loaded $name
+    }
+  }
+  if {$listed != $unannotated} {
+    fail "$annotation lists $listed drivers against its count of $unannotated" 2
+  }
+  if {[llength $partly_annotated] != $partial} {
+    fail "$annotation lists [llength $partly_annotated] partly annotated drivers against its count of $partial" 2
+  }
+  puts "  unannotated   $unannotated drivers, listed in $annotation: [llength $loaded] with a load, $unloaded without; $partial partly annotated"
+  foreach name [lrange $loaded 0 9] {
+    puts "    with a load: $name"
+  }
+  set wrong [expr {[llength $loaded] + $partial}]
+  if {$wrong * 100 > $instances} {
+    fail "$wrong drivers with a load have no or partial parasitics: the SPEF does not match the netlist" 2
   }
 
   # CONSTRAINTS

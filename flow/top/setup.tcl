@@ -313,8 +313,11 @@ set recall_clock_lead 50.0         ;# ps that the register files are clocked ahe
 # column, each at the median of a third of its core_clk registers taken by
 # height (merge, fill throttle, recall queue's control), with two kits of
 # core_clk flops; one in the west region at the median of its reg_clk
-# registers (register block), with a kit of reg_clk flops and one of
-# core_clk flops for the register port's core side; and kits of gates only
+# registers (register block), with a kit of reg_clk flops and a kit of
+# gates only (no core_clk tree reaches the west region: a core_clk spare
+# flop there hung on a centre-column leaf 300 um away, at 285 ps of clock
+# slew, and took that leaf's port registers out of their skew limit); and
+# kits of gates only
 # in the north channel above each bank and in the two channels between
 # banks, at the median of the repeaters and logic there, where no register
 # of the top stands.
@@ -360,7 +363,7 @@ proc top_spare_clusters {} {
   set west [list $cx0 $cy0 [lindex $banks 0 0] $cy1]
   lassign [spare_region_point $west reg_clk] x y how
   puts "spare region west: $how"
-  lappend clusters [list west $x $y {reg_clk core_clk}]
+  lappend clusters [list west $x $y {reg_clk ""}]
 
   # North channel above each bank, and the channels between banks
   set regions {}
