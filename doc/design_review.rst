@@ -196,9 +196,13 @@ that is to cover each case.
        need a clock wire through the base layers' tree.
      - Spare flip-flops are made before the chains are stitched, on an
        ungated leaf of their clock, with ``SE`` on ``scan_en``. The top's
-       west cluster has a ``reg_clk`` kit beside the register block.
-     - own check scan shift of the 1.2 working build (chain counts with the
-       spares), own check ``check-spares``
+       west cluster has a ``reg_clk`` kit beside the register block, and
+       no ``core_clk`` flip-flop, since no ``core_clk`` tree reaches it.
+     - 1.2 working build (``runs/spares_working_build.rst``): own checks
+       scan shift (bank chains of 1,199 and 1,200, top chains of 1,913,
+       1,913 and 55, spares included) and ``check-spares`` at both levels;
+       the top's sign-off ``clocks`` check, which failed on the first west
+       cluster's ``core_clk`` spares and passes without them
    * - DR-19
      - serious
      - A metal-only change that froze the signal layers could not be routed,
@@ -208,7 +212,10 @@ that is to cover each case.
        clock tree, and only the layers that carry nothing but supply wires.
        The ECO's record gives the setup, hold and clock arrivals before and
        after.
-     - dry run of release 1.2 (bank and top ECO sign-off)
+     - dry run of release 1.2 on the working build
+       (``runs/metal_eco_dry_run.rst``): both levels' ECO sign-off with
+       ``frozen`` passing, routes with no marker, and clock arrivals
+       before and after in the record
    * - DR-20
      - serious
      - A bank ECO changes the bank's GDS, netlist and timing. A top signed
@@ -218,7 +225,10 @@ that is to cover each case.
        bank, runs the top's change on them, merges the new bank GDS into the
        top's, and the top's ECO sign-off reads the bank's ECO report for its
        ``levels`` check. Flat timing and ``make handoff`` have ECO targets.
-     - dry run of release 1.2
+     - dry run of release 1.2 on the working build
+       (``runs/metal_eco_dry_run.rst``): the top's change on the changed
+       bank's views and GDS, ``levels`` reading the bank's ECO report,
+       ``make metal-eco-flat-timing`` and ``make metal-eco-handoff``
    * - DR-21
      - minor
      - A rehearsal that moves only a two-pin net shows neither that a spare
@@ -226,11 +236,14 @@ that is to cover each case.
      - The dry run takes a spare ``AND2x2`` off its tie with both inputs on a
        functional net, moves that net's load to the gate's output, and
        connects a spare flip-flop's ``D`` to it.
-     - dry run of release 1.2
+     - dry run of release 1.2 on the working build, at the bank and at the
+       top, edits quoted in ``runs/metal_eco_dry_run.rst``
    * - DR-22
      - minor
      - An exception in the ``[frozen]`` table would let a metal-only change
        add or move a cell unseen.
      - The tables list no ``except``. A change that needs a new cell is not a
        metal-only change.
-     - dry run of release 1.2 (``frozen`` passes with no exception)
+     - dry run of release 1.2 on the working build (``frozen`` passes with
+       no exception at both levels: 0 cells added, removed, resized or
+       moved; ``runs/metal_eco_dry_run.rst``)

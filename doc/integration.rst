@@ -15,8 +15,10 @@ an empty build ("Release run of 1.1: make signoff of 84532e0 from an empty
 build"). The hand-off views come from that run's databases, each level's
 ``eco.odb``. Every figure below names the run that produced it (Figures).
 Release 1.2, which adds spare cells to both levels and a metal-only ECO path
-(Spare cells and metal-only changes), is not yet signed off. The chain
-lengths under Scan and test are those of its working build.
+(Spare cells and metal-only changes), gives SIGNOFF PASS at both levels in
+its working build ("Working build of release 1.2: spare cells"); its release
+run is still to come. The chain lengths under Scan and test are those of its
+working build.
 
 Hand-off views
 --------------
@@ -336,7 +338,7 @@ those of the 1.2 working build's routed databases, spare flip-flops included
    * - 16, 17
      - top
      - ``core_clk``
-     - 1,914 each
+     - 1,913 each
      - 19.1 us
    * - 18
      - top, west region

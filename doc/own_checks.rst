@@ -783,9 +783,7 @@ place of the bank's (32,030 drivers without parasitics).
 Not yet run
 -----------
 
-- ``make signoff`` from a clean checkout to its end, with the full sign-off
-  runs.
-- The spare distance check on the routed top and the spare lists in
-  ``make handoff``. The check passed on the routed bank of the 1.2 working
-  build; the top with spares is still to be rebuilt on the final bank
-  views.
+- Release 1.2's ``make signoff`` from a clean checkout. The spare distance
+  check and the spare lists of ``make handoff`` passed on both routed
+  levels of the 1.2 working build (Working build of release 1.2: spare
+  cells).

@@ -408,3 +408,43 @@ models are estimates.
      - 0
      - 0 cells added, moved or resized; 3 nets rerouted; detailed route 6.4 min
      - ``metal_eco_dry_run.rst``
+   * - 1.2 working build, wsf_top, spine rule at the default width (SIGNOFF FAIL: clocks, the west cluster's two core_clk spares at 285 ps of clock slew; own spare and flat-timing checks failed)
+     - ``250117b``
+     - sign-off
+     - 0 (+10.7)
+     - 0
+     - +8.8
+     - 0
+     - 0 markers after 7 rounds, 50 min 36 s
+     - 2,534.3 um²; flat skew 88.2 / 111.3 ps (slow / fast) with the west spares latest
+     - ``spares_working_build.rst``
+   * - 1.2 working build, wsf_top, west cluster of reg_clk flops and gates only (SIGNOFF PASS, 29 passed; own checks pass)
+     - ``0dd9b4e``
+     - sign-off
+     - 0 (+12.6)
+     - 0
+     - +7.7
+     - 0
+     - 0 markers after 8 rounds, 51 min 13 s
+     - 2,566.1 um²; flat setup +12.6, hold +7.7 ps, skew 62.8 / 32.4 ps
+     - ``spares_working_build.rst``
+   * - flat timing with the 1.1 bank's SPEF on the 1.2 bank (the check's bad input)
+     - ``0dd9b4e``
+     - own check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FLAT TIMING FAIL, 30,772 drivers with a load unannotated or partly annotated (exit 2)
+     - ``spares_working_build.rst``
+   * - metal-only ECO rehearsal at the top over the changed bank (SIGNOFF PASS of wsf_top_metal_eco, 30 passed, levels and frozen with no exception)
+     - ``0dd9b4e``
+     - sign-off
+     - 0 (+12.6)
+     - 0
+     - +7.65
+     - 0
+     - 0 markers after 1 round, 9.1 min
+     - 0 cells added, moved or resized; 3 nets rerouted (125 with TAPER flags); flat skew 62.9 ps
+     - ``metal_eco_dry_run.rst``

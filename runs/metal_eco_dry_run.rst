@@ -1,17 +1,21 @@
-Metal-only ECO, rehearsal on the bank
-=====================================
+Metal-only ECO, rehearsal at the bank and the top
+=================================================
 
 The metal-only ECO path (``make metal-eco``, ``flow/common/metal_eco.tcl``)
-was rehearsed on the bank of the 1.2 working build, first on the bank of
-``aa85e83`` and then, with the same edits, on the bank of ``291ff70``
-(``runs/spares_working_build.rst``), whose sign-off passed, in the scratch
-folder ``build/metal_eco``. That build is not yet the release base: its top
-does not yet route, and the release run is still to come. The dry run that the release needs, with the top's part, is
-therefore still open, and this record covers the bank's part. The RTL patch
-path (a patch in ``eco/``, applied to a copy of the sources and synthesized
-again) is first used by the first functional ECO; here
-``build/metal_eco/source`` is an unpatched copy and the frozen netlist
-stands.
+was rehearsed on the 1.2 working build (``runs/spares_working_build.rst``)
+in the scratch folder ``build/metal_eco``: at the bank, first on the bank
+of ``aa85e83`` and then, with the same edits, on the signed-off bank of
+``291ff70``; at the top, on the signed-off top of ``0dd9b4e`` over the
+changed bank's views, as a real bank ECO would be carried. Both levels'
+ECO sign-off gave SIGNOFF PASS with their ``[frozen]`` tables, ``equiv``
+and ``rtl`` against the frozen RTL among them. That build is the working
+build, not the release run's: the release run is still to come, and the
+release record is to show its databases byte-identical to these bases
+(``eco.odb`` of each level) or the rehearsal is to be repeated on its
+databases. The RTL patch path (a patch in ``eco/``, applied to a copy of
+the sources and synthesized again) is first used by the first functional
+ECO; here ``build/metal_eco/source`` is an unpatched copy and the frozen
+netlist stands.
 
 The change
 ----------
@@ -142,10 +146,104 @@ gatesim, drc, rtl, mutants and goals. Setup read +33.3 ps and hold +8.6 ps,
 as on the base. ``record`` wrote the configuration's 16 rows and compared
 nothing in this first run.
 
-Not run
--------
+The top's part
+--------------
 
-The top's part (its change on the new bank views, the merged GDS, the top's
-ECO sign-off with its ``levels`` check, flat timing and ``make
-metal-eco-handoff``) was not run on this base; the bank's views and GDS were
-written.
+The top's change, on the top of ``0dd9b4e`` (sign-off setup +12.6 ps, hold
++7.7 ps), keeps the function in the same way::
+
+    # Rehearsal, function kept: the one load of _08871_ (OR3x1 _13169_ into AOI221xp5 _13170_/B1,
+    # 26.4 um from the centre_middle cluster, 407 ps of setup and 90 ps of hold slack) is taken
+    # through a spare AND2x2 of that cluster with both inputs on the net, and a spare flip-flop of
+    # the same kit samples the new net.
+    connect spare_centre_middle_k0_and0 A _08871_
+    connect spare_centre_middle_k0_and0 B _08871_
+    connect spare_centre_middle_k0_and0 Y eco_rehearsal_top
+    connect _13170_ B1 eco_rehearsal_top
+    connect spare_centre_middle_k0_dff0 D eco_rehearsal_top
+
+The net was picked by the same scratch script among the top's single-load
+nets 22 to 32 um from the cluster (slacks read on the top of ``250117b``,
+whose synthesized names are the same; the net and its one load were
+checked on the top of ``0dd9b4e`` before the run). Both levels ran as::
+
+    make metal-eco NUM_THREADS=8 WSF_METAL_ECO_EDITS_wsf_bank=BANK_FILE WSF_METAL_ECO_EDITS_wsf_top=TOP_FILE
+    signoff run signoff/wsf_top_metal_eco.toml -j 6 --record
+    make metal-eco-flat-timing metal-eco-handoff NUM_THREADS=8 (same edit files)
+
+with the bank's edits above. The bank's stages were current and were not
+run again; the top's stage read the changed bank's views (``build/metal_eco/wsf_bank/views``)
+and the top's GDS took the changed bank's GDS. The stage took 10 min 30 s
+at 8 threads beside the top's sign-off::
+
+    wsf_top metal eco: before setup 12.6 ps, hold 7.7 ps, 0 slew and 0 capacitance violations
+    wsf_top metal eco: 5 edits, 3 nets touched (1 new), 2 wires removed
+    wsf_top metal eco: 0 router DRC markers after 1 routing rounds, detailed route 9.1 min
+    wsf_top metal eco: setup 12.6 -> 12.6 ps, hold 7.7 -> 7.7 ps, took 10.2 min
+    register clock latency, slow corner, late: 132.4 to 636.7 ps, mean 616.1 ps, skew 504.4 ps   (before)
+    register clock latency, slow corner, late: 132.4 to 637.0 ps, mean 616.3 ps, skew 504.6 ps   (after)
+    register clock latency, fast corner, early: 67.2 to 334.0 ps, mean 323.4 ps, skew 266.9 ps  (before)
+    register clock latency, fast corner, early: 67.2 to 334.2 ps, mean 323.6 ps, skew 267.0 ps  (after)
+
+The top's latency takes in the ``reg_clk`` registers (from 132.4 ps) and
+its mean rose by 0.2 ps, the changed bank's and the new wires' share. Three
+nets changed their wires: ``_08871_``, ``eco_rehearsal_top`` (new) and
+``spare_centre_middle_k0_tie_lo``; 122 more differ only in the TAPER flags
+of their segments (``scripts/def_net_changes.py``: 3 of 15,373 nets changed
+their wires), the nets under a non-default rule whose rule the stage lifts
+while the router works and puts back.
+
+Sign-off of the changed top (``signoff/wsf_top_metal_eco.toml``, with
+``--record``, 32 min 35 s at 6 cores; it reads the changed bank's report for
+``levels``)::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  equiv        6 of 6 items passed   (154 of 154 outputs, 3873 of 3873 next states)
+    PASS  rtl          6 of 6 items passed   (against the RTL)
+    PASS  levels       1 of 1 items passed   (build/signoff/wsf_bank_metal_eco/report.json says PASS)
+    frozen items: base_layers, ports, pins, outline, clock_tree, layer/M8, layer/M9, layer/V7, layer/V8: 0 changes
+    frozen check figures, from report.json: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=125
+    SIGNOFF PASS wsf_top_metal_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its ``nets_rerouted`` of 125 counts the 3 nets and the 122 nets whose TAPER
+flags differ. Setup read +12.6 ps and hold +7.65 ps (+7.67 ps on the base).
+``mutants`` passed with the top's two known control survivors (line 130 of
+``wsf_recall_queue.sv``, the tree of ``found``), as at the base.
+
+Flat timing of the changed block (``make metal-eco-flat-timing``), before
+(base) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (``0dd9b4e``)
+     - after the rehearsal
+   * - unannotated drivers (all without a load)
+     - 1,778
+     - 1,773 (five spare outputs now drive)
+   * - setup, slow corner
+     - +12.6 ps
+     - +12.6 ps
+   * - hold, fast corner
+     - +7.7 ps
+     - +7.7 ps
+   * - ``core_clk`` skew, slow
+     - 62.8 ps (534.8 to 597.6 ps)
+     - 62.9 ps (534.9 to 597.8 ps)
+   * - ``core_clk`` skew, fast
+     - 32.4 ps
+     - 32.3 ps
+
+The earliest and latest registers are the same
+(``u_bank3/chk_word[24]`` and ``u_merge.write_pointer[2][1]`` at the slow
+corner). Hold stayed met with no new cell at both levels.
+``make metal-eco-handoff`` gave ``HANDOFF CHECK PASS: 22 listed files
+present``, with both levels' spare lists.
+
+Open
+----
+
+The rehearsal ran on the working build. The release run is to show its
+``eco.odb`` of both levels byte-identical to these bases, or the rehearsal
+is to be repeated on its databases.

@@ -35,16 +35,33 @@ wsf_top,bench_lookup_latency_cycles,11
 wsf_top,bench_requests_per_kcycle,1000
 wsf_top,bench_workload_window_end_ns,16610.6
 wsf_top,bench_workload_window_start_ns,9338.6
-wsf_top,cell_area_um2,2519.51
+wsf_top,cell_area_um2,2566.05
 wsf_top,core_area_um2,84397.5
 wsf_top,die_area_um2,86093.4
 wsf_top,excepted_endpoints,204
 wsf_top,exceptions,12
-wsf_top,hold_slack_ns,0.006003
+wsf_top,hold_slack_ns,0.00767
 wsf_top,max_delays_ns,0.909
 wsf_top,period_ns,0.909
-wsf_top,power_mw,156.199
-wsf_top,setup_slack_ns,0.012884
+wsf_top,power_mw,156.808
+wsf_top,setup_slack_ns,0.012634
 wsf_top,synth_cells,11318
-wsf_top,timed_endpoints,16694
-wsf_top,wire_length_um,262090
+wsf_top,timed_endpoints,16722
+wsf_top,wire_length_um,263749
+wsf_top_metal_eco,bench_lookup_latency_cycles,11
+wsf_top_metal_eco,bench_requests_per_kcycle,1000
+wsf_top_metal_eco,bench_workload_window_end_ns,16610.6
+wsf_top_metal_eco,bench_workload_window_start_ns,9338.6
+wsf_top_metal_eco,cell_area_um2,2566.05
+wsf_top_metal_eco,core_area_um2,84397.5
+wsf_top_metal_eco,die_area_um2,86093.4
+wsf_top_metal_eco,excepted_endpoints,204
+wsf_top_metal_eco,exceptions,12
+wsf_top_metal_eco,hold_slack_ns,0.007652
+wsf_top_metal_eco,max_delays_ns,0.909
+wsf_top_metal_eco,period_ns,0.909
+wsf_top_metal_eco,power_mw,156.808
+wsf_top_metal_eco,setup_slack_ns,0.012625
+wsf_top_metal_eco,synth_cells,11318
+wsf_top_metal_eco,timed_endpoints,16724
+wsf_top_metal_eco,wire_length_um,263815

@@ -4,7 +4,8 @@ Working build of release 1.2: spare cells
 Release 1.2 adds spare gates and flip-flops to both levels' base layers
 (floorplan notes, section Spare cells) and a metal-only ECO path on them
 (integration notes, section Spare cells and metal-only changes). This record
-covers the working build of ``aa85e83`` in ``/var/cache/wsf/r12``, built from
+covers the working build in ``/var/cache/wsf/r12``, from the flow of
+``aa85e83`` to that of ``0dd9b4e`` (whose top signs off), built from
 the release 1.1 build's synthesis and library (unchanged inputs), at 8
 threads, and the runs that shaped it.
 
@@ -108,6 +109,9 @@ shifting, largest register-to-spare distance 39.18 um.
    * - hold buffers (clock, route stages)
      - 236 + 182 + 109 = 527
      - 153 + 155 + 111 = 419, and 1 slew buffer in the ECO stage
+   * - instances without fill, tap and decap (``eco.odb``)
+     - 19,353
+     - 19,807
    * - cell area (sign-off)
      - 3,229.5 um²
      - 3,273.6 um²
@@ -132,6 +136,14 @@ shifting, largest register-to-spare distance 39.18 um.
    * - sign-off
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 28 passed (``record`` renewed)
+
+The bank's largest register-to-spare distance by kind (own check
+``check-spares-wsf_bank``, limit 45 um): ``INVx1`` 36.94, ``BUFx2`` 39.04,
+``NAND2xp5`` 37.45, ``NOR2xp67`` 37.99, ``AND2x2`` 38.15, ``OR2x2`` 37.02,
+``XOR2xp5`` 39.15, ``XNOR2xp5`` 38.66, ``AOI21xp5`` 38.34, ``OAI21xp5``
+37.48, ``AOI22xp5`` 38.85, ``OAI22xp5`` 39.18, ``TIELOx1`` 37.48 and
+``SDFHx1`` 37.15 um; for every kind the farthest register is a recall
+slot's (``u_slots``) and its nearest spare is in the ``east_south`` cluster.
 
 The spare flip-flops add 40 sinks to the bank's 4,758 (0.8%). In the first
 pass they sat on 11 leaves, 8 of them their own. The clock network draws
@@ -188,3 +200,202 @@ width on M4 and M5 leaves a non-rectangular shape where a wide wire meets
 a via of the default size, which the router cannot clear. Release 1.1's
 spine, without the rule, had no such marker. The next pass keeps three
 times the spacing, which is what takes the coupling, and the default width.
+
+Top, third pass: the spine's rule at the default width
+-------------------------------------------------------
+
+With three times the spacing on M4 to M7 at the default width
+(``250117b``), the top's detailed route converged as release 1.1's did:
+8,490, 1,498, 1,121, 42, 1, 1 and 0 markers in 10.8, 15.8, 11.1, 6.9, 1.1,
+0.0 and 4.9 min, 50 min 36 s at 8 threads (13 to 16 GB). Routed setup read
++10.7 ps and hold +8.8 ps, and the ECO stage had nothing to repair.
+
+Sign-off failed ``clocks``; the other 28 checks passed::
+
+    fail slew/func/TT: 285.19 ps (at most 60), spare_west_k1_dff0/CLK; 2 of 3883 pins over
+    fail port_skew/func/SS/core_clk: 0.048241 ns (at most 0.04545), accepted$_SDFF_PN0_/CLK at 0.5283, mean 0.5765
+    fail port_skew/func/TT/core_clk: 0.072992 ns (at most 0.04545), spare_west_k1_dff0/CLK at 0.4991, mean 0.4261
+    fail port_skew/func/FF/core_clk: 0.09115 ns (at most 0.04545), spare_west_k1_dff0/CLK at 0.4324, mean 0.3412
+
+The west cluster's second kit had two ``core_clk`` flip-flops for the
+register port's core side, but no ``core_clk`` tree reaches the west region:
+the clock stage put both spares on leaf
+``clknet_4_8__leaf_clock_registers8679_regs``, whose ``BUFx12`` stands in
+the centre column at x 309 um, 300 um from the spares at x 6.5 and 7.9 um.
+That wire gave the spares 285 ps of clock slew and made them the latest
+sinks, and its load moved the leaf's own port register ``accepted`` out of
+its port-skew limit. The router then sized the two spares up (``SDFHx2``
+and ``SDFHx4``), so that the own check ``check-spares-wsf_top`` also failed:
+those two kinds existed only in the west, 406.75 um from the farthest
+``core_clk`` register. The own flat timing stopped before it timed anything:
+1,778 drivers had no parasitics against a bound of 1% of the 94,186
+instances, 1,692 of them the open outputs of spare gates (the rest unused
+port and macro output bits), so its count of a wrong SPEF misread the
+spares. After the fix below to that count, the same build read 88.2 ps of
+skew at the slow corner (earliest ``accepted``, top, 528.3 ps; latest
+``spare_west_k1_dff0``, top, 616.5 ps) and 111.3 ps at the fast corner
+(earliest ``u_regs.dropped_credits[1]``, top; latest
+``spare_west_k1_dff0``), over the 100 ps target.
+
+Two changes followed (``0dd9b4e``). The west cluster's second kit is of
+gates only, so that the top carries 14 spare flip-flops (12 on
+``core_clk`` in the centre column, 2 on ``reg_clk`` in the west), 280 cells
+and 26.13 um². Flat timing looks every unannotated driver up: one whose net
+has no load is counted apart, and more than 1% of drivers with a load, not
+found or partly annotated stops the run. With the release 1.1 bank's SPEF
+read for the 1.2 bank it stops as it should::
+
+    unannotated   4062 drivers, listed in .../slow.annotation.rpt: 2284 with a load, 1778 without; 28488 partly annotated
+    FLAT TIMING FAIL: 30772 drivers with a load have no or partial parasitics: the SPEF does not match the netlist
+
+Top, fourth pass: the west cluster without core_clk flip-flops
+---------------------------------------------------------------
+
+Rebuilt from its floorplan on the same bank views (``0dd9b4e``, 8
+threads). Clock stage: setup +3.6 ps, hold +10.1 ps, 125 hold buffers.
+Detailed route: 8,439, 1,616, 1,478, 89, 17, 8, 8 and 0 markers in 10.0,
+15.4, 13.0, 8.3, 1.0, 0.1, 0.1 and 3.4 min, 51 min 13 s at 8 threads; the
+route stage added 13 hold buffers. Routed setup +12.6 ps and hold +7.7 ps;
+the ECO stage found nothing to repair (0 swaps). Sign-off with
+``--record``, 30 min 31 s at 6 cores beside the ECO rehearsal::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS wsf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own checks (``make excluded-routed-wsf_top slvt-routed-wsf_top
+check-floorplan-routed-wsf_top scan-shift-routed-wsf_top
+check-spares-wsf_top check-spares-selftest flat-timing``), all passed::
+
+    build/wsf_top/eco.odb: 498917 instances, 0 excluded
+    SLVT share       0.60% (within the 28% limit)
+    info utilization: 81.2% placed without fill and tap cells, 80.6% synthesized, banks counted as macros
+    chain 16: PASS, 1913 flops / chain 17: PASS, 1913 flops / chain 18: PASS, 55 flops
+    largest distance: 41.80 um, XOR2xp5_ASAP7_75t_R from u_ingress.in_txn[0]$_DFF_P_, limit 60 um
+    unannotated   1778 drivers, ...: 0 with a load, 1778 without; 0 partly annotated
+    setup: worst slack 12.6 ps          (slow)     hold: worst slack 7.7 ps (fast)
+    core_clk skew: 62.8 ps over 23018 flip-flops (19192 in the banks), limit 100.0 ps    (slow)
+      earliest 534.8 ps at u_bank3/chk_word[24]$_DFF_P_/CLK
+      latest   597.6 ps at u_merge.write_pointer[2][1]$_SDFFE_PN0P_/CLK
+    core_clk skew: 32.4 ps over 23018 flip-flops (19192 in the banks), limit 100.0 ps    (fast)
+      earliest 328.0 ps at u_bank3/u_plru.g_set[84].bits[4]$_DFF_P_/CLK
+      latest   360.4 ps at u_bank1/chk_word[199]$_DFF_P_/CLK
+
+The top's largest register-to-spare distance by kind, from the check's
+report (limit 60 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - spares
+     - largest distance
+   * - ``INVx1``, ``BUFx2``, ``NAND2xp5``, ``NOR2xp67``, ``AND2x2``, ``OR2x2``
+     - 28 each
+     - 39.31, 40.93, 39.99, 40.20, 39.28, 38.80 um
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 14 each
+     - 41.80, 40.99 um
+   * - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5``
+     - 14 each
+     - 40.50, 40.23, 40.15, 39.61 um
+   * - ``TIELOx1``
+     - 14
+     - 39.96 um
+   * - ``SDFHx1`` on ``core_clk``
+     - 12
+     - 40.28 um
+   * - ``SDFHx1`` on ``reg_clk``
+     - 2
+     - 9.86 um
+
+Skew across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 read 95.1 ps at the slow corner: 57.0 ps between the west and
+east bank pairs and 38.1 ps inside a bank. A scratch ``sta`` script outside
+the repository, which loads the design as ``scripts/flat_timing.tcl`` does
+and takes the same arrival (midway between early and late at each clock
+pin), split this build's 62.8 ps:
+
+- the bank pins: the east pair is clocked 8.3 ps before the west pair
+  (``clock_branch_west`` 235.9 ps, ``clock_branch_east`` 230.8 ps at their
+  outputs), against 57.0 ps in 1.1. The spine's spacing took the coupling
+  of the root's west arm to the trunk;
+- inside a bank: 35.4 ps between its earliest register (``chk_word[24]``,
+  a check register) and its latest (``u_queue.entry_rest[267]``);
+- the top's own registers: 567.9 to 597.6 ps, 19.0 ps after the banks'
+  latest, which sets the latest side (``u_merge.write_pointer[2][1]``);
+  the banks set the earliest (``u_bank3/chk_word[24]``).
+
+At the fast corner the skew is 32.4 ps, from bank to bank
+(``u_bank3/u_plru.g_set[84].bits[4]`` to ``u_bank1/chk_word[199]``).
+
+The spare flip-flops: 172 sit on ``core_clk`` (40 in each bank, 12 at the
+top), with arrivals of 546.8 to 595.5 ps at the slow corner and 336.4 to
+352.6 ps at the fast corner, inside the range of the other registers.
+Without them the skew is the same, 62.8 and 32.4 ps. In the third pass, the
+two ``core_clk`` spares of the west cluster were the latest registers and
+took the skew to 88.2 ps (slow) and 111.3 ps (fast); that kit was removed
+(above).
+
+Figures of the level, release 1.1 against this pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are those of its release run (``release_1_1.rst``,
+``84532e0``); instance counts and area of both were read from their
+``eco.odb`` with the procedure of ``scripts/hold_buffer_classes.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - 1.2 working build (``0dd9b4e``)
+   * - spares: cells, flip-flops, area, clusters
+     - none
+     - 280, 14, 26.13 um², 10
+   * - largest register-to-spare distance
+     - n/a
+     - 41.80 um (``XOR2xp5``), limit 60 um
+   * - instances without fill, tap and decap
+     - 14,420
+     - 14,833
+   * - standard-cell area (sign-off)
+     - 2,519.5 um²
+     - 2,566.1 um²
+   * - placed utilization, banks as macros (own check)
+     - 81.3% (sign-off's ``utilisation_pct``)
+     - 81.2% (own check), 81.3% (sign-off)
+   * - hold buffers, clock + route + ECO stages
+     - 213 + 2 + 2 = 217
+     - 125 + 13 + 0 = 138
+   * - setup routed, before the ECO stage
+     - -10.6 ps
+     - +12.6 ps
+   * - setup / hold at sign-off
+     - +12.9 / +6.0 ps
+     - +12.6 / +7.7 ps
+   * - detailed route, 8 threads
+     - 53 min 40 s
+     - 51 min 13 s
+   * - ``power_mw`` (TT, workload run, banks and arrays included); clock network
+     - 156.20 mW; 1.497 mW (0.96%)
+     - 156.81 mW; 1.578 mW (1.01%)
+   * - IR drop VDD / VSS
+     - 1.56% / 1.93%
+     - 1.56% / 1.93%
+   * - SLVT share (own check)
+     - 0.26%
+     - 0.60%
+   * - flat timing setup / hold
+     - +5.6 / +8.0 ps
+     - +12.6 / +7.7 ps
+   * - ``core_clk`` skew across the hierarchy, slow / fast
+     - 95.1 / 73.6 ps
+     - 62.8 / 32.4 ps
+   * - block instances without fill, tap and decap
+     - 91,832
+     - 94,061 (14,833 + 4 x 19,807)

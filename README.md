@@ -11,8 +11,10 @@ four 256x128 SRAMs each) and a top (`wsf_top`: ingress, merge, a 128-entry recal
 
 The picture is the routed `wsf_top` (656.10 x 131.22 um), wires of M3 to M6 drawn from its GDS,
 with the banks as black boxes. The routed bank is `runs/wsf_bank_route.png`. Both were drawn
-from the GDS of release 1.1's release run (`84532e0`, `runs/release_1_1.rst`) and are
-byte-identical to those of its working build.
+from the GDS of release 1.2's working build (top of `0dd9b4e`, bank of `291ff70`,
+`runs/spares_working_build.rst`); release 1.2's release run has not yet been made. The placed
+pictures with the spare clusters marked (each cluster's name on a ruler across it, which
+shows the cluster's width in um) are `runs/wsf_bank_place.png` and `runs/wsf_top_place.png`.
 
 **Status: release 1.1 is `84532e0`, tag `v1.1`.** A `make signoff` run of a clean checkout of
 that commit, placed beside the locked limits and testbench and run with an empty `HOME` and an
@@ -45,33 +47,56 @@ A fresh checkout carries no tags, so a release is known by its commit.
 Release 1.2 adds spare cells to both levels' base layers and a metal-only ECO path on them
 (`doc/floorplan.rst`, section Spare cells; `doc/integration.rst`, section Spare cells and
 metal-only changes). Each bank carries 10 clusters of two kits (420 cells, 40 of them scan
-flip-flops, 44.6 um2, 1.5% of its synthesized cell area) and the top 10 clusters (282 cells, 16
-flip-flops, 26.9 um2, 1.3%). `make metal-eco` rewires spares on the signed-off databases from an
+flip-flops, 44.6 um2, 1.5% of its synthesized cell area) and the top 10 clusters (280 cells, 14
+flip-flops, 26.1 um2, 1.3%). `make metal-eco` rewires spares on the signed-off databases from an
 edit list, writes new bank views and GDS for the top, and has its own sign-off configurations
 with `[frozen]` tables. The RTL is unchanged.
 
-The figures below come from the working build whose bank the flow of `291ff70` built
-(`runs/spares_working_build.rst`): its bank signs off. Its top is not yet routed: with the spine's
-wire rule on every layer, detailed route held 96 markers after eleven rounds and was stopped;
-with the rule on M4 to M7 (`19217fb`) it held 54 markers from its eighth to its eleventh round
-and was stopped as well; a diagnostic route found `Rect Only` markers at the via landings
-of the spine's doubled-width wires (`runs/spares_working_build.rst`).
-The top's and the whole block's figures are therefore not yet taken.
+**The working build signs off at both levels and its ECO rehearsal passes at both; the
+release run is still to be made.** The figures below come from the working build whose bank
+the flow of `291ff70` built and whose top the flow of `0dd9b4e` built
+(`runs/spares_working_build.rst`): SIGNOFF PASS at `wsf_bank` (28 passed) and `wsf_top` (29
+passed, `levels` included), every own check passed, and `runs/signoff.csv` renewed for both.
+The metal-only rehearsal, a spare `AND2x2` taken off its tie and a spare flip-flop's `D`
+connected at each level, gave SIGNOFF PASS at `wsf_bank_metal_eco` (29 passed) and
+`wsf_top_metal_eco` (30 passed), `frozen` with no exception and `equiv` and `rtl` against the
+frozen RTL among them (`runs/metal_eco_dry_run.rst`). `make handoff` on the working build gave
+HANDOFF CHECK PASS with both levels' spare lists in its manifest.
 
 | figure | release 1.1 (`84532e0`, release run) | 1.2 working build |
 |---|---|---|
 | bank spares: cells, flip-flops, area | none | 420, 40, 44.6 um2 in 10 clusters |
-| bank largest register-to-spare distance | n/a | 39.18 um (`OAI22xp5`), limit 45 um |
-| bank scan chains, flip-flops | 4, 4,758 | 4, 4,798 |
+| bank largest register-to-spare distance | n/a | 39.18 um (`OAI22xp5`), limit 45 um; by kind in `runs/spares_working_build.rst` |
+| bank instances without fill, tap and decap | 19,353 | 19,807 |
 | bank hold buffers, clock + route stages | 236 + 291 = 527 | 153 + 266 = 419, and 1 slew buffer in the ECO stage |
 | bank standard-cell area (sign-off) | 3,229.5 um2 | 3,273.6 um2 |
 | bank routed utilization (own check) | 56.0% | 56.3% |
 | bank setup / hold at sign-off | +41.2 / +7.5 ps | +63.8 / +8.6 ps (15 threshold swaps in the ECO stage) |
-| bank SLVT share (own check) | 0.02% | 0.21% |
 | bank power, TT, workload run; clock network | 33.893 mW; 2.432 mW (7.2%) | 34.021 mW; 2.525 mW (7.4%) |
 | bank detailed route, 8 threads | 27 min 21 s | 29 min 44 s (beside the top's build) |
-| top spares: cells, flip-flops, area | none | 282, 16, 26.9 um2 in 10 clusters |
-| core-domain skew across the hierarchy | 95.1 ps slow: 57.0 ps between the west and east bank pairs, 38.1 ps inside a bank | not yet measured on a consistent build |
+| top spares: cells, flip-flops, area | none | 280, 14, 26.1 um2 in 10 clusters |
+| top largest register-to-spare distance | n/a | 41.80 um (`XOR2xp5`), limit 60 um |
+| top instances without fill, tap and decap | 14,420 | 14,833 |
+| top hold buffers, clock + route + ECO stages | 213 + 2 + 2 = 217 | 125 + 13 + 0 = 138 |
+| top standard-cell area (sign-off) | 2,519.5 um2 | 2,566.1 um2 |
+| top setup routed, before the ECO stage | -10.6 ps | +12.6 ps |
+| top setup / hold at sign-off | +12.9 / +6.0 ps | +12.6 / +7.7 ps |
+| top detailed route, 8 threads | 53 min 40 s | 51 min 13 s |
+| whole block power, TT (top sign-off); top's clock network | 156.20 mW; 1.497 mW (0.96%) | 156.81 mW; 1.578 mW (1.01%) |
+| flat timing, setup / hold | +5.6 / +8.0 ps | +12.6 / +7.7 ps |
+| core-domain skew across the hierarchy, slow / fast | 95.1 / 73.6 ps | 62.8 / 32.4 ps |
+| block instances without fill, tap and decap | 91,832 | 94,061 |
+
+The skew at the slow corner runs from `u_bank3/chk_word[24]` (a bank register, 534.8 ps) to
+`u_merge.write_pointer[2][1]` (a top register, 597.6 ps); at the fast corner from
+`u_bank3/u_plru.g_set[84].bits[4]` to `u_bank1/chk_word[199]`, both in banks. The west and east
+bank pairs now differ by 8.3 ps at their pins (57.0 ps at 1.1), since the spine keeps three
+times the spacing on M4 to M7. The 172 `core_clk` spare flip-flops arrive inside the others'
+range and leave the skew as it is; an earlier pass with two `core_clk` spares in the west
+region, far from any `core_clk` tree, read 88.2 and 111.3 ps with a spare the latest register,
+and that kit was removed. Every aim is met: setup and hold at both levels and flat timing
+within 5 ps of 1.1 (top setup -0.3 ps, flat hold -0.3 ps, the rest better), bank routed
+utilization 56.3% against 58.3%.
 
 ## Targets and results
 
@@ -136,16 +161,26 @@ clock tree is the same at the same places, and its routed wires carry 43.7 fF mo
 ## What is closed and what is open
 
 Closed:
-- Release 1.2's bank: the working build's bank with its spares gives SIGNOFF PASS (28 passed,
-  setup +63.8 ps, hold +8.6 ps) and passes its own checks (0 excluded, SLVT 0.21%, floorplan
-  56.3% routed, 4 chains of 1,199 and 1,200 shifting, spare distance 39.18 um against 45 um);
-  `runs/signoff.csv` renewed for the bank (`runs/spares_working_build.rst`). The setup aim,
-  missed by 2.9 ps in the third pass, is met: the ECO stage's setup swaps aim at +40 ps.
-- The metal-only ECO path on the bank: on that bank, a rehearsal that took a spare `AND2x2` off
-  its tie and connected a spare flip-flop's `D` routed with no marker in 7.0 min, changed the
-  wires of 3 nets and kept setup, hold and clock arrivals; the changed bank gave SIGNOFF PASS
-  (29 passed), `frozen` with no exception and `equiv` and `rtl` against the frozen RTL among
-  them (`runs/metal_eco_dry_run.rst`). The top's part of the dry run is still open.
+- Release 1.2's working build: the bank with its spares gives SIGNOFF PASS (28 passed, setup
+  +63.8 ps, hold +8.6 ps) and the top SIGNOFF PASS (29 passed, `levels` included, setup +12.6
+  ps, hold +7.7 ps), and every own check passes at both (0 excluded; SLVT 0.21% and 0.60%;
+  bank 56.3% routed; bank chains of 1,199 and 1,200 and top chains of 1,913, 1,913 and 55
+  shifting; spare distance 39.18 um against 45 um and 41.80 um against 60 um; flat timing
+  +12.6 / +7.7 ps and skew 62.8 ps); `runs/signoff.csv` renewed for both levels
+  (`runs/spares_working_build.rst`). The top's detailed route converges since the spine keeps
+  its triple spacing at the default width (0 markers after 8 rounds, 51 min 13 s).
+- The core-domain skew that release 1.1 left at 95.1 ps: 62.8 ps at the slow corner, 32.4 ps at
+  the fast; the west and east bank pairs differ by 8.3 ps at their pins against 57.0 ps.
+- The metal-only ECO path, rehearsed at both levels on the working build: a spare `AND2x2`
+  taken off its tie and a spare flip-flop's `D` connected in each; the bank's change carried to
+  the top through new bank views and GDS; no router marker; 3 nets changed at each level;
+  setup, hold and clock arrivals kept; SIGNOFF PASS at `wsf_bank_metal_eco` (29 passed) and
+  `wsf_top_metal_eco` (30 passed), `frozen` with no exception, `levels`, `equiv` and `rtl`
+  among them; flat timing of the changed block passes and `make metal-eco-handoff` passes
+  (`runs/metal_eco_dry_run.rst`).
+- `make handoff` with both levels' spare lists (`wsf_bank_spares.tsv`, `wsf_top_spares.tsv`,
+  written by `scripts/spare_list.tcl` and listed in the manifest), HANDOFF CHECK PASS on the
+  working build.
 - Release 1.1 (`84532e0`): SIGNOFF PASS at both levels, lock and record included, and every
   own check passed, in one `make signoff` run from an empty build and `HOME`; hand-off views
   from its databases (`make handoff`, manifest in `runs/release_1_1.rst`). Its stages repeated
@@ -178,19 +213,15 @@ Closed:
   reorder keeps every functional input's source (`make scan-stitch` shows both).
 
 Open:
-- Release 1.2 is not released. The top's detailed route does not converge on the 1.2 working
-  build: 96 markers after eleven rounds with the spine's rule on every layer, and 54 markers
-  held from the eighth to the eleventh round with the rule on M4 to M7 (release 1.1: 0 after six
-  rounds). A diagnostic route that wrote its markers after eight rounds found the cause: 66
-  `Rect Only` markers on M4 and M5 at the via landings of six spine nets, where the rule's
-  doubled width meets a default via. The flow now keeps the rule's triple spacing at the
-  default width; that top is not yet built. Until the top routes, the top's sign-off, flat timing and the
-  core-domain skew (the spine's rule is meant to remove most of the 57 ps between the west and
-  east bank pairs), the top's part of the dry run, `make handoff` with the spare lists and the
-  release run are open. No top figure of 1.2 is taken yet.
+- Release 1.2 is not released: its release run (`make signoff` of one commit in a fresh clone
+  from an empty build and `HOME`) has not been made, and the targets table below still
+  gives release 1.1's run. The rehearsal of the metal-only ECO ran on the working build's
+  databases; the release run is to show its databases byte-identical to them, or the
+  rehearsal is to be repeated on its own.
 - The bank's register latency rose by about 25 ps (route stage, slow corner, mean 322.0 against
   296.7 ps), because the balance delays every group to a later latest group in this placement;
-  its cost in the top's bank match is not yet measured.
+  the top signs off on those views at +12.6 ps of setup, and the bank's own cost of the later
+  balance target was not split from the spares'.
 - The bank's ECO stage repeats the top's routed-repair procedures (snapshots, held nets),
   kept apart so that a change to one does not rebuild the other level.
 - Release 1.1 aims missed after the attempts recorded in `runs/bank_scan_order.rst`: 527 hold
@@ -203,13 +234,9 @@ Open:
   the bank's clock-to-output at the top's light load by about 15 ps, and the top's routed setup
   fell to -10.6 ps, closed in the ECO stage. A bank order that keeps port-driving flip-flops'
   hops short is not written.
-- The top's setup margin after routing is thin, and its ECO stage closes it: -10.6 ps routed,
-  +12.9 ps after the stage. The worst paths are inside the top (the merge's take registers to
-  the recall queue and the `snp_addr` and `snp_targets` output registers).
-- Core-domain skew across the hierarchy was 95.1 ps at 1.1's slow corner, 4.9 ps inside its
-  limit: 57.0 ps between the west and east bank pairs, from coupling of the root's west arm
-  to the trunk beside it, and 38.1 ps inside a bank. The fix (the spine's wire rule) is in the
-  flow and not yet measured on a routed top.
+- The top's setup margin is thin: at release 1.1 it was -10.6 ps routed and +12.9 ps after the
+  ECO stage; the 1.2 working build routes at +12.6 ps and its ECO stage has nothing to do. The
+  worst paths are inside the top (the `snp_addr` output registers, the recall queue).
 - The top's VSS drop, 1.93%, is inside its 2.0% share but above the 1.8% aimed at; the worst
   point is at the recall queue's address store, which has no VSS strap on M7 over it.
 - The routed repair in the ECO stage can stop on DRT-1231 on scan-enable pins of untouched
