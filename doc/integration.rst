@@ -15,9 +15,9 @@ an empty build ("Release run of 1.1: make signoff of 84532e0 from an empty
 build"). The hand-off views come from that run's databases, each level's
 ``eco.odb``. Every figure below names the run that produced it (Figures).
 Release 1.2, which adds spare cells to both levels and a metal-only ECO path
-(Spare cells and metal-only changes), gives SIGNOFF PASS at both levels in
-its working build ("Working build of release 1.2: spare cells"); its release
-run is still to come. The chain lengths under Scan and test are those of its
+(Spare cells and metal-only changes), gave SIGNOFF PASS at both levels in its
+release run of ``b54841c`` ("Release run of 1.2: make signoff of b54841c from
+an empty build"). The chain lengths under Scan and test are those of its
 working build.
 
 Hand-off views

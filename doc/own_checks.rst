@@ -783,7 +783,6 @@ place of the bank's (32,030 drivers without parasitics).
 Not yet run
 -----------
 
-- Release 1.2's ``make signoff`` from a clean checkout. The spare distance
-  check and the spare lists of ``make handoff`` passed on both routed
-  levels of the 1.2 working build (Working build of release 1.2: spare
-  cells).
+- Nothing of the above: release 1.2's ``make signoff`` from a clean checkout
+  ran every own check, the spare distance at both levels included
+  (Release run of 1.2).

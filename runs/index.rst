@@ -448,3 +448,13 @@ models are estimates.
      - 0 markers after 1 round, 9.1 min
      - 0 cells added, moved or resized; 3 nets rerouted (125 with TAPER flags); flat skew 62.9 ps
      - ``metal_eco_dry_run.rst``
+   * - release run of 1.2: make signoff of a fresh clone from an empty build and HOME (SIGNOFF PASS at both levels, lock, levels and record included; every own check passed; 2 h 26 min)
+     - ``b54841c``
+     - sign-off
+     - 0 (+63.8 bank, +12.6 top)
+     - 0
+     - +8.6 bank, +7.7 top
+     - 0
+     - 0 at both levels
+     - 3,273.6 / 2,566.1 um²; flat skew 62.8 / 32.4 ps; top databases byte-identical to the working build's
+     - ``release_1_2.rst``

@@ -244,6 +244,8 @@ present``, with both levels' spare lists.
 Open
 ----
 
-The rehearsal ran on the working build. The release run is to show its
-``eco.odb`` of both levels byte-identical to these bases, or the rehearsal
-is to be repeated on its databases.
+Release 1.2's release run (``release_1_2.rst``) repeated the top's databases byte for byte, so
+the top's part ran on a base byte-identical to the release's. Its bank's ``route.odb`` and
+``eco.odb`` differ from the working build's in 63 bytes that no DEF, netlist, SPEF, view or
+GDS carries (those are identical), so the bank's part is to be repeated on the release run's
+bank.

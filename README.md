@@ -11,26 +11,24 @@ four 256x128 SRAMs each) and a top (`wsf_top`: ingress, merge, a 128-entry recal
 
 The picture is the routed `wsf_top` (656.10 x 131.22 um), wires of M3 to M6 drawn from its GDS,
 with the banks as black boxes. The routed bank is `runs/wsf_bank_route.png`. Both were drawn
-from the GDS of release 1.2's working build (top of `0dd9b4e`, bank of `291ff70`,
-`runs/spares_working_build.rst`); release 1.2's release run has not yet been made. The placed
-pictures with the spare clusters marked (each cluster's name on a ruler across it, which
+from the GDS of release 1.2's working build, whose GDS files have the same content as those of
+release 1.2's release run (`b54841c`, `runs/release_1_2.rst`; KLayout's layout comparison). The
+placed pictures with the spare clusters marked (each cluster's name on a ruler across it, which
 shows the cluster's width in um) are `runs/wsf_bank_place.png` and `runs/wsf_top_place.png`.
 
-**Status: release 1.1 is `84532e0`, tag `v1.1`.** A `make signoff` run of a clean checkout of
+**Status: release 1.2 is `b54841c`, tag `v1.2`.** A `make signoff` run of a clean checkout of
 that commit, placed beside the locked limits and testbench and run with an empty `HOME` and an
-empty `build/`, went to its end in 2 h 19 min at 8 threads on an otherwise idle machine:
-SIGNOFF PASS at `wsf_bank` (29 checks passed, lock and record included) and at `wsf_top` (30
-passed, lock, levels and record included), and every own check passed. Its `record` check
-compared the run with the committed `runs/signoff.csv` and passed. `make handoff` on that
-run's databases gave HANDOFF CHECK PASS (manifest in the record). `signoff/pending` is empty.
-The RTL is frozen at `2ff5eb1`, and `tb/` equals the locked testbench.
+empty `build/`, went to its end in 2 h 26 min at 8 threads: SIGNOFF PASS at `wsf_bank` (29 checks
+passed, lock and record included) and at `wsf_top` (30 passed, lock, levels and record
+included), and every own check passed. `make handoff` on that run's databases gave HANDOFF
+CHECK PASS with both levels' spare lists in its manifest. `signoff/pending` is empty. The RTL
+is frozen at `2ff5eb1`, and `tb/` equals the locked testbench.
 
-Release 1.1 changes only the flow: the bank's scan chains are stitched in clock-tree order,
-its shift hops get a hold margin of their own, its route stage reads the SDC again on the
-balanced tree before repair, a bank ECO stage follows its route stage, and the top's ECO stage
-reads the SDC after the extracted wires (`doc/floorplan.rst`, sections Scan, Hold margins in the
-bank, and Port hold and the bank's ECO stage). Release 1.0 is `0e2e89e`, tag `v1.0`
-(`runs/release_1_0.rst`); its lock check still passes in a clean clone of that commit.
+Release 1.2 adds spare cells to both levels' base layers and a metal-only ECO path on them
+(`make metal-eco`, own sign-off configurations with `[frozen]` tables), and the top's clock
+spine keeps three times the spacing on M4 to M7, which took the core-domain skew from 95.1 ps
+to 62.8 ps. Release 1.1 is `84532e0`, tag `v1.1` (`runs/release_1_1.rst`); release 1.0 is
+`0e2e89e`, tag `v1.0` (`runs/release_1_0.rst`).
 
 ## Releases
 
@@ -40,9 +38,9 @@ A fresh checkout carries no tags, so a release is known by its commit.
 |---|---|---|
 | 1.0 | `0e2e89e` | `runs/release_1_0.rst` |
 | 1.1 | `84532e0` | `runs/release_1_1.rst` |
-| 1.2 | not released | working build in `runs/spares_working_build.rst` |
+| 1.2 | `b54841c` | `runs/release_1_2.rst` (working build in `runs/spares_working_build.rst`) |
 
-## Release 1.2 in progress
+## Release 1.1 against release 1.2
 
 Release 1.2 adds spare cells to both levels' base layers and a metal-only ECO path on them
 (`doc/floorplan.rst`, section Spare cells; `doc/integration.rst`, section Spare cells and
@@ -52,18 +50,15 @@ flip-flops, 26.1 um2, 1.3%). `make metal-eco` rewires spares on the signed-off d
 edit list, writes new bank views and GDS for the top, and has its own sign-off configurations
 with `[frozen]` tables. The RTL is unchanged.
 
-**The working build signs off at both levels and its ECO rehearsal passes at both; the
-release run is still to be made.** The figures below come from the working build whose bank
-the flow of `291ff70` built and whose top the flow of `0dd9b4e` built
-(`runs/spares_working_build.rst`): SIGNOFF PASS at `wsf_bank` (28 passed) and `wsf_top` (29
-passed, `levels` included), every own check passed, and `runs/signoff.csv` renewed for both.
-The metal-only rehearsal, a spare `AND2x2` taken off its tie and a spare flip-flop's `D`
-connected at each level, gave SIGNOFF PASS at `wsf_bank_metal_eco` (29 passed) and
-`wsf_top_metal_eco` (30 passed), `frozen` with no exception and `equiv` and `rtl` against the
-frozen RTL among them (`runs/metal_eco_dry_run.rst`). `make handoff` on the working build gave
-HANDOFF CHECK PASS with both levels' spare lists in its manifest.
+The figures below come from the working build whose bank the flow of `291ff70` built and whose
+top the flow of `0dd9b4e` built (`runs/spares_working_build.rst`); release 1.2's release run
+repeated it (top databases byte-identical, bank netlists, DEF, SPEF, views and GDS content
+identical; `runs/release_1_2.rst`). The metal-only rehearsal, a spare `AND2x2` taken off its tie
+and a spare flip-flop's `D` connected at each level, gave SIGNOFF PASS at `wsf_bank_metal_eco`
+(29 passed) and `wsf_top_metal_eco` (30 passed), `frozen` with no exception and `equiv` and
+`rtl` against the frozen RTL among them (`runs/metal_eco_dry_run.rst`).
 
-| figure | release 1.1 (`84532e0`, release run) | 1.2 working build |
+| figure | release 1.1 (`84532e0`, release run) | release 1.2 (working build, repeated by the release run) |
 |---|---|---|
 | bank spares: cells, flip-flops, area | none | 420, 40, 44.6 um2 in 10 clusters |
 | bank largest register-to-spare distance | n/a | 39.18 um (`OAI22xp5`), limit 45 um; by kind in `runs/spares_working_build.rst` |
@@ -100,32 +95,33 @@ utilization 56.3% against 58.3%.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from release 1.1's release run (`make signoff`
-of `84532e0` from an empty build, `runs/release_1_1.rst`).
+Unless a row says otherwise, the figures come from release 1.2's release run (`make signoff`
+of `b54841c` from an empty build, `runs/release_1_2.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 998 | 1000.0 | bank and top sign-off, `84532e0` |
-| lookup latency without contention | at most 12 cycles | 11 | bank and top sign-off, `84532e0` |
-| hot line, one set | one request in 6 cycles (stated) | 166.7 per 1,000, on the RTL and the routed netlist | testbench `hotline` in the top sign-off, `84532e0` |
-| bank size | about 24,000 cells (first estimate) | 17,294 cells synthesized | bank sign-off, `84532e0` |
-| top size | about 15,000 cells (first estimate) | 11,318 cells synthesized | top sign-off, `84532e0` |
-| bank timing, 909 ps | no setup or hold miss | setup +41.2 ps, hold +7.5 ps | bank sign-off, `84532e0` |
-| top timing, 909 ps | no setup or hold miss | setup +12.9 ps, hold +6.0 ps (routed -10.6 ps, closed in the ECO stage by 2 threshold swaps, 1 resize and 2 hold buffers) | top sign-off, `84532e0` |
-| top function after layout | equal to the RTL | equiv, rtl, crossings and gate-level runs pass | top sign-off, `84532e0` |
-| flat timing across the hierarchy | no setup or hold miss | setup +5.6 ps (slow), hold +8.0 ps (fast) | `scripts/flat_timing.tcl` in `make signoff`, `84532e0` |
-| core-domain skew across the hierarchy | at most 100 ps | 95.1 ps slow, 73.6 ps fast | `scripts/flat_timing.tcl` in `make signoff`, `84532e0` |
-| slew | at most 320 ps | no pin over the limit (worst 291.7 ps in the bank, 264.0 ps at the top) | bank and top sign-off, `84532e0` |
-| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.75% VDD and 0.68% VSS; top 1.56% VDD, 1.93% VSS | bank and top sign-off, `84532e0` |
-| hold buffers at the top's clock stage | none set | 213 (226 at release 1.0, 3,156 in the first pass) | top clock stage, `84532e0` |
-| hold buffers in a bank | at most 300 (release 1.1 aim) | 527 (4,015 at release 1.0); aim missed | bank clock and route stages, `84532e0` |
-| power per bank | lower than 1.0 (release 1.1 aim) | 33.893 mW (33.862 mW at release 1.0); aim missed | bank sign-off, TT, `84532e0` |
-| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on the windows that the tool draws: 36 of 180 in the bank, 185 of 924 at the top) | bank and top sign-off, `84532e0` |
-| partition utilization | 54% | 54.0% synthesized, 56.0% routed (3,229.5 um2 of cells) | `make signoff` own checks and bank sign-off, `84532e0` |
-| plain channel widths | at most 12 um | 10.01 and 10.01 um | `make signoff` own checks, `84532e0` |
-| excluded cells | 0 | 0 in every routed database and netlist of both levels | `make signoff` own checks, `84532e0` |
-| SLVT share | at most 28% per level | 0.02% bank, 0.26% top | `make signoff` own checks, `84532e0` |
-| die outline | bank 16,345 um2, top 86,094 um2 at most | 140.13 x 116.64 um (16,344.8 um2); 656.10 x 131.22 um (86,093 um2) | bank and top sign-off, `84532e0` |
+| sustained requests per 1,000 cycles | at least 998 | 1000.0 | bank and top sign-off, `b54841c` |
+| lookup latency without contention | at most 12 cycles | 11 | bank and top sign-off, `b54841c` |
+| hot line, one set | one request in 6 cycles (stated) | 166.7 per 1,000 | testbench `hotline` in the top sign-off, `b54841c` |
+| bank size | about 24,000 cells (first estimate) | 17,294 cells synthesized | bank sign-off, `b54841c` |
+| top size | about 15,000 cells (first estimate) | 11,318 cells synthesized | top sign-off, `b54841c` |
+| bank timing, 909 ps | no setup or hold miss | setup +63.8 ps, hold +8.6 ps (routed -6.8 ps, closed in the ECO stage by 15 threshold swaps) | bank sign-off, `b54841c` |
+| top timing, 909 ps | no setup or hold miss | setup +12.6 ps, hold +7.7 ps (routed +12.6 ps; the ECO stage changed nothing) | top sign-off, `b54841c` |
+| top function after layout | equal to the RTL | equiv, rtl, crossings and gate-level runs pass | top sign-off, `b54841c` |
+| flat timing across the hierarchy | no setup or hold miss | setup +12.6 ps (slow), hold +7.7 ps (fast) | `scripts/flat_timing.tcl` in `make signoff`, `b54841c` |
+| core-domain skew across the hierarchy | at most 100 ps | 62.8 ps slow, 32.4 ps fast | `scripts/flat_timing.tcl` in `make signoff`, `b54841c` |
+| slew | at most 320 ps | no pin over the limit (worst 257.5 ps in the bank, 263.3 ps at the top) | bank and top sign-off, `b54841c` |
+| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.69% VDD and 0.46% VSS; top 1.56% VDD, 1.93% VSS | bank and top sign-off, `b54841c` |
+| hold buffers at the top's clock stage | none set | 125 (213 at release 1.1) | top clock stage, `b54841c` |
+| hold buffers in a bank | at most 300 (release 1.1 aim) | 419 (527 at release 1.1); aim missed | bank clock and route stages, `b54841c` |
+| power per bank | lower than 1.0 (release 1.1 aim) | 34.021 mW (33.862 mW at release 1.0); aim missed | bank sign-off, TT, `b54841c` |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on the windows that the tool draws: 36 of 180 in the bank, 185 of 924 at the top) | bank and top sign-off, `b54841c` |
+| partition utilization | 54% | 54.0% synthesized, 56.3% routed (3,273.6 um2 of cells) | `make signoff` own checks and bank sign-off, `b54841c` |
+| plain channel widths | at most 12 um | 10.01 and 10.01 um | `make signoff` own checks, `b54841c` |
+| excluded cells | 0 | 0 in every routed database and netlist of both levels | `make signoff` own checks, `b54841c` |
+| SLVT share | at most 28% per level | 0.21% bank, 0.60% top | `make signoff` own checks, `b54841c` |
+| register-to-spare distance | none set; the floorplan notes allow 45 um in the bank, 60 um at the top | 39.18 um bank, 41.80 um top | `make signoff` own checks, `b54841c` |
+| die outline | bank 16,345 um2, top 86,094 um2 at most | 140.13 x 116.64 um (16,344.8 um2); 656.10 x 131.22 um (86,093 um2) | bank and top sign-off, `b54841c` |
 
 Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
 
@@ -161,6 +157,9 @@ clock tree is the same at the same places, and its routed wires carry 43.7 fF mo
 ## What is closed and what is open
 
 Closed:
+- Release 1.2 (`b54841c`): SIGNOFF PASS at both levels, lock and record included, and every own
+  check passed, in one `make signoff` run from an empty build and `HOME`
+  (`runs/release_1_2.rst`); `make handoff` on its databases passed with the spare lists.
 - Release 1.2's working build: the bank with its spares gives SIGNOFF PASS (28 passed, setup
   +63.8 ps, hold +8.6 ps) and the top SIGNOFF PASS (29 passed, `levels` included, setup +12.6
   ps, hold +7.7 ps), and every own check passes at both (0 excluded; SLVT 0.21% and 0.60%;
@@ -213,11 +212,10 @@ Closed:
   reorder keeps every functional input's source (`make scan-stitch` shows both).
 
 Open:
-- Release 1.2 is not released: its release run (`make signoff` of one commit in a fresh clone
-  from an empty build and `HOME`) has not been made, and the targets table below still
-  gives release 1.1's run. The rehearsal of the metal-only ECO ran on the working build's
-  databases; the release run is to show its databases byte-identical to them, or the
-  rehearsal is to be repeated on its own.
+- The bank's databases of the release run (`route.odb`, `eco.odb`) differ from the working
+  build's in 63 bytes of data that no DEF, netlist, SPEF, view or GDS carries; their cause was
+  not found. The metal-only rehearsal's bank part ran on the working build's bank and is to be
+  repeated on the release run's; its top part ran on a top byte-identical to the release run's.
 - The bank's register latency rose by about 25 ps (route stage, slow corner, mean 322.0 against
   296.7 ps), because the balance delays every group to a later latest group in this placement;
   the top signs off on those views at +12.6 ps of setup, and the bank's own cost of the later
