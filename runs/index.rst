@@ -458,3 +458,13 @@ models are estimates.
      - 0 at both levels
      - 3,273.6 / 2,566.1 um²; flat skew 62.8 / 32.4 ps; top databases byte-identical to the working build's
      - ``release_1_2.rst``
+   * - metal-only ECO rehearsal at the bank, repeated on the release run's bank (SIGNOFF PASS of wsf_bank_metal_eco, 30 passed, record included)
+     - ``b54841c``
+     - sign-off
+     - 0 (+63.8)
+     - 0
+     - +8.6
+     - 0
+     - 0 markers after 1 round, 6.6 min
+     - 0 cells added, moved or resized; 3 nets rerouted; DEF, netlist and views identical to the working build's rehearsal
+     - ``metal_eco_dry_run.rst``

@@ -241,11 +241,34 @@ corner). Hold stayed met with no new cell at both levels.
 ``make metal-eco-handoff`` gave ``HANDOFF CHECK PASS: 22 listed files
 present``, with both levels' spare lists.
 
-Open
-----
+On the release run's databases
+------------------------------
 
-Release 1.2's release run (``release_1_2.rst``) repeated the top's databases byte for byte, so
-the top's part ran on a base byte-identical to the release's. Its bank's ``route.odb`` and
+Release 1.2's release run (``release_1_2.rst``) repeated the top's databases byte for byte,
+so the top's part ran on a base byte-identical to the release's. Its bank's ``route.odb`` and
 ``eco.odb`` differ from the working build's in 63 bytes that no DEF, netlist, SPEF, view or
-GDS carries (those are identical), so the bank's part is to be repeated on the release run's
-bank.
+GDS carries (those are identical). The bank's part was therefore run again, with the same
+edits, on the release run's bank, in the release clone's own ``build/metal_eco``, at 8
+threads with nothing else on the machine::
+
+    wsf_bank metal eco: before setup 63.8 ps, hold 8.6 ps, 0 slew and 0 capacitance violations
+    wsf_bank metal eco: 5 edits, 3 nets touched (1 new), 2 wires removed
+    wsf_bank metal eco: 0 router DRC markers after 1 routing rounds, detailed route 6.6 min
+    wsf_bank metal eco: setup 63.8 -> 63.8 ps, hold 8.6 -> 8.6 ps, took 7.5 min
+    (8 min 18 s with views and GDS)
+
+Its ``eco.def``, ``eco.v`` and the bank's three Liberty views and LEF are byte-identical to
+those of the working build's rehearsal, its SPEF identical but for the date line and its GDS
+of the same content (KLayout's layout comparison), so the top's part read the same bank views
+and GDS as it would have on the release base. Sign-off of that changed bank
+(``signoff run signoff/wsf_bank_metal_eco.toml -j 12``, without ``--record``)::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    frozen check figures, from report.json: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3
+    SIGNOFF PASS wsf_bank_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 6 min 1 s at 12 cores; ``record`` compared it with the committed rows and passed, and
+setup and hold read +63.8 ps and +8.6 ps, as on the base. With this run the dry run stands on
+the release run's databases at both levels.

@@ -214,8 +214,8 @@ Closed:
 Open:
 - The bank's databases of the release run (`route.odb`, `eco.odb`) differ from the working
   build's in 63 bytes of data that no DEF, netlist, SPEF, view or GDS carries; their cause was
-  not found. The metal-only rehearsal's bank part ran on the working build's bank and is to be
-  repeated on the release run's; its top part ran on a top byte-identical to the release run's.
+  not found. The bank's rehearsal was run again on the release run's bank (SIGNOFF PASS, 30
+  passed, the same DEF, netlist and views as before; `runs/metal_eco_dry_run.rst`).
 - The bank's register latency rose by about 25 ps (route stage, slow corner, mean 322.0 against
   296.7 ps), because the balance delays every group to a later latest group in this placement;
   the top signs off on those views at +12.6 ps of setup, and the bank's own cost of the later
