@@ -1,5 +1,9 @@
+# SPEED GRADE
+# The period and the crossing bound are those of the grade that WSF_GRADE names (grades.tcl beside this file).
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+
 # CLOCKS
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period [wsf_grade period_ps] [get_ports core_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -1,5 +1,9 @@
+# SPEED GRADE
+# The period and the crossing bound are those of the grade that WSF_GRADE names (grades.tcl beside this file).
+source [file join [file dirname [file normalize [info script]]] grades.tcl]
+
 # CLOCKS
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period [wsf_grade period_ps] [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -95,9 +99,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[18]}]
 # CLOCK DOMAIN CROSSINGS
 # The request crosses to core_clk by a two-flop synchronizer, and the reg_clk copies of write, address and write
 # data stay stable until it has arrived, so only a bound of one core period is kept.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay [wsf_grade crossing_ps] -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The acknowledge crosses back by a two-flop synchronizer and the read data is held until it arrives.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay [wsf_grade crossing_ps] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # The clocks are asynchronous, so the synchronizers have no hold relation to check.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so the synchronizers have no hold relation to check.

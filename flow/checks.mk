@@ -10,7 +10,7 @@ xcheck:
 # by repair and the clock tree are counted once that stage exists.
 WSF_SLVT_STAGE ?= place
 WSF_SLVT_LIMIT ?= 28
-wsf_slvt_input = build/$(1)/$(if $(filter synth,$(WSF_SLVT_STAGE)),synth.v,$(WSF_SLVT_STAGE).odb)
+wsf_slvt_input = $(WSF_B)/$(1)/$(if $(filter synth,$(WSF_SLVT_STAGE)),synth.v,$(WSF_SLVT_STAGE).odb)
 
 define wsf_slvt_level
 .PHONY: slvt-$(1)

@@ -4,11 +4,11 @@
 # taken from the databases that sign-off reads: the ECO stage output of each
 # level. The folder is written anew on every call and ends with its manifest
 # and check.
-WSF_HANDOFF ?= build/handoff
+WSF_HANDOFF ?= $(WSF_B)/handoff
 WSF_HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_netlist.tcl scripts/handoff_liberty.tcl \
   scripts/spare_list.tcl scripts/clock_trace.tcl scripts/handoff_manifest.py scripts/check_handoff.py
-WSF_HANDOFF_INPUTS := build/wsf_bank/eco.odb $(WSF_BANK_ECO) build/wsf_bank/final.gds $(WSF_BANK_VIEW_FILES) \
-  build/wsf_top/eco.odb $(WSF_TOP_ECO) build/wsf_top/final.gds \
+WSF_HANDOFF_INPUTS := $(WSF_B)/wsf_bank/eco.odb $(WSF_BANK_ECO) $(WSF_B)/wsf_bank/final.gds $(WSF_BANK_VIEW_FILES) \
+  $(WSF_B)/wsf_top/eco.odb $(WSF_TOP_ECO) $(WSF_B)/wsf_top/final.gds \
   $(foreach level,wsf_bank wsf_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
 
 .PHONY: handoff check-handoff

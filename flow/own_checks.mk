@@ -1,8 +1,8 @@
-WSF_OWN_CHECKS := build/own_checks
+WSF_OWN_CHECKS := $(WSF_B)/own_checks
 
 # The bank's views as a folder. The scripts take it as WSF_BANK_VIEWS, the
 # name the top's flow reads, which in make is the list of view files.
-WSF_CHECK_BANK_VIEWS ?= build/wsf_bank/views
+WSF_CHECK_BANK_VIEWS ?= $(WSF_B)/wsf_bank/views
 
 # SCAN SHIFT
 # Every chain of a level is traced in the netlist written from the given
@@ -10,13 +10,13 @@ WSF_CHECK_BANK_VIEWS ?= build/wsf_bank/views
 # chains are only traced through the bank instances, since the banks are
 # shifted in their own run.
 WSF_SCAN_STAGE ?= place
-WSF_SCAN_INPUT_wsf_bank ?= build/wsf_bank/$(WSF_SCAN_STAGE).odb
-WSF_SCAN_INPUT_wsf_top ?= build/wsf_top/$(WSF_SCAN_STAGE).odb
+WSF_SCAN_INPUT_wsf_bank ?= $(WSF_B)/wsf_bank/$(WSF_SCAN_STAGE).odb
+WSF_SCAN_INPUT_wsf_top ?= $(WSF_B)/wsf_top/$(WSF_SCAN_STAGE).odb
 WSF_SCAN_FILES := scripts/scan_shift.sh scripts/scan_chains.py tests/scan/scan_shift_tb.sv tests/scan/asap7_icg.v
 
 define wsf_scan_shift
 .PHONY: scan-shift-$(1)
-scan-shift-$(1): $$(WSF_SCAN_INPUT_$(1)) build/$(1)/synchronizers.txt $(WSF_SCAN_FILES)
+scan-shift-$(1): $$(WSF_SCAN_INPUT_$(1)) $(WSF_B)/$(1)/synchronizers.txt $(WSF_SCAN_FILES)
 	WSF_BANK_VIEWS=$(WSF_CHECK_BANK_VIEWS) scripts/scan_shift.sh $(1) $$(WSF_SCAN_INPUT_$(1)) \
 	  $(WSF_OWN_CHECKS)/scan_$(1)
 endef
@@ -65,10 +65,14 @@ scan-stitch: $(WSF_STITCH_FILES)
 # level. Both hold every cell that the tree,
 # repair, hold fixing, taps and fill added. The floorplan check reads the
 # synthesized netlist beside the database.
-WSF_ROUTED_DB_wsf_bank ?= build/wsf_bank/eco.odb
-WSF_ROUTED_NETLIST_wsf_bank ?= build/wsf_bank/eco.v
-WSF_ROUTED_DB_wsf_top ?= build/wsf_top/eco.odb
-WSF_ROUTED_NETLIST_wsf_top ?= build/wsf_top/eco.v
+WSF_ROUTED_DB_wsf_bank ?= $(WSF_B)/wsf_bank/eco.odb
+WSF_ROUTED_NETLIST_wsf_bank ?= $(WSF_B)/wsf_bank/eco.v
+WSF_ROUTED_DB_wsf_top ?= $(WSF_B)/wsf_top/eco.odb
+WSF_ROUTED_NETLIST_wsf_top ?= $(WSF_B)/wsf_top/eco.v
+
+# The speed grade's SLVT budget of each level, below the 28% limit
+WSF_SLVT_BUDGET_wsf_bank := $(call wsf_grade_number,slvt_budget_bank)
+WSF_SLVT_BUDGET_wsf_top := $(call wsf_grade_number,slvt_budget_top)
 
 define wsf_routed_checks
 .PHONY: excluded-routed-$(1) slvt-routed-$(1) check-floorplan-routed-$(1) scan-shift-routed-$(1)
@@ -76,12 +80,12 @@ excluded-routed-$(1): $$(WSF_ROUTED_DB_$(1)) $$(WSF_ROUTED_NETLIST_$(1)) scripts
 	$(PYTHON) scripts/count_excluded.py --list $(WSF_REMOVED_CELLS) $$(WSF_ROUTED_DB_$(1)) $$(WSF_ROUTED_NETLIST_$(1))
 
 slvt-routed-$(1): $$(WSF_ROUTED_DB_$(1)) scripts/slvt_share.py
-	$(PYTHON) scripts/slvt_share.py --limit $(WSF_SLVT_LIMIT) $$(WSF_ROUTED_DB_$(1))
+	$(PYTHON) scripts/slvt_share.py --limit $(WSF_SLVT_LIMIT) --budget $$(WSF_SLVT_BUDGET_$(1)) $$(WSF_ROUTED_DB_$(1))
 
 check-floorplan-routed-$(1): $$(WSF_ROUTED_DB_$(1)) scripts/check_floorplan.py
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(1) $$(WSF_ROUTED_DB_$(1))
 
-scan-shift-routed-$(1): $$(WSF_ROUTED_DB_$(1)) build/$(1)/synchronizers.txt $(WSF_SCAN_FILES)
+scan-shift-routed-$(1): $$(WSF_ROUTED_DB_$(1)) $(WSF_B)/$(1)/synchronizers.txt $(WSF_SCAN_FILES)
 	WSF_BANK_VIEWS=$(WSF_CHECK_BANK_VIEWS) scripts/scan_shift.sh $(1) $$(WSF_ROUTED_DB_$(1)) \
 	  $(WSF_OWN_CHECKS)/scan_routed_$(1)
 endef
@@ -93,8 +97,8 @@ $(foreach level,wsf_bank wsf_top,$(eval $(call wsf_routed_checks,$(level))))
 # against the limit in um that the floorplan notes give for each level. The
 # database is not a prerequisite, since naming it would start its stages, so
 # a missing one fails in the script.
-WSF_SPARE_INPUT_wsf_bank ?= build/wsf_bank/eco.odb
-WSF_SPARE_INPUT_wsf_top ?= build/wsf_top/eco.odb
+WSF_SPARE_INPUT_wsf_bank ?= $(WSF_B)/wsf_bank/eco.odb
+WSF_SPARE_INPUT_wsf_top ?= $(WSF_B)/wsf_top/eco.odb
 WSF_SPARE_DISTANCE_wsf_bank ?= 45
 WSF_SPARE_DISTANCE_wsf_top ?= 60
 
@@ -122,10 +126,10 @@ check-spares-selftest: $(WSF_SPARE_SELFTEST_FILES)
 # Both levels' netlists and parasitics as sign-off reads them, the bank's
 # under each of its four instances, with setup at the slow corner and hold
 # at the fast one, each corner in a run of its own.
-WSF_FLAT_TOP_NETLIST ?= build/wsf_top/eco.v
-WSF_FLAT_BANK_NETLIST ?= build/wsf_bank/eco.v
-WSF_FLAT_TOP_SPEF ?= build/wsf_top/eco.spef
-WSF_FLAT_BANK_SPEF ?= build/wsf_bank/eco.spef
+WSF_FLAT_TOP_NETLIST ?= $(WSF_B)/wsf_top/eco.v
+WSF_FLAT_BANK_NETLIST ?= $(WSF_B)/wsf_bank/eco.v
+WSF_FLAT_TOP_SPEF ?= $(WSF_B)/wsf_top/eco.spef
+WSF_FLAT_BANK_SPEF ?= $(WSF_B)/wsf_bank/eco.spef
 WSF_FLAT_SKEW_LIMIT ?= 100
 WSF_FLAT_CLOCKS ?= propagated
 
@@ -160,8 +164,8 @@ flat-timing: scripts/flat_timing.tcl $(WSF_FLAT_TOP_NETLIST) $(WSF_FLAT_BANK_NET
 # Netlists and placement-estimated parasitics written from the given
 # databases. Before the clock trees exist, WSF_FLAT_CLOCKS = ideal gives
 # the slack, and the skew is then not measured and fails.
-WSF_FLAT_BANK_DB ?= build/wsf_bank/place.odb
-WSF_FLAT_TOP_DB ?= build/wsf_top/global_route.odb
+WSF_FLAT_BANK_DB ?= $(WSF_B)/wsf_bank/place.odb
+WSF_FLAT_TOP_DB ?= $(WSF_B)/wsf_top/global_route.odb
 WSF_FLAT_ESTIMATES := $(WSF_OWN_CHECKS)/flat
 
 .PHONY: flat-timing-estimated

@@ -5,9 +5,9 @@ level=$1
 stage=$2
 shift 2
 status=0
-mkdir -p build/$level/reports
+mkdir -p ${WSF_BUILD:-build}/$level/reports
 for sdc in "$@"; do
-  log=build/$level/reports/check_stage.$stage.$(basename $sdc .sdc).log
+  log=${WSF_BUILD:-build}/$level/reports/check_stage.$stage.$(basename $sdc .sdc).log
   if [ ! -f "$sdc" ]; then
     echo "check_stage: $sdc is missing"
     exit 2

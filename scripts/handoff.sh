@@ -68,7 +68,9 @@ done
 # TOP LIBERTY
 # From a copy of the functional SDC without set_driving_cell, each corner in
 # a session of its own.
+# The copy reads the speed grade's numbers from grades.tcl beside it.
 model_sdc=$out/logs/wsf_top_func_model.sdc
+cp constraints/grades.tcl "$out/logs/"
 sed '/^[[:space:]]*set_driving_cell/d' constraints/wsf_top_func.sdc > "$model_sdc"
 dropped=$(( $(wc -l < constraints/wsf_top_func.sdc) - $(wc -l < "$model_sdc") ))
 if [ $dropped -ne 1 ]; then

@@ -16,7 +16,7 @@ fail() {
 [ $# -ge 2 ] || fail "usage: $0 LEVEL DATABASE|NETLIST [OUTPUT_DIR]" 2
 level=$1
 input=$2
-out=${3:-build/own_checks/scan_$level}
+out=${3:-${WSF_BUILD:-build}/own_checks/scan_$level}
 
 # CHAINS BY LEVEL
 # The banks are black boxes at the top, so their chains are only checked to
@@ -28,7 +28,7 @@ case $level in
     ;;
   wsf_top)
     chains="--chain 16:core_clk --chain 17:core_clk --chain 18:reg_clk --through 0-15"
-    bank_views=${WSF_BANK_VIEWS:-build/wsf_bank/views}
+    bank_views=${WSF_BANK_VIEWS:-${WSF_BUILD:-build}/wsf_bank/views}
     macro_libs="$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $bank_views/wsf_bank_slow.lib"
     ;;
   *)
@@ -44,7 +44,7 @@ cell_libs=$(ls build/lib/asap7sc7p5t_*_SS_nldm_*.lib 2>/dev/null)
 [ "$(echo "$cell_libs" | wc -w)" -eq 15 ] || fail "expected 15 restricted slow Liberty files in build/lib" 2
 # The synchronizer list that synthesis wrote for this level names the first
 # stages that no chain may end on.
-synchronizers=${WSF_SYNCHRONIZERS:-build/$level/synchronizers.txt}
+synchronizers=${WSF_SYNCHRONIZERS:-${WSF_BUILD:-build}/$level/synchronizers.txt}
 [ -f "$synchronizers" ] || fail "missing synchronizer list $synchronizers" 2
 for file in "$input" $macro_libs tests/scan/scan_shift_tb.sv tests/scan/asap7_icg.v; do
   [ -s "$file" ] || fail "missing or empty input $file" 2

@@ -1,11 +1,25 @@
 #!/bin/bash
-# usage: make signoff, or NUM_THREADS=N SIGNOFF_CORES=N scripts/signoff.sh
+# usage: make signoff [WSF_GRADE=1200], or NUM_THREADS=N SIGNOFF_CORES=N WSF_GRADE=G scripts/signoff.sh
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-8}
 cores=${SIGNOFF_CORES:-6}
-out=${SIGNOFF_RUN:-build/signoff_run}
+
+# SPEED GRADE
+# The 1,100 MHz grade builds in build/ and signs off as wsf_bank and wsf_top;
+# another grade builds in build/grade_GRADE/ and signs off under names with
+# the grade (wsf_bank_1200, wsf_top_1200).
+export WSF_GRADE=${WSF_GRADE:-1100}
+tclsh scripts/grade.tcl "$WSF_GRADE" period_ps > /dev/null || exit 2
+if [ "$WSF_GRADE" = 1100 ]; then
+  suffix=""
+  export WSF_BUILD=build
+else
+  suffix="_$WSF_GRADE"
+  export WSF_BUILD=build/grade_$WSF_GRADE
+fi
+out=${SIGNOFF_RUN:-$WSF_BUILD/signoff_run}
 mkdir -p "$out" || exit 2
 rm -rf "$out"/*.log "$out"/summary.txt "$out"/own_checks "$out"/xcheck
 
@@ -55,7 +69,7 @@ judge() {
   local level=$1
   local verdict figure
   verdict=$(grep -o "^SIGNOFF [A-Z]*" "$out/signoff_$level.log" | tail -1 | cut -d" " -f2)
-  figure=$(python3 - "build/signoff/$level/report.json" <<'PYTHON'
+  figure=$(python3 - "build/signoff/$level$suffix/report.json" <<'PYTHON'
 import collections
 import json
 import sys
@@ -72,7 +86,7 @@ print(", ".join(f"{count} {state}" for state, count in states.most_common())
       + (f" ({' '.join(missed)})" if missed else ""))
 PYTHON
 )
-  record signoff $level "$figure" "${verdict:-ERROR}"
+  record signoff $level$suffix "$figure" "${verdict:-ERROR}"
 }
 
 # BUILD AND SIGN-OFF
@@ -89,7 +103,7 @@ if step build_lib flow lib && step build_synth flow synth-wsf_bank synth-wsf_top
   if step build_wsf_bank flow eco-wsf_bank gds-wsf_bank views-wsf_bank; then
     built_wsf_bank=1
     record build wsf_bank "eco.odb, eco.v, eco.spef, final.gds, views" PASS
-    step signoff_wsf_bank signoff run signoff/wsf_bank.toml -j "$cores" &
+    step signoff_wsf_bank signoff run signoff/wsf_bank$suffix.toml -j "$cores" &
     bank_signoff=$!
     if step build_wsf_top flow final-wsf_top eco-wsf_top gds-wsf_top; then
       built_wsf_top=1
@@ -108,13 +122,13 @@ if [ -n "$bank_signoff" ]; then
   wait "$bank_signoff"
   judge wsf_bank
 else
-  record signoff wsf_bank "not run, the level was not built" FAIL
+  record signoff wsf_bank$suffix "not run, the level was not built" FAIL
 fi
 # The top's sign-off run goes on beside the own checks, which read only the
 # built databases; its verdict is recorded after them.
 top_signoff=""
 if [ $built_wsf_top = 1 ]; then
-  step signoff_wsf_top signoff run signoff/wsf_top.toml -j "$cores" &
+  step signoff_wsf_top signoff run signoff/wsf_top$suffix.toml -j "$cores" &
   top_signoff=$!
 fi
 
@@ -229,7 +243,7 @@ if [ -n "$top_signoff" ]; then
   wait "$top_signoff"
   judge wsf_top
 else
-  record signoff wsf_top "not run, the level was not built" FAIL
+  record signoff wsf_top$suffix "not run, the level was not built" FAIL
 fi
 
 # SUMMARY
@@ -239,7 +253,8 @@ fi
     IFS="|" read -r name level figure result <<< "$row"
     printf "%-12s %-10s %-8s %s\n" "$name" "$level" "$result" "$figure"
   done
-  printf "\ncommit %s%s, %d threads, wall time %d h %02d min\n" "$(git rev-parse --short HEAD)" \
+  printf "\ngrade %s MHz, core_clk %s ps\n" "$WSF_GRADE" "$(tclsh scripts/grade.tcl "$WSF_GRADE" period_ps)"
+  printf "commit %s%s, %d threads, wall time %d h %02d min\n" "$(git rev-parse --short HEAD)" \
     "$(git diff --quiet HEAD && echo "" || echo " (modified)")" "$threads" $(( SECONDS / 3600 )) $(( SECONDS % 3600 / 60 ))
   printf "make signoff: %s\n" "$([ $status = 0 ] && echo PASS || echo FAIL)"
 } | tee "$out/summary.txt"

@@ -38,6 +38,8 @@ def main():
                     "database. Fill, tap and decap cells and macros are left out.")
     parser.add_argument("inputs", nargs="+", metavar="FILE")
     parser.add_argument("--limit", type=float, default=28.0, help="highest SLVT share in percent")
+    parser.add_argument("--budget", type=float,
+                        help="the speed grade's SLVT budget of the level in percent, below the limit")
     parser.add_argument("--top", help="top module of a Verilog netlist with several")
     parser.add_argument("--macro", action="append", metavar="PATTERN",
                         help="cell name pattern of a macro or hardened block, repeatable "
@@ -70,6 +72,11 @@ def main():
         print(f"  SLVT share       {share:.2f}% ({verdict} the {args.limit:g}% limit)")
         if share > args.limit:
             status = max(status, 1)
+        if args.budget is not None:
+            verdict = "above" if share > args.budget else "within"
+            print(f"  SLVT budget      {verdict} the grade's {args.budget:g}%")
+            if share > args.budget:
+                status = max(status, 1)
     return status
 
 

@@ -1,10 +1,4 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/wsf_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/wsf_top_shift.sdc"]
+# Shared by the sign-off configurations of both speed grades; each grade's configuration gives the modes.
 
 [power]
 from_ns = "workload_window_start_ns"

@@ -2,6 +2,16 @@ include = ["signoff/wsf_top.limits.toml", "signoff/wsf_top.common.toml"]
 design = "build/metal_eco/wsf_top.json"
 patience = 4
 
+[[mode]]
+name = "func"
+sdc = ["constraints/wsf_top_func.sdc"]
+vars = { WSF_GRADE = "1100" }   # the speed grade whose numbers the SDC reads (constraints/grades.tcl)
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wsf_top_shift.sdc"]
+vars = { WSF_GRADE = "1100" }
+
 [files]
 synth = "build/metal_eco/wsf_top/synth.v"
 odb = "build/metal_eco/wsf_top/eco.odb"

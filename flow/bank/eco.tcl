@@ -99,11 +99,12 @@ set unwired_before [llength [unwired_nets]]
 # A setup miss on the extracted wires is taken first, by faster flavours on
 # its paths. The hold chooser then reads the swapped database. On the 1.2
 # working bank, where the leaves split at an array clocked the check
-# registers earlier, setup read -6.8 ps after routing. The swaps aim at
-# +40 ps rather than at zero: release 1.1 signed off the bank at +41.2 ps,
-# and the release aims at no more than 5 ps below that. The chooser takes
-# the paths below the aim with the same margin.
-set setup_aim 40.0
+# registers earlier, setup read -6.8 ps after routing. The swaps aim above
+# zero, at a number of the speed grade: +40 ps at 1,100 MHz, since release
+# 1.1 signed off the bank at +41.2 ps and the release aims at no more than
+# 5 ps below that. The chooser takes the paths below the aim with the same
+# margin.
+set setup_aim [wsf_grade eco_setup_aim_ps]
 set setup_swap_count 0
 if {$setup_before < $setup_aim} {
   set ::env(WSF_ECO_SETUP_MARGIN) $setup_aim

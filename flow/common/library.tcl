@@ -8,6 +8,9 @@ if {[info exists ::env(WSF_BUILD)]} {
   set build_root [file join $project_root build]
 }
 
+# The speed grade's numbers (WSF_GRADE from make)
+source [file join $project_root constraints grades.tcl]
+
 set macro_masters {fakeram_256x128 fakeregfile_128x64}
 array set corner_tag {slow SS typical TT fast FF}
 
