@@ -52,11 +52,25 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid banks -layers {M7 M8} -cut_pitch 0.078
 
 # RECALL QUEUE GRID
+# The register files are 8.36 um wide, so the core grid's M7 pairs, 10.8 um
+# apart, left the address store with a VDD strap over it and no VSS strap,
+# and its VSS current ran along M6 to the next pair (1.93% of drop against
+# the top's 2.0% share at 1,100 MHz). Their grid carries two M7 pairs of
+# its own, at a quarter and three quarters of the macro's width.
+set recall_strap_width 0.544
+set recall_width [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getWidth]) \
+  / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set recall_strap_pitch [expr {$recall_width / 2}]
+set recall_strap_offset [expr {$recall_width / 4 - $recall_strap_width - 0.064 - 0.4}]
 define_pdn_grid -name recall_queue -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_stripe -grid recall_queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+add_pdn_stripe -grid recall_queue -layer M7 -width $recall_strap_width -spacing 0.128 \
+  -pitch $recall_strap_pitch -offset $recall_strap_offset
 add_pdn_connect -grid recall_queue -layers {M4 M5}
 add_pdn_connect -grid recall_queue -layers {M5 M6}
+add_pdn_connect -grid recall_queue -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid recall_queue -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 check_power_grid -net VDD
@@ -78,6 +92,33 @@ foreach bank [bank_instances] {
   }
   if {!$found} {
     error "no M7 VDD strap on the middle column of [$bank getName]"
+  }
+}
+
+# Every register file must have two M7 straps of each supply over it.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set straps 0
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7" ||
+            [$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]} {
+          continue
+        }
+        set overlap [expr {min([$shape yMax], [$box yMax]) - max([$shape yMin], [$box yMin])}]
+        if {$overlap >= 0.9 * ([$box yMax] - [$box yMin])} {
+          incr straps
+        }
+      }
+    }
+    puts "$level power: [$inst getName] has $straps $net straps on M7"
+    if {$straps < 2} {
+      error "[$inst getName] has $straps $net straps on M7 over it, expected 2"
+    }
   }
 }
 
