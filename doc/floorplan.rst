@@ -7,7 +7,9 @@ slice to the south. The four banks stand in one row, ``u_bank0`` to
 faces the centre column between banks 1 and 2. The top's logic sits in that
 centre column, in a west region at the west edge and in a north channel
 above the banks. The sizes below follow from the synthesized netlists of the
-frozen RTL and the abstract macro models.
+frozen RTL and the abstract macro models. One floorplan, grid, clock
+structure and set of spare cells serves both speed grades, 1,100 MHz
+(``core_clk`` at 909 ps) and 1,200 MHz (833 ps).
 
 ::
 
@@ -396,7 +398,16 @@ four banks as well as that of its own cells.
      - 2 x 2 mW (128x64)
 
 The standard-cell power for the analysis comes from the activity of the
-sustained workload run.
+sustained workload run. At 1,200 MHz the macros take 4.4 and 2.2 mW, the
+same figures scaled with frequency, and the cells' currents rise by about 9%.
+
+The two register files of the recall queue are 8.36 um wide, so the core
+grid's M7 pairs, 10.8 um apart, were cut around them and their halo. Their
+VSS current ran along M6 to the next pair, and the top's worst drop at
+1,100 MHz was 1.93% of VSS at the address store. Each register file's grid
+now carries two M7 pairs of its own, at a quarter and three quarters of its
+width, joined to M6 and M8, and the power stage checks that both supplies
+have two straps over each register file.
 
 Top grid over the banks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,19 +502,24 @@ come from the kit's abstract model, which has one corner only.
    :header-rows: 1
 
    * - path
-     - budget (ps)
+     - budget at 909 ps (ps)
+     - budget at 833 ps (ps)
      - derivation
    * - register to register
      - 787
-     - 909 less 27 uncertainty, 73 clock to output and 22 setup
+     - 711
+     - period less 27 uncertainty, 73 clock to output and 22 setup
    * - macro to register (RD)
      - 642
-     - 909 less 27, 218 macro clock to output and 22
+     - 566
+     - period less 27, 218 macro clock to output and 22
    * - register to macro (issue, WR)
      - 759
-     - 909 less 27, 73 and 50 macro setup
+     - 683
+     - period less 27, 73 and 50 macro setup
    * - bank to top or top to bank
      - 687
+     - 611
      - register to register less the 100 ps skew target
 
 The critical bank stages are CHK and SEL. Without full-adder, half-adder and
@@ -536,7 +552,40 @@ Threshold voltages
    * - hold buffers and logic with slack to spare
      - RVT
    * - logic that repair cannot close at LVT
-     - SLVT, at most 28% of the instances at each level
+     - SLVT, within the speed grade's budget and at most 28% of the
+       instances at each level
+
+Flip-flops, clock gates and the clock tree stay LVT at both grades. The hold
+swaps can slow a combinational cell down to RVT, but a flip-flop made SLVT
+cannot be slowed back, and the shift hops of the scan chains have about
+14 ps of hold at the fast corner. The threshold swaps of the ECO stages
+therefore take combinational cells only.
+
+The budget of each grade stands in ``constraints/grades.tcl`` and is checked
+with the share. We set it from leakage at the typical corner, which SLVT
+raises tenfold over LVT and a hundredfold over RVT in the kit's Liberty
+(median over the cells of all three flavours). In the 1,200 MHz bank after
+its clock tree, the standard cells leak 18 uW at the typical corner (12.4 uW
+in flip-flops, 2.7 uW in logic, 2.9 uW in the tree) against 516 uW in the
+four arrays and 31.7 mW in all. One percent of the bank's 22,357 instances
+swapped from RVT to SLVT adds about 3.8 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - SLVT budget per level
+     - standard-cell leakage of the bank at the budget (TT)
+   * - 1,100 MHz
+     - 2%
+     - about 26 uW
+   * - 1,200 MHz
+     - 10%
+     - about 56 uW, 0.2% of the bank's power
+
+Hold at the fast corner sets no tighter bound, because the swaps go only to
+setup-critical paths and the hold swaps that follow read the swapped
+database. Both budgets lie well under the 28% cap.
 
 Scan
 ----
