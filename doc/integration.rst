@@ -350,6 +350,62 @@ those of the 1.2 working build's routed databases, spare flip-flops included
 enable of the clock gates, so it must be high throughout scan test. Both are
 held low in functional operation.
 
+Speed grades
+------------
+
+The block comes in two speed grades of one RTL, outline, pin map, abstract,
+macro placement, power grid, clock structure and set of spare cells. A chip
+built for one grade takes the other's block without a change to its
+floorplan or routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - 1,100 MHz
+     - 1,200 MHz
+   * - ``core_clk`` period at SS, 0.63 V, 100 C
+     - 909 ps
+     - 833 ps
+   * - crossing bound between ``reg_clk`` and ``core_clk`` (both modes)
+     - 909 ps
+     - 833 ps
+   * - macro power for the IR analysis (256x128, 128x64)
+     - 4.0 and 2.0 mW
+     - 4.4 and 2.2 mW
+   * - SLVT budget per level
+     - 2%
+     - 10%
+   * - built by
+     - ``make``, in ``build/``
+     - ``make WSF_GRADE=1200``, in ``build/grade_1200/``
+   * - sign-off configurations
+     - ``wsf_bank``, ``wsf_top``
+     - ``wsf_bank_1200``, ``wsf_top_1200``
+   * - hand-off folder
+     - ``build/handoff``
+     - ``build/grade_1200/handoff``
+
+The port budgets, uncertainty, derates, the register port on ``reg_clk``,
+scan shift at 100 MHz, the skew target and the IR shares are the same at both
+grades, in picoseconds. The grades differ in their constraints (period and
+crossing bound), in their netlists and threshold mix (the faster grade has
+more SLVT cells on its setup-critical logic, and its own hold buffers), in
+their timing views and in power, which follows the clock. A chip at
+1,100 MHz takes the views of ``build/handoff``, and a chip at 1,200 MHz those
+of ``build/grade_1200/handoff``. The LEF abstracts and pin places of the two
+are the same. Each hand-off's manifest names its grade, and its SDCs set
+``WSF_GRADE`` on their first line and read the grade's numbers from
+``grades.tcl`` beside them.
+
+A metal-only change to a 1,100 MHz part uses ``signoff/wsf_bank_metal_eco.toml``
+and ``signoff/wsf_top_metal_eco.toml``, which hold the 909 ps limits and read
+the databases of ``build/``. A 1,200 MHz part has no metal-only configuration
+yet. Its change would need copies of those two that include the 1,200 MHz
+limits, read the databases of ``build/grade_1200/`` and set
+``WSF_GRADE = "1200"`` in their modes, since the present ones would judge it
+at 909 ps.
+
 Spare cells and metal-only changes
 ----------------------------------
 

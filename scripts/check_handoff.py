@@ -9,7 +9,7 @@ import sys
 LEVELS = ("wsf_bank", "wsf_top")
 VIEWS = (("gds", "layout"), ("lef", "abstract"), ("liberty", "slow"), ("liberty", "fast"),
          ("netlist", "logical"), ("netlist", "physical"), ("spef", "slow"), ("spef", "fast"),
-         ("sdc", "func"), ("sdc", "shift"), ("spares", "list"))
+         ("sdc", "func"), ("sdc", "shift"), ("sdc", "grades"), ("spares", "list"))
 COLUMNS = ("file", "level", "kind", "view", "commit", "tree", "source", "source_sha256", "sha256", "note")
 
 # LEF classes of cells that carry no logic
@@ -65,8 +65,12 @@ def sha256(path):
 def read_manifest(path):
     rows = []
     header = None
+    grades = []
     with open(path, encoding="utf-8") as stream:
         for number, line in enumerate(stream, 1):
+            match = re.match(r"# grade (\d+) MHz, core_clk (\d+) ps$", line.rstrip("\n"))
+            if match:
+                grades.append(match.group(1))
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
@@ -80,7 +84,7 @@ def read_manifest(path):
             rows.append(dict(zip(COLUMNS, fields)))
     if not rows:
         raise CannotRun(f"{path}: no files listed")
-    return rows
+    return rows, grades
 
 
 def main():
@@ -90,9 +94,22 @@ def main():
     args = parser.parse_args()
 
     physical = physical_masters(args.lef)
-    rows = read_manifest(args.manifest)
+    rows, grades = read_manifest(args.manifest)
     base = os.path.dirname(args.manifest) or "."
     faults = []
+
+    # SPEED GRADE
+    if len(grades) != 1:
+        faults.append(f"manifest names {len(grades)} speed grades, expected 1")
+    for row in rows:
+        if row["kind"] == "sdc" and row["view"] != "grades" and grades:
+            try:
+                with open(os.path.join(base, row["file"]), encoding="utf-8") as stream:
+                    first = stream.readline().strip()
+            except OSError:
+                continue
+            if first != f"set WSF_GRADE {grades[0]}":
+                faults.append(f"{row['file']}: does not set the manifest's grade {grades[0]} on its first line")
 
     # COMPLETENESS
     listed = {(row["level"], row["kind"], row["view"]) for row in rows}

@@ -5,6 +5,8 @@ cd "$root"
 
 out=${1:-build/handoff}
 build=${WSF_BUILD:-build}
+grade=${WSF_GRADE:-1100}
+period_ps=$(tclsh scripts/grade.tcl "$grade" period_ps) || exit 2
 threads=${NUM_THREADS:-2}
 openroad_run="openroad -no_init -no_splash -exit -threads $threads"
 export WSF_BANK_VIEWS=${WSF_BANK_VIEWS:-$build/wsf_bank/views}
@@ -111,14 +113,19 @@ for corner in slow fast; do
 done
 
 # CONSTRAINTS
+# Each SDC names the speed grade of the hand-off on its first line and reads
+# the grade's numbers from grades.tcl beside it.
 for level in wsf_bank wsf_top; do
+  cp constraints/grades.tcl "$out/$level/"
+  entry "$out/$level/grades.tcl" $level sdc grades "constraints/grades.tcl" "numbers of every speed grade"
   for mode in func shift; do
-    cp constraints/${level}_$mode.sdc "$out/$level/"
-    entry "$out/$level/${level}_$mode.sdc" $level sdc $mode "constraints/${level}_$mode.sdc"
+    { echo "set WSF_GRADE $grade"; cat constraints/${level}_$mode.sdc; } > "$out/$level/${level}_$mode.sdc"
+    entry "$out/$level/${level}_$mode.sdc" $level sdc $mode "constraints/${level}_$mode.sdc" "grade $grade"
   done
 done
 
 # MANIFEST AND CHECK
-python3 scripts/handoff_manifest.py --entries "$entries" --out "$out/MANIFEST.tsv"
+python3 scripts/handoff_manifest.py --entries "$entries" --grade "$grade" --period-ps "$period_ps" \
+  --out "$out/MANIFEST.tsv"
 kit_lefs=${WSF_KIT_LEFS:-$(ls ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef)}
 python3 scripts/check_handoff.py "$out/MANIFEST.tsv" --lef $kit_lefs
