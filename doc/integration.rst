@@ -400,11 +400,12 @@ are the same. Each hand-off's manifest names its grade, and its SDCs set
 
 A metal-only change to a 1,100 MHz part uses ``signoff/wsf_bank_metal_eco.toml``
 and ``signoff/wsf_top_metal_eco.toml``, which hold the 909 ps limits and read
-the databases of ``build/``. A 1,200 MHz part has no metal-only configuration
-yet. Its change would need copies of those two that include the 1,200 MHz
-limits, read the databases of ``build/grade_1200/`` and set
-``WSF_GRADE = "1200"`` in their modes, since the present ones would judge it
-at 909 ps.
+the databases of ``build/``. A change to a 1,200 MHz part is made with
+``make metal-eco WSF_GRADE=1200`` in ``build/grade_1200/metal_eco`` and uses
+``signoff/wsf_bank_1200_metal_eco.toml`` and
+``signoff/wsf_top_1200_metal_eco.toml``, which hold the 833 ps limits. The
+1,100 MHz configurations would judge such a part at 909 ps. Only the
+1,100 MHz path has been rehearsed (Spare cells and metal-only changes).
 
 Spare cells and metal-only changes
 ----------------------------------

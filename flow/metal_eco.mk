@@ -1,6 +1,6 @@
 # METAL-ONLY ECO
 # A change after sign-off rewires spare cells on the signed-off databases
-# (build/LEVEL/eco.odb) and writes every result under build/metal_eco, so
+# (build/LEVEL/eco.odb, or build/grade_GRADE/LEVEL/eco.odb) and writes every result under metal_eco there, so
 # that the frozen design's own build stays as it is. The change is a list of
 # edits for each level, given as WSF_METAL_ECO_EDITS_wsf_bank and
 # WSF_METAL_ECO_EDITS_wsf_top; an empty file changes nothing at that level.
@@ -8,7 +8,7 @@
 # the top's run reads. Any RTL or testbench change is a patch in eco/, which
 # is applied to a copy of the sources, and the copy is synthesized again for
 # the equivalence proof.
-WSF_ECO := build/metal_eco
+WSF_ECO := $(WSF_B)/metal_eco
 WSF_ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 WSF_ECO_SCRIPTS := flow/common/metal_eco.tcl flow/common/reroute.tcl $(WSF_FLOW_COMMON) flow/common/clock.tcl
 WSF_METAL_ECO_EDITS_wsf_bank ?=
@@ -31,18 +31,18 @@ $(WSF_ECO)/source.sha256: $(shell find $(WSF_ECO_SOURCES) -type f 2>/dev/null) $
 	  echo "metal eco: applying $$patch"; \
 	  patch -d $(WSF_ECO)/source -p1 --forward --batch < $$patch || exit 1; \
 	done
-	@$(PYTHON) scripts/eco_design.py design.json $(WSF_ECO)/source $(WSF_ECO)/wsf_top.json
-	@$(PYTHON) scripts/eco_design.py designs/wsf_bank.json $(WSF_ECO)/source $(WSF_ECO)/wsf_bank.json
+	@$(PYTHON) scripts/eco_design.py $(if $(WSF_SUFFIX),designs/wsf_top$(WSF_SUFFIX).json,design.json) $(WSF_ECO)/source $(WSF_ECO)/wsf_top.json
+	@$(PYTHON) scripts/eco_design.py designs/wsf_bank$(WSF_SUFFIX).json $(WSF_ECO)/source $(WSF_ECO)/wsf_bank.json
 	@find $(WSF_ECO)/source -type f | sort | xargs sha256sum > $@
 
 # SYNTHESIS
 # Without a patch the frozen netlist stands. With one, the patched copy is
 # synthesized as the frozen RTL was.
 define wsf_eco_synth
-$(WSF_ECO)/$(1)/synth.v: $(WSF_ECO)/source.sha256 build/$(1)/synth.v
+$(WSF_ECO)/$(1)/synth.v: $(WSF_ECO)/source.sha256 $(WSF_B)/$(1)/synth.v
 	@mkdir -p $$(@D)
 	@if [ -z "$(WSF_ECO_PATCHES)" ]; then \
-	  cp build/$(1)/synth.v build/$(1)/synchronizers.txt $$(@D)/; \
+	  cp $(WSF_B)/$(1)/synth.v $(WSF_B)/$(1)/synchronizers.txt $$(@D)/; \
 	else \
 	  echo "metal eco: synthesizing the patched $(1)"; \
 	  env TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) WSF_LEVEL=$(1) WSF_OUT=$$(@D) WSF_LIB_DIR=$(WSF_LIB_DIR) \
@@ -64,12 +64,12 @@ metal-eco-$(1): $(WSF_ECO)/$(1)/eco.sha256
 
 $(WSF_ECO)/$(1)/eco.odb $(WSF_ECO)/$(1)/eco.def $(WSF_ECO)/$(1)/eco.v $(WSF_ECO)/$(1)/eco.spef: $(WSF_ECO)/$(1)/eco.sha256 ;
 
-$(WSF_ECO)/$(1)/eco.sha256: build/$(1)/eco.odb build/$(1)/eco.spef $(WSF_ECO)/$(1)/synth.v $(WSF_ECO_SCRIPTS) \
+$(WSF_ECO)/$(1)/eco.sha256: $(WSF_B)/$(1)/eco.odb $(WSF_B)/$(1)/eco.spef $(WSF_ECO)/$(1)/synth.v $(WSF_ECO_SCRIPTS) \
     $(call wsf_script_dir,$(1))/setup.tcl $(2) wsf-always
 	@test -n "$$(WSF_METAL_ECO_EDITS_$(1))" || { echo "metal eco: give WSF_METAL_ECO_EDITS_$(1), an edit list or an empty file"; exit 2; }
 	@test -f "$$(WSF_METAL_ECO_EDITS_$(1))" || { echo "metal eco: $$(WSF_METAL_ECO_EDITS_$(1)) is missing"; exit 2; }
 	@mkdir -p $$(@D)
-	@{ sha256sum build/$(1)/eco.odb build/$(1)/eco.spef $$(WSF_METAL_ECO_EDITS_$(1)) $(WSF_ECO_SCRIPTS) \
+	@{ sha256sum $(WSF_B)/$(1)/eco.odb $(WSF_B)/$(1)/eco.spef $$(WSF_METAL_ECO_EDITS_$(1)) $(WSF_ECO_SCRIPTS) \
 	    $(call wsf_script_dir,$(1))/setup.tcl $(2) $(WSF_LIB_STAMP); echo "threads $(NUM_THREADS)"; \
 	    openroad -version 2>&1 | tail -1; } > $$@.new
 	@if cmp -s $$@.new $$@ && [ -f $$(@D)/eco.odb ]; then \
@@ -77,7 +77,7 @@ $(WSF_ECO)/$(1)/eco.sha256: build/$(1)/eco.odb build/$(1)/eco.spef $(WSF_ECO)/$(
 	else \
 	  echo "$(1): metal eco"; \
 	  cp $$(WSF_METAL_ECO_EDITS_$(1)) $$(@D)/edits.txt; \
-	  WSF_METAL_ECO_LEVEL=$(1) WSF_METAL_ECO_BASE=build/$(1)/eco.odb WSF_METAL_ECO_EDITS=$$(@D)/edits.txt \
+	  WSF_METAL_ECO_LEVEL=$(1) WSF_METAL_ECO_BASE=$(WSF_B)/$(1)/eco.odb WSF_METAL_ECO_EDITS=$$(@D)/edits.txt \
 	    WSF_METAL_ECO_OUT=$$(@D) WSF_BANK_VIEWS=$(WSF_ECO)/wsf_bank/views \
 	    $(WSF_OPENROAD) flow/common/metal_eco.tcl > $$(@D)/metal_eco.log 2>&1 \
 	    || { tail -20 $$(@D)/metal_eco.log; rm -f $$@.new; exit 1; }; \
@@ -139,8 +139,8 @@ $(eval $(call wsf_eco_gds,wsf_top,$(WSF_GDS_LEFS) $(WSF_PLATFORM)/lef/fakeregfil
 metal-eco: $(WSF_ECO)/wsf_top/final.gds
 
 metal-eco-signoff: metal-eco
-	signoff run signoff/wsf_bank_metal_eco.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/wsf_top_metal_eco.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/wsf_bank$(WSF_SUFFIX)_metal_eco.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/wsf_top$(WSF_SUFFIX)_metal_eco.toml -j $(SIGNOFF_CORES)
 
 metal-eco-flat-timing: $(WSF_ECO)/wsf_top/eco.sha256
 	$(MAKE) flat-timing WSF_OWN_CHECKS=$(WSF_ECO)/own_checks \
