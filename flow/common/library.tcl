@@ -64,8 +64,12 @@ proc read_timing_views {corners {extra_views {}}} {
 # CELLS THE FLOW MUST NOT ADD
 # DFFHQx4 and the other plain flip-flops have no scan twin. Fractional drives
 # stay barred as in the platform, except the HB delay cells, which hold
-# repair needs in front of the arrays' 50 ps hold time.
+# repair needs in front of the arrays' 50 ps hold time. Scan flip-flops and
+# clock gates stay LVT when repair resizes them: an SLVT flip-flop cannot be
+# slowed back for the scan shift hops' hold, and placement repair had sized
+# 54 of the bank's flip-flops up to the R flavour.
 proc set_flow_dont_use {} {
   set_dont_use [get_lib_cells {*/DFF* */DHL* */DLL* */*x1p*_ASAP7* */*xp*_ASAP7*}]
+  set_dont_use [get_lib_cells {*/SDF*_ASAP7_75t_R */SDF*_ASAP7_75t_SL */ICG*_ASAP7_75t_R */ICG*_ASAP7_75t_SL}]
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
