@@ -251,9 +251,18 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/wsf_top.toml --only lock,design,bench,coverage,mutants`, the bank's
+It runs `signoff run signoff/wsf_top.toml --only lock,design,bench,coverage,mutants`, the
+testbench at the 1,200 MHz grade's period (`signoff/wsf_top_1200.toml --only lock,design,bench`),
+a check that the grade's design files are those that `scripts/grade_designs.py` writes, the bank's
 flow through placement with its stage, floorplan, excluded-cell and SLVT checks,
 `signoff run --early` on both levels and the four-state Icarus run.
+
+Speed grades. `WSF_GRADE` selects the grade of every target below: 1100 (the default, `core_clk`
+at 909 ps, built in `build/`, signed off as `wsf_bank` and `wsf_top`) or 1200 (833 ps, built in
+`build/grade_1200/`, signed off as `wsf_bank_1200` and `wsf_top_1200`). The numbers that follow
+the clock (period, crossing bound, testbench period, macro power for IR, SLVT budget, the ECO
+stages' setup aim) stand in `constraints/grades.tcl`. `make signoff WSF_GRADE=1200` builds and
+signs off the faster grade; a plain `make signoff` builds the 1,100 MHz grade.
 
 Other targets:
 
@@ -262,7 +271,7 @@ Other targets:
 | `make` | every result: both levels to GDS, the bank's views and the pictures |
 | `make signoff` | rebuilds both levels, runs `signoff` on each (the bank's beside the top's flow, the top's beside the own checks) and the own checks (outside CI); its `record` check compares with the committed `runs/signoff.csv` |
 | `make record` | runs `signoff --record` on the built databases of both levels, which rewrites `runs/signoff.csv` (`RECORD_ONLY` limits it to the checks named) |
-| `make handoff` | the hand-off views of both levels, their spare lists and the manifest in `build/handoff` |
+| `make handoff` | the hand-off views of both levels, their spare lists and the manifest in `build/handoff` (`build/grade_1200/handoff` at 1,200 MHz) |
 | `make metal-eco WSF_METAL_ECO_EDITS_wsf_bank=FILE WSF_METAL_ECO_EDITS_wsf_top=FILE` | a metal-only change on the signed-off databases, in `build/metal_eco` (an empty file changes nothing at its level); `make metal-eco-signoff`, `metal-eco-flat-timing` and `metal-eco-handoff` follow it |
 | `make check-spares-wsf_bank`, `make check-spares-wsf_top`, `make check-spares-selftest` | the largest register-to-spare distance of each kind, and the check on its own cases |
 | `make scan-stitch` | the scan stitcher on the synchronizer test cases, and the scan reorder on a chain with a shared tail buffer |
@@ -291,7 +300,7 @@ the thread count of the flow.
 | `macros/` | simulation models of the two memory macros |
 | `tb/` | testbench, reference model and mesh model |
 | `model/` | Murphi models |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and the speed grades' numbers (`grades.tcl`) |
 | `flow/` | library, synthesis and place-and-route scripts by stage, make fragments |
 | `scripts/` | the project's own checks and CI |
 | `signoff/` | sign-off configurations and the locked limits |
