@@ -2,6 +2,7 @@ NUM_THREADS ?= 8
 WSF_OPENROAD := openroad -no_init -no_splash -exit
 WSF_FLOW_COMMON := $(addprefix flow/common/,library.tcl parasitics.tcl scan.tcl spares.tcl stage.tcl) constraints/grades.tcl
 WSF_BANK_ABSTRACT_STAGE ?= eco
+WSF_ECO_COMMON := $(addprefix flow/common/,eco.tcl eco_setup_swaps.tcl eco_hold_swaps.tcl reroute.tcl clock.tcl)
 export NUM_THREADS
 
 # STAGES
@@ -49,10 +50,11 @@ $(WSF_BANK_FINAL): $(WSF_B)/wsf_bank/route.sha256 ;
 final-wsf_bank: $(WSF_BANK_FINAL)
 
 # BANK ECO
-# Threshold swaps for the hold misses of the extracted wires, on the filled
+# Threshold swaps for the misses of the extracted wires, on the filled
 # database. The stage writes its database, DEF, netlist and SPEF in any case,
-# and they are what sign-off, the views, the GDS and the hand-off read.
-$(eval $(call wsf_stage,wsf_bank,eco,$(WSF_B)/wsf_bank/final.odb $(WSF_B)/wsf_bank/route.spef constraints/wsf_bank_func.sdc flow/bank/eco_swaps.tcl flow/bank/eco_setup_swaps.tcl flow/common/clock.tcl flow/common/reroute.tcl))
+# and they are what sign-off, the views, the GDS and the hand-off read. Both
+# levels' ECO stages run the procedures and choosers of WSF_ECO_COMMON.
+$(eval $(call wsf_stage,wsf_bank,eco,$(WSF_B)/wsf_bank/final.odb $(WSF_B)/wsf_bank/route.spef constraints/wsf_bank_func.sdc $(WSF_ECO_COMMON)))
 
 WSF_BANK_ECO := $(addprefix $(WSF_B)/wsf_bank/,eco.def eco.v eco.spef)
 $(WSF_BANK_ECO): $(WSF_B)/wsf_bank/eco.sha256 ;
@@ -138,7 +140,7 @@ $(WSF_TOP_FINAL): $(WSF_B)/wsf_top/final.sha256 ;
 # TOP ECO
 # Repairs what the extracted wires still miss on the routed database, and
 # writes its database, DEF, netlist and SPEF in any case.
-$(eval $(call wsf_stage,wsf_top,eco,$(WSF_B)/wsf_top/final.odb $(WSF_B)/wsf_top/route.spef constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) flow/common/clock.tcl flow/common/reroute.tcl flow/top/eco_swaps.tcl flow/top/eco_hold_swaps.tcl))
+$(eval $(call wsf_stage,wsf_top,eco,$(WSF_B)/wsf_top/final.odb $(WSF_B)/wsf_top/route.spef constraints/wsf_top_func.sdc $(WSF_BANK_VIEW_FILES) $(WSF_ECO_COMMON)))
 
 WSF_TOP_ECO := $(addprefix $(WSF_B)/wsf_top/,eco.def eco.v eco.spef)
 $(WSF_TOP_ECO): $(WSF_B)/wsf_top/eco.sha256 ;

@@ -1,30 +1,20 @@
-# Chooses the top ECO stage's threshold swaps for hold and writes them to a
-# list; it saves no database. eco.tcl runs it as a separate OpenROAD run and
-# makes the swaps itself with the database's own master swap, which keeps
-# every wire. It follows the bank's chooser (flow/bank/eco_swaps.tcl), with
-# the bank's views and the top's margin; the two are kept apart so that a
-# change to one does not rebuild the other level.
-# usage: openroad -no_init -no_splash -exit flow/top/eco_hold_swaps.tcl
-#        (WSF_ECO_SWAPS names the list to write, WSF_ECO_STAGE the database's
-#        stage, WSF_ECO_HOLD_MARGIN the margin in ps)
-#
-# The session holds the fast corner alone and reads the extracted wires
-# before the SDC, so that the port budgets' reference pin (at_mean_arrival)
-# is picked from the extracted clock arrivals, as sign-off picks it, one
-# corner at a time. Every endpoint below the ECO margin is taken in turn:
-# the buffer or inverter on its path nearest the endpoint that is not yet
-# of the slowest flavour (R) becomes so, and the timing is read again.
-source [file join [file dirname [info script]] setup.tcl]
-foreach name {WSF_ECO_SWAPS WSF_ECO_STAGE WSF_ECO_HOLD_MARGIN} {
+set level $::env(WSF_ECO_LEVEL)
+source [file join [file dirname [info script]] .. [string map {wsf_ {}} $level] setup.tcl]
+source [file join $project_root flow common eco.tcl]
+foreach name {WSF_ECO_SWAPS WSF_ECO_STAGE WSF_ECO_MARGIN} {
   if {![info exists ::env($name)]} {
-    error "$name must be set: the list to write, the database's stage and the hold margin"
+    error "$name must be set: the list to write, the database's stage and the hold margin in ps"
   }
 }
-set eco_hold_margin $::env(WSF_ECO_HOLD_MARGIN)
-set eco_swap_rounds 200
-open_stage $level $::env(WSF_ECO_STAGE) {fast} $bank_views
-read_spef -corner fast [file join $level_dir route.spef]
-read_constraints $sdc_func 1
+set hold_margin $::env(WSF_ECO_MARGIN)
+set swap_rounds 200
+
+# FAST CORNER ALONE
+# One corner at a time, as sign-off reads them, so that the port budgets'
+# reference pin is picked from the fast corner's extracted clock arrivals.
+set extra_views [expr {[info exists bank_views] ? $bank_views : {}}]
+open_stage $level $::env(WSF_ECO_STAGE) {fast} $extra_views
+read_extracted [file join $level_dir route.spef] {fast}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -32,13 +22,14 @@ proc hold_worst {} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 }
 
+# SLOWABLE CELL
 # The cell on a path's data part nearest its endpoint that a swap can slow
 # down. The path's pins run from the endpoint back to its start, and with
 # propagated clocks on through the launching clock's tree, so the search
-# stops at the launching register or array: a clock buffer slowed down
-# would move every register below it.
+# stops at the launching register, clock gate, array or bank: a clock
+# buffer slowed down would move every register below it.
 proc slowable_cell {path_end} {
-  global block db
+  global db
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin direction] ne "output"} {
       continue
@@ -49,7 +40,7 @@ proc slowable_cell {path_end} {
     }
     set inst [sta::sta_to_db_inst [lindex $cells 0]]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram|fakeregfile|wsf_bank)} $master]} {
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} {
       return {}
     }
     if {![regexp {^((BUF|INV|HB)[^_]*_ASAP7_75t)_(L|SL)$} $master match footprint]} {
@@ -64,12 +55,16 @@ proc slowable_cell {path_end} {
   return {}
 }
 
+# SWAPS
+# Every endpoint below the margin is taken in turn: the buffer or inverter
+# on its path nearest the endpoint that is not yet of the slowest flavour
+# (R) becomes so, and the timing is read again.
 set before [hold_worst]
-puts [format "%s eco swaps: hold %.2f ps before, margin %.1f ps" $level $before $eco_hold_margin]
+puts [format "%s eco swaps: hold %.2f ps before, margin %.1f ps" $level $before $hold_margin]
 set swaps {}
 set stuck {}
-for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 \
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
     -endpoint_path_count 1 -sort_by_slack]
   set made 0
   foreach path_end $ends {
@@ -110,10 +105,9 @@ foreach swap $swaps {
   }
   dict set last $name $slower
 }
-set channel [open $::env(WSF_ECO_SWAPS) w]
-puts $channel "# instance, master before, master after: hold threshold swaps chosen by flow/top/eco_hold_swaps.tcl"
+set merged {}
 dict for {name master} $first {
-  puts $channel "$name $master [dict get $last $name]"
+  lappend merged [list $name $master [dict get $last $name]]
 }
-close $channel
+write_swap_list $::env(WSF_ECO_SWAPS) "hold threshold swaps chosen by flow/common/eco_hold_swaps.tcl" $merged
 puts "$level eco swaps: [dict size $first] threshold swaps written to $::env(WSF_ECO_SWAPS)"
