@@ -59,12 +59,18 @@ proc slew_drivers {} {
   return [dict values $drivers]
 }
 
-# These swaps go through no list, so the check for nets left without wires
-# is made here.
+# A register or clock cell keeps its flavour, as in the choosers, and its
+# net is left to the routed repair below. These swaps go through no list,
+# so the check for nets left without wires is made here.
+set fixed [fixed_flavour_instances]
 set unwired_before [llength [unwired_nets]]
 set slew_swap_count 0
 foreach inst [slew_drivers] {
   set master [[$inst getMaster] getName]
+  if {[dict exists $fixed [$inst getName]]} {
+    puts "$level eco: no slew swap on [$inst getName] ($master), whose flavour is fixed"
+    continue
+  }
   if {[regexp {^(.*_ASAP7_75t)_(L|R)$} $master match footprint]} {
     set faster [$db findMaster ${footprint}_SL]
     if {$faster ne "NULL" && [$inst swapMaster $faster]} {

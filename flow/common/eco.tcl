@@ -19,6 +19,32 @@ proc eco_misses {} {
   return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# FIXED FLAVOURS
+# Registers, latches and clock gates by master, and every cell that drives
+# a clock net as the SDC's clocks reach it. These keep their flavour: the
+# hold chooser cannot slow a register down again once setup has sped it up,
+# and a scan shift hop has about 14 ps of hold.
+proc fixed_flavour_instances {} {
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set fixed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      dict set fixed [$inst getName] $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+        dict set fixed [$inst getName] $inst
+      }
+    }
+  }
+  return $fixed
+}
+
 # THRESHOLD SWAPS
 # Makes the swaps of a list written by a chooser with the database's own
 # master swap, which keeps every wire, and returns their count. Every line
@@ -26,6 +52,7 @@ proc eco_misses {} {
 proc apply_swap_list {swap_list} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set fixed [fixed_flavour_instances]
   set channel [open $swap_list]
   set lines [split [read $channel] "\n"]
   close $channel
@@ -51,6 +78,9 @@ proc apply_swap_list {swap_list} {
     set footprint {_ASAP7_75t_(L|R|SL)$}
     if {[regsub $footprint $before {}] ne [regsub $footprint $after {}]} {
       error "$swap_list changes the footprint of $name: $before to $after"
+    }
+    if {[dict exists $fixed $name]} {
+      error "$swap_list changes the flavour of $name, a register, latch, clock gate or clock tree cell: $before to $after"
     }
     lappend swaps [list $inst $master $name $after]
   }

@@ -17,6 +17,7 @@ open_stage $level $::env(WSF_ECO_STAGE) {fast} $extra_views
 read_extracted [file join $level_dir route.spef] {fast}
 set block [ord::get_db_block]
 set db [ord::get_db]
+set fixed [fixed_flavour_instances]
 
 proc hold_worst {} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
@@ -26,10 +27,10 @@ proc hold_worst {} {
 # The cell on a path's data part nearest its endpoint that a swap can slow
 # down. The path's pins run from the endpoint back to its start, and with
 # propagated clocks on through the launching clock's tree, so the search
-# stops at the launching register, clock gate, array or bank: a clock
+# stops at the launching register, clock cell, array or bank: a clock
 # buffer slowed down would move every register below it.
 proc slowable_cell {path_end} {
-  global db
+  global db fixed
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin direction] ne "output"} {
       continue
@@ -39,10 +40,10 @@ proc slowable_cell {path_end} {
       continue
     }
     set inst [sta::sta_to_db_inst [lindex $cells 0]]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} {
+    if {[dict exists $fixed [$inst getName]] || [[$inst getMaster] isBlock]} {
       return {}
     }
+    set master [[$inst getMaster] getName]
     if {![regexp {^((BUF|INV|HB)[^_]*_ASAP7_75t)_(L|SL)$} $master match footprint]} {
       continue
     }

@@ -21,6 +21,15 @@ set block [ord::get_db_block]
 unset_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
 read_extracted [file join $level_dir route.spef]
 
+# FIXED FLAVOURS
+# The resizer's threshold swap passes over a do-not-touch instance. Marking
+# the masters do-not-use stops the registers too, but not the clock tree,
+# whose buffers share their masters with the data paths. The marks live in
+# this session only, since it saves no database.
+dict for {name inst} [fixed_flavour_instances] {
+  $inst setDoNotTouch 1
+}
+
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
