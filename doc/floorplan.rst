@@ -538,6 +538,12 @@ Threshold voltages
    * - logic that repair cannot close at LVT
      - SLVT, at most 28% of the instances at each level
 
+The ECO stages' threshold swaps take combinational cells only. Flip-flops,
+latches, clock gates and the clock tree's cells keep the flavour they were
+placed with, because the hold swaps cannot slow a flip-flop down again and
+the scan shift hops have about 14 ps of hold. The stage stops on a swap
+list that changes one of them.
+
 Scan
 ----
 
@@ -862,7 +868,9 @@ more than 5 ps below that. In the 1.2 working bank, whose split leaves
 clock the check registers earlier, a chooser aiming at +5 ps made one swap
 and took setup from -6.8 ps to +14.0 ps, and the bank signed off at
 +33.3 ps; aiming at +40 ps it made 15 swaps (one a flip-flop) and took
-setup to +63.8 ps. The ECO stage's database, DEF, netlist
+setup to +63.8 ps. Without the flip-flop, which the stage no longer swaps,
+the same bank at 1,100 MHz takes the other 14 swaps and ends at +60.3 ps,
+with the worst path from that flip-flop. The ECO stage's database, DEF, netlist
 and SPEF are the ones that sign-off, the views, the GDS and the hand-off
 read.
 
@@ -871,5 +879,5 @@ bank's view asks 87 ps of hold at ``scan_in[1]`` of ``u_bank0``, whose
 chain head is a late-clocked flip-flop, and the top's path there is one
 buffer. The top's ECO stage therefore also reads the SDC after its extracted
 wires, so that it sees the misses that sign-off sees. After its threshold
-swaps for setup, a hold swap chooser like the bank's slows down the paths
-below 3 ps where it can; what remains goes to the stage's routed repair.
+swaps for setup, the bank's hold swap chooser slows down the paths below
+3 ps where it can; what remains goes to the stage's routed repair.

@@ -468,3 +468,13 @@ models are estimates.
      - 0 markers after 1 round, 6.6 min
      - 0 cells added, moved or resized; 3 nets rerouted; DEF, netlist and views identical to the working build's rehearsal
      - ``metal_eco_dry_run.rst``
+   * - wsf_bank ECO stage with combinational threshold swaps only, on the routed bank of a 1,100 MHz build of 2867953 (4 threads)
+     - ``02ea6ae``
+     - ECO
+     - 0 (+60.3)
+     - 0
+     - +8.6
+     - 0
+     - 0 markers after 1 round, 13.8 min
+     - 14 threshold swaps (15 with ``plru_set[0]`` in the reference, +63.8 ps)
+     - ``bank_eco_combinational_swaps.rst``

@@ -201,6 +201,12 @@ Closed:
 - The bank's ECO stage (threshold swaps for hold on the extracted wires) and the top's ECO
   stage reading the SDC as sign-off does; the top's setup, which the 1.1 bank views took to
   -10.6 ps when routed, closed at +12.9 ps.
+- Both levels' ECO stages run one set of procedures and one setup and one hold swap chooser
+  (`flow/common/eco.tcl`, `eco_setup_swaps.tcl`, `eco_hold_swaps.tcl`). Threshold swaps take
+  combinational cells only, and a swap list that changes a flip-flop, latch, clock gate or
+  clock-tree cell stops the stage. On the routed bank of a 1,100 MHz build of release 1.2's
+  flow the setup chooser makes the same swaps but for `plru_set[0]`, and the ECO stage ends at
+  +60.3 ps of setup against +63.8 ps.
 - The top's slew (72 pins over 320 ps in the first pass), IR drop, setup miss of the second pass
   and scan-reorder defect of the third (`runs/top_route_2.rst`, `runs/top_route_3.rst`,
   `runs/release_run.rst`).
@@ -220,8 +226,6 @@ Open:
   296.7 ps), because the balance delays every group to a later latest group in this placement;
   the top signs off on those views at +12.6 ps of setup, and the bank's own cost of the later
   balance target was not split from the spares'.
-- The bank's ECO stage repeats the top's routed-repair procedures (snapshots, held nets),
-  kept apart so that a change to one does not rebuild the other level.
 - Release 1.1 aims missed after the attempts recorded in `runs/bank_scan_order.rst`: 527 hold
   buffers per bank against at most 300 (the `D` side alone takes about 310 at the present
   margin); power per bank 33.893 mW against 33.862 mW (the hold buffers removed save 0.029 mW;
@@ -241,9 +245,8 @@ Open:
   flops; its retry frees the nets around the pin, but its cause was not found.
 - The flow's own routed netlists (`eco.v` of each level) still hold fill and tap cells; the
   hand-off netlists leave them out.
-- The top's hold swap chooser (`flow/top/eco_hold_swaps.tcl`) repeats the bank's
-  (`flow/bank/eco_swaps.tcl`), kept apart so that a change to one does not rebuild the other
-  level.
+- The top's routed repair in its ECO stage (`repair_timing` with every move) is not held to
+  combinational threshold swaps as the choosers are. It has had nothing to do in release 1.2.
 
 ## Building and testing
 
