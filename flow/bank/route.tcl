@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $project_root flow common clock.tcl]
+
+# ONE THREAD UP TO DETAILED ROUTING
+# With more threads the setup repair swaps masters in an order that varies
+# from run to run, so the block's master records take other ids in route.odb
+# although the netlist is the same. The router keeps every thread.
+set route_threads [thread_count]
+set_thread_count 1
 open_stage $level clock {slow fast}
 read_constraints $sdc_func 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -76,6 +83,7 @@ repair_antennas -iterations 5
 check_antennas
 
 # DETAILED ROUTE
+set_thread_count $route_threads
 set drc_report [file join $level_dir reports route_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 save_stage $level route
