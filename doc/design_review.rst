@@ -8,7 +8,10 @@ then fixed. Rows DR-1 to DR-12 come from that review. Rows DR-13 to DR-17 come
 from a second review of the same plan, and their fixes are in the Wimborne-SF
 interface specification. Rows DR-18 to DR-22 come from the review of the
 spare cells and the metal-only ECO path of release 1.2, whose fixes are in
-the floorplan notes (Spare cells) and the integration notes. The last column names the testbench run or flow run
+the floorplan notes (Spare cells) and the integration notes. Rows DR-23 to
+DR-28 come from the review of the 1,200 MHz speed grade, whose fixes are in the
+floorplan notes (Threshold voltages, Stage timing), the integration notes
+(Speed grades) and ``constraints/grades.tcl``. The last column names the testbench run or flow run
 that is to cover each case.
 
 .. list-table::
@@ -247,3 +250,73 @@ that is to cover each case.
      - dry run of release 1.2 on the working build (``frozen`` passes with
        no exception at both levels: 0 cells added, removed, resized or
        moved; ``runs/metal_eco_dry_run.rst``)
+   * - DR-23
+     - serious
+     - A faster grade with one more cycle on the lookup path makes one set
+       take a request every 8 cycles (125 per 1,000 against the 166.7 of the
+       hot-line rate), and the locked testbench checks a lone request's
+       latency to the cycle (10 or 11 by slot phase). One RTL serves both
+       grades, so ``bench`` would fail at all four levels.
+     - A change for the grade keeps every latency and rate at the ports:
+       retiming within stages, register duplication and moving logic between
+       stages only. No RTL change has been made: the bank closes at 833 ps
+       without one.
+     - ``bench`` at ``wsf_bank_1200`` (lookup latency 11 cycles) in its
+       working-build run (``runs/grade_1200_trial.rst``); the release runs
+       at all four levels are to cover it
+   * - DR-24
+     - serious
+     - The design files gave the testbench ``core_clk`` at 0.909 ns, and
+       sign-off's power check fails a workload more than 1% slower than the
+       SDC's clock, so ``power`` and ``ir`` would fail at both levels of the
+       faster grade.
+     - The testbench period is a number of the grade, and the grade's design
+       files are written from it (``scripts/grade_designs.py``; CI fails a
+       stale one).
+     - ``power`` and ``ir`` pass at ``wsf_bank_1200`` on its working build
+   * - DR-25
+     - serious
+     - The bank's worst routed path at 909 ps (``plru_set[0]`` to
+       ``u_lookup.chk_plru[1]``) fits no planned class, and its ECO chooser
+       made that flip-flop SLVT; at 833 ps a fixed +40 ps aim would swap
+       flip-flops widely, which the hold chooser cannot slow back with about
+       14 ps of shift-hop hold.
+     - The pseudo-LRU read is a class of its own. Flip-flops and clock gates
+       stay LVT (repair may not take their R or SL flavour, and the choosers
+       hold every sequential and clock cell), and the setup aim is a number of
+       the grade.
+     - classes at placement and on the ECO stage's database at both grades
+       (``runs/grade_1200_trial.rst``); the bank's ECO stage with
+       combinational swaps only (``runs/bank_eco_combinational_swaps.rst``)
+   * - DR-26
+     - serious
+     - Every bank stage hashes the functional SDC, so moving the period out of
+       its text rebuilds every stage, and the stamps cannot show the 1,100 MHz
+       grade unchanged while two builds of one commit differ in 63 bytes of
+       ``route.odb``.
+     - The grade is shown unchanged by its DEF, netlists, SPEF, views and GDS
+       against a build of release 1.2's flow. The 63 bytes are named from the
+       database (the master records) and the route stage repairs at one
+       thread to repeat them.
+     - ``runs/grade_selection.rst`` (bank whole, top to its clock tree);
+       ``runs/bank_route_master_records.rst``
+   * - DR-27
+     - minor
+     - One ``make signoff`` takes about 14 of the 15 cores, so the two grades
+       cannot run side by side at their working builds' thread counts. The
+       shift SDC also set ``set_max_delay 909``, which sign-off holds to the
+       faster grade's 833 ps in every mode.
+     - The release runs go one after the other on the same commit, and both
+       modes' SDCs take the grade's crossing bound.
+     - ``sdc`` at ``wsf_bank_1200``; ``sdc`` at ``wsf_top_1200`` and the
+       release records are to cover the rest
+   * - DR-28
+     - minor
+     - The metal-only configurations name the 909 ps limits and the
+       1,100 MHz databases, so a metal fix of a 1,200 MHz part would be judged
+       at 909 ps. A checkout of release 1.2 beside the new lock fails
+       ``lock``, since two locked files are missing from it.
+     - ``make metal-eco WSF_GRADE=1200`` has configurations of its own with
+       the 833 ps limits; the integration notes say which each grade takes,
+       and the README which commit rebuilds a 1,100 MHz part.
+     - integration notes (Speed grades); README (Releases)
