@@ -49,10 +49,14 @@ if {$repair && $setup_worst < 0.0 && $slew_pins == 0 && $cap_pins == 0} {
 # With setup met and no slew or capacitance miss, a second chooser
 # (eco_hold_swaps.tcl) reads the database as it stands with the fast corner
 # alone, as sign-off does, and slows down by threshold swaps the paths below
-# a 3 ps margin, where a cell on the path can be slowed. A path that has
+# an 8 ps margin, where a cell on the path can be slowed. A path that has
 # none, such as a scan input whose one buffer is already of the R flavour,
-# is left to the routed repair below.
-set eco_hold_margin 3.0
+# is left to the routed repair below. Flat timing across the banks reads
+# some of the top's input paths about 6 ps worse than the top does over the
+# bank views, since the ports' reference register is then found among the
+# banks' flip-flops too: at 1,200 MHz, rcl_ack_tag[2] read +4.3 ps alone and
+# -1.3 ps flat with a margin of 3 ps.
+set eco_hold_margin 8.0
 if {$setup_worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
   set hold_list [file join $level_dir reports eco_hold_swaps.txt]
   write_db [stage_db $level eco_setup]
