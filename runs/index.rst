@@ -478,3 +478,53 @@ models are estimates.
      - 0 markers after 1 round, 13.8 min
      - 14 threshold swaps (15 with ``plru_set[0]`` in the reference, +63.8 ps)
      - ``bank_eco_combinational_swaps.rst``
+   * - 1,100 MHz grade built twice, at 2867953 and at the grade selection 2b4447d (8 threads each)
+     - ``2b4447d``
+     - bank ECO and views; top clock tree
+     - 0 (+63.8 bank)
+     - 0
+     - +8.6 bank
+     - 0
+     - 0
+     - bank DEF, netlists, SPEF, views, GDS unchanged; 63 bytes in the bank's odb; top to its clock tree byte-identical, the rest not compared
+     - ``grade_selection.rst``
+   * - route stage repeated from one clock.odb at 8 and at 1 thread up to detailed routing
+     - ``2867953``
+     - route (cut off before detailed routing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - six master-record orders in seven runs at 8 threads; five one-thread runs byte-identical
+     - ``bank_route_master_records.rst``
+   * - 1,200 MHz trial: both levels placed at 833 ps, classes read; bank routed to its views
+     - ``053f591``
+     - bank route and ECO
+     - 0 (+13.6)
+     - 0
+     - +9.4
+     - 0
+     - 0 markers; DRT 1 h 12 min at 8 threads beside three other routes
+     - bank 3,310.5 um², 57.1%; SLVT 0.30%; placed classes all positive (pseudo-LRU read +24.1 ps)
+     - ``grade_1200_trial.rst``
+   * - 1,200 MHz working build, wsf_bank_1200 sign-off (record)
+     - ``053f591`` (bank), ``d565fa5`` (ECO stage)
+     - sign-off
+     - 0 (+13.6)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; 37.63 mW; IR 0.79% VDD, 0.63% VSS
+     - ``working_builds_1_3.rst``
+   * - 1,100 MHz working build on the 1.3 flow, wsf_bank and wsf_top sign-off (record)
+     - ``d565fa5``
+     - sign-off
+     - 0 (+40.7 bank, +10.0 top)
+     - 0
+     - +9.4 / +9.4
+     - 0
+     - 0
+     - SIGNOFF PASS at both (lock not in the scratch clone); top routed -18.1 ps, closed by the ECO stage; IR top 1.35% VDD, 1.77% VSS
+     - ``working_builds_1_3.rst``

@@ -3,7 +3,8 @@
 Wimborne-SF is the snoop filter of one home node of a 32-core server processor. It tracks which
 cores hold each of up to 8,192 lines, answers every mesh request to the LLC tag pipeline and
 recalls lines from the cores when a set runs out of ways. It is hardened on ASAP7 at 909 ps
-(1.1 GHz) on a restricted cell list, as four bank partitions (`wsf_bank`, 256 sets of 8 ways in
+(1.1 GHz), and a second speed grade of the same layout plan at 833 ps (1.2 GHz) is in closure,
+on a restricted cell list, as four bank partitions (`wsf_bank`, 256 sets of 8 ways in
 four 256x128 SRAMs each) and a top (`wsf_top`: ingress, merge, a 128-entry recall queue in two
 128x64 register files, registers).
 
@@ -16,13 +17,23 @@ release 1.2's release run (`b54841c`, `runs/release_1_2.rst`; KLayout's layout c
 placed pictures with the spare clusters marked (each cluster's name on a ruler across it, which
 shows the cluster's width in um) are `runs/wsf_bank_place.png` and `runs/wsf_top_place.png`.
 
-**Status: release 1.2 is `b54841c`, tag `v1.2`.** A `make signoff` run of a clean checkout of
-that commit, placed beside the locked limits and testbench and run with an empty `HOME` and an
-empty `build/`, went to its end in 2 h 26 min at 8 threads: SIGNOFF PASS at `wsf_bank` (29 checks
-passed, lock and record included) and at `wsf_top` (30 passed, lock, levels and record
-included), and every own check passed. `make handoff` on that run's databases gave HANDOFF
-CHECK PASS with both levels' spare lists in its manifest. `signoff/pending` is empty. The RTL
-is frozen at `2ff5eb1`, and `tb/` equals the locked testbench.
+**Status: release 1.2 is `b54841c`, tag `v1.2`; release 1.3, which adds the 1,200 MHz grade,
+is not released.** The locked limits now include those of the faster grade, so a checkout of
+`b54841c` fails `lock` beside the present lock; until release 1.3 is tagged, a 1,100 MHz part is
+built from the present main (`make`, `make signoff`), whose flow has changed since 1.2 (below).
+
+Work on 1.3 so far, all on working builds made at 8 threads (`runs/working_builds_1_3.rst`):
+- `WSF_GRADE` selects the grade; its numbers stand in `constraints/grades.tcl`, and each grade
+  builds in its own folder and signs off under its own configurations.
+- Both grades sign off on the 1.3 flow: SIGNOFF PASS at `wsf_bank` (setup +40.7 ps, hold
+  +9.4 ps), `wsf_top` (+10.0 / +9.4 ps), `wsf_bank_1200` (+13.6 / +9.4 ps) and `wsf_top_1200`
+  (+2.4 / +4.2 ps), with `runs/signoff.csv` renewed for the four. The 1,100 MHz levels ran in a
+  scratch clone without the lock beside it, so their `lock` was not applicable.
+- Flat timing passes at 1,100 MHz (+10.0 / +8.3 ps, skew 58.3 ps) and fails at 1,200 MHz by
+  -1.3 ps of hold on `rcl_ack_tag[2]` (skew 50.3 ps). The fix (top ECO hold swaps below 8 ps,
+  `6edf952`) is committed and not yet built.
+- No RTL change: every path class closes by sizing and placement once flip-flops stay LVT.
+- The release runs of both grades have not been made.
 
 Release 1.2 adds spare cells to both levels' base layers and a metal-only ECO path on them
 (`make metal-eco`, own sign-off configurations with `[frozen]` tables), and the top's clock
@@ -39,6 +50,38 @@ A fresh checkout carries no tags, so a release is known by its commit.
 | 1.0 | `0e2e89e` | `runs/release_1_0.rst` |
 | 1.1 | `84532e0` | `runs/release_1_1.rst` |
 | 1.2 | `b54841c` | `runs/release_1_2.rst` (working build in `runs/spares_working_build.rst`) |
+
+## Release 1.2 against the 1.3 working builds of both grades
+
+Working builds of `d565fa5` (bank stages to route on `053f591`), sign-off with `--record`
+(`runs/working_builds_1_3.rst`). Release 1.2's figures come from its release run of `b54841c`.
+Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
+
+| figure | bank 1.2 | bank 1,100 MHz | bank 1,200 MHz | top 1.2 | top 1,100 MHz | top 1,200 MHz |
+|---|---|---|---|---|---|---|
+| cells synthesized | 17,294 | 17,294 | 17,294 | 11,318 | 11,318 | 11,318 |
+| standard-cell area | 3,273.6 um2 | 3,300.7 um2 | 3,310.5 um2 | 2,566.1 um2 | 2,495.9 um2 | 2,545.0 um2 |
+| routed utilization | 56.3% | 57.0% | 57.1% | | | |
+| SLVT share (budget) | 0.21% | 0.23% (2%) | 0.30% (10%) | 0.60% | 0.32% (2%) | 1.64% (10%) |
+| setup as routed | -6.8 ps | +10.0 ps | +13.6 ps | +12.6 ps | -18.1 ps | +2.4 ps |
+| setup / hold at sign-off | +63.8 / +8.6 ps | +40.7 / +9.4 ps | +13.6 / +9.4 ps | +12.6 / +7.7 ps | +10.0 / +9.4 ps | +2.4 / +4.2 ps |
+| power at TT (clock network) | 34.02 mW | 34.22 mW (2.71) | 37.63 mW (3.13) | 156.81 mW (1.58) | 157.45 mW (1.47) | 173.06 mW (1.62) |
+| leakage at TT, macros included | | 0.539 mW | 0.539 mW | | 0.281 mW | 0.285 mW |
+| IR drop VDD / VSS | 0.69 / 0.46% | 0.53 / 0.60% | 0.79 / 0.63% | 1.56 / 1.93% | 1.35 / 1.77% | 1.47 / 1.93% |
+| flat timing setup / hold | | | | +12.6 / +7.7 ps | +10.0 / +8.3 ps | +2.4 / **-1.3 ps** |
+| core-domain skew slow / fast | | | | 62.8 / 32.4 ps | 58.3 / 37.5 ps | 50.3 / 39.8 ps |
+| lookup latency, requests per 1,000 cycles | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 |
+
+Both grades keep every flip-flop and clock gate LVT (repair may not take their R or SL flavour,
+and the ECO choosers swap combinational cells only). With that, the bank routes at +10.0 ps at
+909 ps against release 1.2's -6.8 ps, and at +13.6 ps at 833 ps. The recall queue's register
+files have M7 straps of both supplies over them, which took the top's VSS drop at 1,100 MHz
+from 1.93% to 1.77%; at 1,200 MHz it is 1.93% of the 2.0% share, still at the address store.
+
+![wsf_top at 1,200 MHz, routed](runs/wsf_top_1200_route.png)
+
+The routed 1,200 MHz top of that working build, drawn from its GDS as the picture above; the
+bank is `runs/wsf_bank_1200_route.png`.
 
 ## Release 1.1 against release 1.2
 
@@ -157,6 +200,14 @@ clock tree is the same at the same places, and its routed wires carry 43.7 fF mo
 ## What is closed and what is open
 
 Closed:
+- Speed grades: `WSF_GRADE` and `constraints/grades.tcl`, both modes' SDCs reading the period
+  and crossing bound, the grade's design files (checked in CI), folders, sign-off, metal-only
+  and hand-off configurations per grade. The testbench passes at the 1,200 MHz period in CI.
+- Working builds of both grades on the 1.3 flow with SIGNOFF PASS at `wsf_bank`, `wsf_top`,
+  `wsf_bank_1200` and `wsf_top_1200`, and the own checks but 1,200 MHz flat hold passing
+  (`runs/working_builds_1_3.rst`).
+- Flip-flops and clock gates stay LVT in every repair, which alone closed the bank at both
+  grades with no RTL change (`runs/grade_1200_trial.rst`).
 - Release 1.2 (`b54841c`): SIGNOFF PASS at both levels, lock and record included, and every own
   check passed, in one `make signoff` run from an empty build and `HOME`
   (`runs/release_1_2.rst`); `make handoff` on its databases passed with the spare lists.
@@ -218,10 +269,23 @@ Closed:
   reorder keeps every functional input's source (`make scan-stitch` shows both).
 
 Open:
-- The bank's databases of the release run (`route.odb`, `eco.odb`) differ from the working
-  build's in 63 bytes of data that no DEF, netlist, SPEF, view or GDS carries; their cause was
-  not found. The bank's rehearsal was run again on the release run's bank (SIGNOFF PASS, 30
-  passed, the same DEF, netlist and views as before; `runs/metal_eco_dry_run.rst`).
+- Release 1.3 (the 1,200 MHz grade): the top's flat hold at 1,200 MHz is -1.3 ps
+  (`rcl_ack_tag[2]`), with its fix (`6edf952`) not yet built; the release runs of both grades,
+  `make handoff` per grade (written, not yet run at either grade) and the README's targets
+  table per grade from the release runs are not made. The working builds predate `915f2d3` and `6edf952`, so they are to be
+  built again before the release runs.
+- The grade selection's comparison with release 1.2's flow covers the bank and the top to its
+  clock tree; the top's route, ECO stage, DEF, netlist, SPEF and GDS are not yet compared
+  (`runs/grade_selection.rst`).
+- The 63 bytes by which two builds' bank databases differed are the block's master records,
+  numbered in varying order by the route stage's threaded repair; the stage now repairs at one
+  thread (`runs/bank_route_master_records.rst`). No full route stage has yet been run twice
+  with that change.
+- The top's VSS drop at 1,200 MHz is 1.93% of its 2.0% share at the register file's centre;
+  the M7 straps over the register files took 0.16 points off at 1,100 MHz but the rest of the
+  drop lies below M7, in the register file's own connection.
+- The metal-only configurations' records in `runs/signoff.csv` are those of release 1.2's
+  rehearsal; the path has not been rehearsed on the 1.3 flow, nor at 1,200 MHz.
 - The bank's register latency rose by about 25 ps (route stage, slow corner, mean 322.0 against
   296.7 ps), because the balance delays every group to a later latest group in this placement;
   the top signs off on those views at +12.6 ps of setup, and the bank's own cost of the later
@@ -239,14 +303,13 @@ Open:
 - The top's setup margin is thin: at release 1.1 it was -10.6 ps routed and +12.9 ps after the
   ECO stage; the 1.2 working build routes at +12.6 ps and its ECO stage has nothing to do. The
   worst paths are inside the top (the `snp_addr` output registers, the recall queue).
-- The top's VSS drop, 1.93%, is inside its 2.0% share but above the 1.8% aimed at; the worst
-  point is at the recall queue's address store, which has no VSS strap on M7 over it.
 - The routed repair in the ECO stage can stop on DRT-1231 on scan-enable pins of untouched
   flops; its retry frees the nets around the pin, but its cause was not found.
 - The flow's own routed netlists (`eco.v` of each level) still hold fill and tap cells; the
   hand-off netlists leave them out.
 - The top's routed repair in its ECO stage (`repair_timing` with every move) is not held to
-  combinational threshold swaps as the choosers are. It has had nothing to do in release 1.2.
+  combinational threshold swaps as the choosers are, though the flow's cell bar keeps scan
+  flip-flops and clock gates out of the R and SL flavours in every repair.
 
 ## Building and testing
 
