@@ -112,8 +112,16 @@ The 1,200 MHz miss is the top's input ``rcl_ack_tag[2]`` to
 With the banks' flip-flops in the design, the port's reference register (the mean arrival of
 ``core_clk``) lies elsewhere than over the views, and the path has an SLVT input buffer
 (``input7708``, ``BUFx2`` SL) from setup repair. The top's ECO stage swapped for hold only
-below 3 ps. It now swaps below 8 ps, which covers the 5.5 ps between the two readings; that
-change is committed and not yet built.
+below 3 ps. It now swaps below 8 ps, which covers the 5.5 ps between the two readings
+(``6edf952``).
+
+We ran that ECO stage once by hand on a copy of the working build's routed top (``final.odb``
+and ``route.spef`` of ``build/grade_1200``, 8 threads), outside make, and ran flat timing on
+its output. The hold chooser made two swaps, ``input7708`` from ``BUFx2`` SL to R and
+``place6663`` from ``BUFx2`` L to R. The stage ended at setup +2.4 ps and hold +8.1 ps, and
+flat timing then passed at both corners: setup +2.4 ps, hold +4.0 ps, skew 50.3 / 39.8 ps.
+Sign-off was not run on that copy; the working build in ``build/grade_1200`` still holds the
+stage's earlier output.
 
 Own checks
 ----------

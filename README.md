@@ -29,9 +29,10 @@ Work on 1.3 so far, all on working builds made at 8 threads (`runs/working_build
   +9.4 ps), `wsf_top` (+10.0 / +9.4 ps), `wsf_bank_1200` (+13.6 / +9.4 ps) and `wsf_top_1200`
   (+2.4 / +4.2 ps), with `runs/signoff.csv` renewed for the four. The 1,100 MHz levels ran in a
   scratch clone without the lock beside it, so their `lock` was not applicable.
-- Flat timing passes at 1,100 MHz (+10.0 / +8.3 ps, skew 58.3 ps) and fails at 1,200 MHz by
-  -1.3 ps of hold on `rcl_ack_tag[2]` (skew 50.3 ps). The fix (top ECO hold swaps below 8 ps,
-  `6edf952`) is committed and not yet built.
+- Flat timing passes at 1,100 MHz (+10.0 / +8.3 ps, skew 58.3 ps) and failed at 1,200 MHz by
+  -1.3 ps of hold on `rcl_ack_tag[2]` (skew 50.3 ps). With the top ECO stage's hold swaps below
+  8 ps (`6edf952`), run by hand on a copy of the routed top, flat timing passes (+2.4 / +4.0 ps);
+  the working build and its sign-off do not yet hold that change.
 - No RTL change: every path class closes by sizing and placement once flip-flops stay LVT.
 - The release runs of both grades have not been made.
 
@@ -269,8 +270,9 @@ Closed:
   reorder keeps every functional input's source (`make scan-stitch` shows both).
 
 Open:
-- Release 1.3 (the 1,200 MHz grade): the top's flat hold at 1,200 MHz is -1.3 ps
-  (`rcl_ack_tag[2]`), with its fix (`6edf952`) not yet built; the release runs of both grades,
+- Release 1.3 (the 1,200 MHz grade): the top's flat hold at 1,200 MHz in the working build is
+  -1.3 ps (`rcl_ack_tag[2]`); its fix (`6edf952`) gave +4.0 ps on a copy of the routed top and
+  is to be built and signed off through make; the release runs of both grades,
   `make handoff` per grade (written, not yet run at either grade) and the README's targets
   table per grade from the release runs are not made. The working builds predate `915f2d3` and `6edf952`, so they are to be
   built again before the release runs.
