@@ -30,11 +30,21 @@ compared its release run with its working build: ``cmp`` on every database and t
    * - top ``synth.v``, ``floorplan.odb``, ``power.odb``, ``place.odb``, ``global_route.odb``,
        ``clock.odb``
      - byte-identical
-   * - top ``route.odb`` and later, the top's DEF, netlist, SPEF and GDS
-     - not compared: the second build's top route was stopped to keep the machine's memory
-       for the working builds, and is still to be run
+   * - top ``route.odb``, ``final.odb``, ``eco.odb``
+     - byte-identical
+   * - top ``final.def``, ``final.v``, ``eco.def``, ``eco.v``
+     - byte-identical
+   * - top ``route.spef``, ``eco.spef``
+     - identical but for the ``*DATE`` line
+   * - top ``final.gds``
+     - same layout content (dates differ)
+
+The second build's top was first stopped after its clock stage to keep the machine's memory
+for the working builds. Its route, ECO and GDS stages were run later from that clock stage
+(``make gds-wsf_top`` at 8 threads, the stages' stamps unchanged, so nothing before the route
+stage was built again); the detailed route took 1 h 29 min beside two bank routes.
 
 The 63 bytes are the same field that differed between release 1.2's release run and its
 working build, and they come from the route stage's threaded repair, not from the grade
-selection. The bank's DEF, netlists, SPEF, views and GDS are unchanged by the grade
-selection; the top is unchanged up to its clock tree, and the rest of its comparison is open.
+selection. The grade selection leaves the 1,100 MHz grade's DEF, netlists, SPEF, views and GDS
+of both levels as they were, and the top's databases byte for byte.

@@ -201,6 +201,9 @@ clock tree is the same at the same places, and its routed wires carry 43.7 fF mo
 ## What is closed and what is open
 
 Closed:
+- The grade selection leaves the 1,100 MHz grade as it was: builds of `2867953` and `2b4447d`
+  give the same DEF, netlists, SPEF (date aside), views and GDS content at both levels, and the
+  top's databases byte for byte (`runs/grade_selection.rst`).
 - Speed grades: `WSF_GRADE` and `constraints/grades.tcl`, both modes' SDCs reading the period
   and crossing bound, the grade's design files (checked in CI), folders, sign-off, metal-only
   and hand-off configurations per grade. The testbench passes at the 1,200 MHz period in CI.
@@ -276,9 +279,6 @@ Open:
   `make handoff` per grade (written, not yet run at either grade) and the README's targets
   table per grade from the release runs are not made. The working builds predate `915f2d3` and `6edf952`, so they are to be
   built again before the release runs.
-- The grade selection's comparison with release 1.2's flow covers the bank and the top to its
-  clock tree; the top's route, ECO stage, DEF, netlist, SPEF and GDS are not yet compared
-  (`runs/grade_selection.rst`).
 - The 63 bytes by which two builds' bank databases differed are the block's master records,
   numbered in varying order by the route stage's threaded repair; the stage now repairs at one
   thread (`runs/bank_route_master_records.rst`). No full route stage has yet been run twice
