@@ -298,8 +298,9 @@ that is to cover each case.
        against a build of release 1.2's flow. The 63 bytes are named from the
        database (the master records) and the route stage repairs at one
        thread to repeat them.
-     - ``runs/grade_selection.rst`` (bank whole, top to its clock tree);
-       ``runs/bank_route_master_records.rst``
+     - ``runs/grade_selection.rst`` (both levels, every stage);
+       ``runs/bank_route_master_records.rst``; the release runs are to show
+       the bank's databases repeated
    * - DR-27
      - minor
      - One ``make signoff`` takes about 14 of the 15 cores, so the two grades

@@ -73,7 +73,7 @@ wsf_top_1200,core_area_um2,84397.5
 wsf_top_1200,die_area_um2,86093.4
 wsf_top_1200,excepted_endpoints,204
 wsf_top_1200,exceptions,12
-wsf_top_1200,hold_slack_ns,0.004231
+wsf_top_1200,hold_slack_ns,0.008088
 wsf_top_1200,max_delays_ns,0.833
 wsf_top_1200,period_ns,0.833
 wsf_top_1200,power_mw,173.056

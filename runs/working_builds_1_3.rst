@@ -11,7 +11,9 @@ there; the configurations in the project pass ``lock``.
 
 Two flow commits came after these builds: ``915f2d3`` (the bank's route stage at one thread
 up to detailed routing, ``bank_route_master_records.rst``) and the top ECO stage's hold margin
-of 8 ps (``6edf952``, below). Neither is in these databases.
+of 8 ps (``6edf952``, below). Both grades were then built again on ``42622cd``, which holds
+both (section Rebuild on 42622cd). The table gives the first builds; the rebuild changed only
+the figures that section names.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +193,66 @@ Top at placement, with the routed banks' views:
      - +111.4 ps
 
 The top's class figures on its routed database were not run.
+
+Rebuild on 42622cd
+------------------
+
+Each grade's build was brought to ``42622cd`` by ``make signoff`` at 8 threads, the two grades
+side by side: the 1,200 MHz grade in the project's ``build/grade_1200``, the 1,100 MHz grade in
+a clone of ``42622cd`` placed beside the locked files, on the clone's earlier build. The
+stages' stamps rebuilt the bank from its route stage (``915f2d3``) and the top from its ECO
+stage (``6edf952``): the bank's route at one thread gave views with the same content as
+before, so the top's stages up to routing stood. Then ``make record`` ran at each grade,
+which renewed the four levels' rows of ``runs/signoff.csv``, and ``make handoff`` at each
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,100 MHz
+     - 1,200 MHz
+   * - ``make signoff``
+     - PASS, 2 h 01 min (bank from its route stage)
+     - PASS, 1 h 57 min (bank from its route stage)
+   * - bank sign-off
+     - SIGNOFF PASS, 29 passed, 5 not applicable, ``lock`` included
+     - SIGNOFF PASS, 29 passed, 5 not applicable
+   * - top sign-off
+     - SIGNOFF PASS, 30 passed, 4 not applicable
+     - SIGNOFF PASS, 30 passed, 4 not applicable
+   * - bank setup as routed, and setup and hold after the ECO stage
+     - +10.0 ps; +40.7 ps, +9.4 ps (44 setup swaps)
+     - +13.6 ps; +13.6 ps, +9.4 ps (no swap)
+   * - top setup and hold before the ECO stage, and after it
+     - -18.1 ps, +9.4 ps; +10.0 ps, +9.4 ps
+     - +2.4 ps, +4.3 ps; +2.4 ps, +8.1 ps
+   * - flat timing, setup and hold; skew slow / fast
+     - +10.0 ps, +8.3 ps; 58.3 / 37.5 ps
+     - +2.4 ps, +4.0 ps; 50.3 / 39.8 ps
+   * - instances without fill, tap and decap; ``hold*`` instances, bank and top
+     - 20,115 and 14,522; 551 and 202
+     - 20,243 and 14,898; 563 and 222
+   * - SLVT share, bank and top
+     - 0.23%, 0.32%
+     - 0.30%, 1.64%
+   * - spare distance, bank and top (limits 45 and 60 um)
+     - 40.63 um, 48.60 um
+     - 38.18 um, 43.15 um
+   * - scan shift
+     - bank 4 chains, 4,798 flops; top 3 chains, 3,881 flops, 16 traced through the banks
+     - the same
+   * - four-state run
+     - 1,422 ``core_clk`` and 126 ``reg_clk`` cycles, PASS
+     - the same
+   * - ``make handoff``
+     - HANDOFF CHECK PASS, 24 files, grade 1100 MHz in the manifest
+     - HANDOFF CHECK PASS, 24 files, grade 1200 MHz in the manifest
+   * - bank detailed route, 8 threads
+     - 1 h 6 min beside the other grade's bank route and a top route
+     - 59 min 53 s beside the same
+
+The 1,200 MHz top's ECO stage made the two hold swaps that the run on a copy had made
+(``input7708`` SL to R, ``place6663`` L to R), and flat timing at 1,200 MHz now passes. The
+bank's routed setup and hold, its ECO swaps and the counts of instances are those of the
+first builds; the bank databases' master-record order is compared in the release runs.

@@ -25,14 +25,15 @@ built from the present main (`make`, `make signoff`), whose flow has changed sin
 Work on 1.3 so far, all on working builds made at 8 threads (`runs/working_builds_1_3.rst`):
 - `WSF_GRADE` selects the grade; its numbers stand in `constraints/grades.tcl`, and each grade
   builds in its own folder and signs off under its own configurations.
-- Both grades sign off on the 1.3 flow: SIGNOFF PASS at `wsf_bank` (setup +40.7 ps, hold
-  +9.4 ps), `wsf_top` (+10.0 / +9.4 ps), `wsf_bank_1200` (+13.6 / +9.4 ps) and `wsf_top_1200`
-  (+2.4 / +4.2 ps), with `runs/signoff.csv` renewed for the four. The 1,100 MHz levels ran in a
-  scratch clone without the lock beside it, so their `lock` was not applicable.
-- Flat timing passes at 1,100 MHz (+10.0 / +8.3 ps, skew 58.3 ps) and failed at 1,200 MHz by
-  -1.3 ps of hold on `rcl_ack_tag[2]` (skew 50.3 ps). With the top ECO stage's hold swaps below
-  8 ps (`6edf952`), run by hand on a copy of the routed top, flat timing passes (+2.4 / +4.0 ps);
-  the working build and its sign-off do not yet hold that change.
+- Working builds of both grades on `42622cd` give `make signoff: PASS`: SIGNOFF PASS at
+  `wsf_bank` (setup +40.7 ps, hold +9.4 ps), `wsf_top` (+10.0 / +9.4 ps), `wsf_bank_1200`
+  (+13.6 / +9.4 ps) and `wsf_top_1200` (+2.4 / +8.1 ps), and every own check at both grades.
+  `runs/signoff.csv` holds their figures (`make record` at each grade).
+- Flat timing passes at both grades: +10.0 / +8.3 ps (skew 58.3 / 37.5 ps) at 1,100 MHz and
+  +2.4 / +4.0 ps (skew 50.3 / 39.8 ps) at 1,200 MHz, where the top's ECO stage now swaps for
+  hold below 8 ps (`6edf952`).
+- `make handoff` passes at each grade on those builds, each grade in its own folder with the
+  grade in its manifest.
 - No RTL change: every path class closes by sizing and placement once flip-flops stay LVT.
 - The release runs of both grades have not been made.
 
@@ -54,8 +55,8 @@ A fresh checkout carries no tags, so a release is known by its commit.
 
 ## Release 1.2 against the 1.3 working builds of both grades
 
-Working builds of `d565fa5` (bank stages to route on `053f591`), sign-off with `--record`
-(`runs/working_builds_1_3.rst`). Release 1.2's figures come from its release run of `b54841c`.
+Working builds of `42622cd` (`make signoff`, then sign-off with `--record`,
+`runs/working_builds_1_3.rst`). Release 1.2's figures come from its release run of `b54841c`.
 Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
 
 | figure | bank 1.2 | bank 1,100 MHz | bank 1,200 MHz | top 1.2 | top 1,100 MHz | top 1,200 MHz |
@@ -65,11 +66,11 @@ Figures that rest on the kit's typical-only SRAM and register-file models are es
 | routed utilization | 56.3% | 57.0% | 57.1% | | | |
 | SLVT share (budget) | 0.21% | 0.23% (2%) | 0.30% (10%) | 0.60% | 0.32% (2%) | 1.64% (10%) |
 | setup as routed | -6.8 ps | +10.0 ps | +13.6 ps | +12.6 ps | -18.1 ps | +2.4 ps |
-| setup / hold at sign-off | +63.8 / +8.6 ps | +40.7 / +9.4 ps | +13.6 / +9.4 ps | +12.6 / +7.7 ps | +10.0 / +9.4 ps | +2.4 / +4.2 ps |
+| setup / hold at sign-off | +63.8 / +8.6 ps | +40.7 / +9.4 ps | +13.6 / +9.4 ps | +12.6 / +7.7 ps | +10.0 / +9.4 ps | +2.4 / +8.1 ps |
 | power at TT (clock network) | 34.02 mW | 34.22 mW (2.71) | 37.63 mW (3.13) | 156.81 mW (1.58) | 157.45 mW (1.47) | 173.06 mW (1.62) |
 | leakage at TT, macros included | | 0.539 mW | 0.539 mW | | 0.281 mW | 0.285 mW |
 | IR drop VDD / VSS | 0.69 / 0.46% | 0.53 / 0.60% | 0.79 / 0.63% | 1.56 / 1.93% | 1.35 / 1.77% | 1.47 / 1.93% |
-| flat timing setup / hold | | | | +12.6 / +7.7 ps | +10.0 / +8.3 ps | +2.4 / **-1.3 ps** |
+| flat timing setup / hold | | | | +12.6 / +7.7 ps | +10.0 / +8.3 ps | +2.4 / +4.0 ps |
 | core-domain skew slow / fast | | | | 62.8 / 32.4 ps | 58.3 / 37.5 ps | 50.3 / 39.8 ps |
 | lookup latency, requests per 1,000 cycles | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 |
 
@@ -207,9 +208,10 @@ Closed:
 - Speed grades: `WSF_GRADE` and `constraints/grades.tcl`, both modes' SDCs reading the period
   and crossing bound, the grade's design files (checked in CI), folders, sign-off, metal-only
   and hand-off configurations per grade. The testbench passes at the 1,200 MHz period in CI.
-- Working builds of both grades on the 1.3 flow with SIGNOFF PASS at `wsf_bank`, `wsf_top`,
-  `wsf_bank_1200` and `wsf_top_1200`, and the own checks but 1,200 MHz flat hold passing
-  (`runs/working_builds_1_3.rst`).
+- Working builds of both grades on `42622cd` with `make signoff: PASS`: SIGNOFF PASS at
+  `wsf_bank`, `wsf_top`, `wsf_bank_1200` and `wsf_top_1200`, every own check passing at both
+  grades, flat timing at 1,200 MHz included (+2.4 / +4.0 ps), `runs/signoff.csv` renewed by
+  `make record`, and `make handoff` passing at each grade (`runs/working_builds_1_3.rst`).
 - Flip-flops and clock gates stay LVT in every repair, which alone closed the bank at both
   grades with no RTL change (`runs/grade_1200_trial.rst`).
 - Release 1.2 (`b54841c`): SIGNOFF PASS at both levels, lock and record included, and every own
@@ -273,12 +275,8 @@ Closed:
   reorder keeps every functional input's source (`make scan-stitch` shows both).
 
 Open:
-- Release 1.3 (the 1,200 MHz grade): the top's flat hold at 1,200 MHz in the working build is
-  -1.3 ps (`rcl_ack_tag[2]`); its fix (`6edf952`) gave +4.0 ps on a copy of the routed top and
-  is to be built and signed off through make; the release runs of both grades,
-  `make handoff` per grade (written, not yet run at either grade) and the README's targets
-  table per grade from the release runs are not made. The working builds predate `915f2d3` and `6edf952`, so they are to be
-  built again before the release runs.
+- Release 1.3 (the 1,200 MHz grade): the release runs of both grades, `make handoff` on their
+  databases and the README's targets table per grade from them are not made.
 - The 63 bytes by which two builds' bank databases differed are the block's master records,
   numbered in varying order by the route stage's threaded repair; the stage now repairs at one
   thread (`runs/bank_route_master_records.rst`). No full route stage has yet been run twice
