@@ -71,3 +71,14 @@ router keeps the stage's thread count. The one-thread runs gave the same netlist
 not yet been run twice; the next working build and its release run are that test. The bank's
 clock stage and the top's stages also repair at 8 threads; their databases matched in these
 builds and in release 1.2's.
+
+Full runs with the change
+-------------------------
+
+The 1,200 MHz working build (``build/grade_1200``, route stage of ``42622cd`` beside the other
+grade's bank route) and the release run of ``205acb8`` (a fresh clone, alone on the machine,
+``release_1_3.rst``) ran the whole route stage at one thread up to detailed routing from the
+same ``clock.odb``. Their ``route.odb``, ``final.odb`` and ``eco.odb`` are byte-identical, as
+are ``final.def``, ``final.v``, ``eco.def``, ``eco.v`` and the four views; the SPEF differs in
+its ``*DATE`` line only, and the GDS has the same layout content (``cmp`` and KLayout's layout
+comparison). The 63 bytes no longer differ.

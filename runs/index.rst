@@ -528,3 +528,23 @@ models are estimates.
      - 0
      - SIGNOFF PASS at both (lock not in the scratch clone); top routed -18.1 ps, closed by the ECO stage; IR top 1.35% VDD, 1.77% VSS
      - ``working_builds_1_3.rst``
+   * - grade selection, top of ``2b4447d`` from its clock stage to GDS against ``2867953``
+     - ``2b4447d``
+     - GDS
+     - 0 (+12.6)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - top databases byte-identical to those of ``2867953``
+     - ``grade_selection.rst``
+   * - working builds of both grades rebuilt on ``42622cd`` (bank from route, top from ECO)
+     - ``42622cd``
+     - sign-off and own checks
+     - 0 (+40.7 / +10.0 at 1,100 MHz, +13.6 / +2.4 at 1,200 MHz)
+     - 0
+     - +9.4 / +9.4, +9.4 / +8.1
+     - 0
+     - 0
+     - make signoff: PASS at both grades; flat hold at 1,200 MHz +4.0 ps; make handoff passes at both
+     - ``working_builds_1_3.rst``
