@@ -548,3 +548,13 @@ models are estimates.
      - 0
      - make signoff: PASS at both grades; flat hold at 1,200 MHz +4.0 ps; make handoff passes at both
      - ``working_builds_1_3.rst``
+   * - release run of 1.3 at 1,200 MHz, make signoff WSF_GRADE=1200 from an empty build
+     - ``205acb8``
+     - sign-off, own checks and hand-off
+     - 0 (+13.6 bank, +2.4 top)
+     - 0
+     - +9.4 / +8.1
+     - 0
+     - 0
+     - SIGNOFF PASS at wsf_bank_1200 and wsf_top_1200, lock, levels and record included; every own check; 1 h 57 min; databases byte-identical to the working build's
+     - ``release_1_3.rst``

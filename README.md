@@ -212,6 +212,10 @@ Closed:
   `wsf_bank`, `wsf_top`, `wsf_bank_1200` and `wsf_top_1200`, every own check passing at both
   grades, flat timing at 1,200 MHz included (+2.4 / +4.0 ps), `runs/signoff.csv` renewed by
   `make record`, and `make handoff` passing at each grade (`runs/working_builds_1_3.rst`).
+- The 63 bytes by which two builds' bank databases differed were the block's master records,
+  numbered in varying order by the route stage's threaded repair; with the stage at one thread
+  up to detailed routing, the 1,200 MHz working build and the release run's bank gave
+  byte-identical `route.odb`, `final.odb` and `eco.odb` (`runs/bank_route_master_records.rst`).
 - Flip-flops and clock gates stay LVT in every repair, which alone closed the bank at both
   grades with no RTL change (`runs/grade_1200_trial.rst`).
 - Release 1.2 (`b54841c`): SIGNOFF PASS at both levels, lock and record included, and every own
@@ -277,10 +281,6 @@ Closed:
 Open:
 - Release 1.3 (the 1,200 MHz grade): the release runs of both grades, `make handoff` on their
   databases and the README's targets table per grade from them are not made.
-- The 63 bytes by which two builds' bank databases differed are the block's master records,
-  numbered in varying order by the route stage's threaded repair; the stage now repairs at one
-  thread (`runs/bank_route_master_records.rst`). No full route stage has yet been run twice
-  with that change.
 - The top's VSS drop at 1,200 MHz is 1.93% of its 2.0% share at the register file's centre;
   the M7 straps over the register files took 0.16 points off at 1,100 MHz but the rest of the
   drop lies below M7, in the register file's own connection.
