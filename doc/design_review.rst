@@ -261,9 +261,10 @@ that is to cover each case.
        retiming within stages, register duplication and moving logic between
        stages only. No RTL change has been made: the bank closes at 833 ps
        without one.
-     - ``bench`` at ``wsf_bank_1200`` (lookup latency 11 cycles) in its
-       working-build run (``runs/grade_1200_trial.rst``); the release runs
-       at all four levels are to cover it
+     - ``bench`` at ``wsf_bank_1200`` and ``wsf_top_1200`` (lookup latency
+       11 cycles, 1,000 requests per 1,000 cycles) in the 1,200 MHz release
+       run of ``205acb8`` (``runs/release_1_3.rst``); the 1,100 MHz release
+       run is to cover ``wsf_bank`` and ``wsf_top``
    * - DR-24
      - serious
      - The design files gave the testbench ``core_clk`` at 0.909 ns, and
@@ -273,7 +274,8 @@ that is to cover each case.
      - The testbench period is a number of the grade, and the grade's design
        files are written from it (``scripts/grade_designs.py``; CI fails a
        stale one).
-     - ``power`` and ``ir`` pass at ``wsf_bank_1200`` on its working build
+     - ``power`` and ``ir`` pass at ``wsf_bank_1200`` and ``wsf_top_1200`` in
+       the 1,200 MHz release run of ``205acb8`` (``runs/release_1_3.rst``)
    * - DR-25
      - serious
      - The bank's worst routed path at 909 ps (``plru_set[0]`` to
@@ -299,8 +301,8 @@ that is to cover each case.
        database (the master records) and the route stage repairs at one
        thread to repeat them.
      - ``runs/grade_selection.rst`` (both levels, every stage);
-       ``runs/bank_route_master_records.rst``; the release runs are to show
-       the bank's databases repeated
+       ``runs/bank_route_master_records.rst``, whose bank databases the
+       1,200 MHz release run repeated byte for byte
    * - DR-27
      - minor
      - One ``make signoff`` takes about 14 of the 15 cores, so the two grades
@@ -309,8 +311,9 @@ that is to cover each case.
        faster grade's 833 ps in every mode.
      - The release runs go one after the other on the same commit, and both
        modes' SDCs take the grade's crossing bound.
-     - ``sdc`` at ``wsf_bank_1200``; ``sdc`` at ``wsf_top_1200`` and the
-       release records are to cover the rest
+     - ``sdc`` at ``wsf_bank_1200`` and ``wsf_top_1200`` in the 1,200 MHz
+       release run of ``205acb8`` (``runs/release_1_3.rst``); the two runs go
+       one after the other, the 1,100 MHz one still to come
    * - DR-28
      - minor
      - The metal-only configurations name the 909 ps limits and the

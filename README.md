@@ -35,7 +35,11 @@ Work on 1.3 so far, all on working builds made at 8 threads (`runs/working_build
 - `make handoff` passes at each grade on those builds, each grade in its own folder with the
   grade in its manifest.
 - No RTL change: every path class closes by sizing and placement once flip-flops stay LVT.
-- The release runs of both grades have not been made.
+- Release run of `205acb8` at 1,200 MHz from an empty build: SIGNOFF PASS at `wsf_bank_1200`
+  and `wsf_top_1200` (lock, levels and record included), every own check, `make handoff`
+  passing, 1 h 57 min alone, every database byte-identical to the working build's
+  (`runs/release_1_3.rst`). The 1,100 MHz release run of the same commit is still to come, and
+  release 1.3 is tagged only once it passes.
 
 Release 1.2 adds spare cells to both levels' base layers and a metal-only ECO path on them
 (`make metal-eco`, own sign-off configurations with `[frozen]` tables), and the top's clock
@@ -138,7 +142,7 @@ and that kit was removed. Every aim is met: setup and hold at both levels and fl
 within 5 ps of 1.1 (top setup -0.3 ps, flat hold -0.3 ps, the rest better), bank routed
 utilization 56.3% against 58.3%.
 
-## Targets and results
+## Targets and results at 1,100 MHz (release 1.2)
 
 Unless a row says otherwise, the figures come from release 1.2's release run (`make signoff`
 of `b54841c` from an empty build, `runs/release_1_2.rst`).
@@ -167,6 +171,36 @@ of `b54841c` from an empty build, `runs/release_1_2.rst`).
 | SLVT share | at most 28% per level | 0.21% bank, 0.60% top | `make signoff` own checks, `b54841c` |
 | register-to-spare distance | none set; the floorplan notes allow 45 um in the bank, 60 um at the top | 39.18 um bank, 41.80 um top | `make signoff` own checks, `b54841c` |
 | die outline | bank 16,345 um2, top 86,094 um2 at most | 140.13 x 116.64 um (16,344.8 um2); 656.10 x 131.22 um (86,093 um2) | bank and top sign-off, `b54841c` |
+
+Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
+
+## Targets and results at 1,200 MHz
+
+From the release run of `205acb8` at 1,200 MHz (`make signoff WSF_GRADE=1200` from an empty
+build, `runs/release_1_3.rst`). The targets are the requirements' at 833 ps; the rows that the
+grade does not change (size, outline) are in the table above.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| sustained requests per 1,000 cycles | at least 998 | 1000.0 | `wsf_bank_1200` and `wsf_top_1200` sign-off, `205acb8` |
+| lookup latency without contention | at most 12 cycles | 11 | `wsf_bank_1200` and `wsf_top_1200` sign-off, `205acb8` |
+| bank timing, 833 ps | no setup or hold miss | setup +13.6 ps, hold +9.4 ps (routed the same; the ECO stage swapped nothing) | `wsf_bank_1200` sign-off, `205acb8` |
+| top timing, 833 ps | no setup or hold miss | setup +2.4 ps, hold +8.1 ps (routed +2.4 / +4.3 ps; 2 hold swaps in the ECO stage) | `wsf_top_1200` sign-off, `205acb8` |
+| top function after layout | equal to the RTL | equiv, rtl, crossings, gate-level and mutant runs pass | `wsf_top_1200` sign-off, `205acb8` |
+| flat timing across the hierarchy | no setup or hold miss | setup +2.4 ps (slow), hold +4.0 ps (fast) | `scripts/flat_timing.tcl` in `make signoff WSF_GRADE=1200`, `205acb8` |
+| core-domain skew across the hierarchy | at most 100 ps | 50.3 ps slow, 39.8 ps fast | the same |
+| crossings' max delay | one core period, 833 ps, both modes | 833 ps in both SDCs; `sdc` and `crossings` pass | `wsf_bank_1200` and `wsf_top_1200` sign-off, `205acb8` |
+| slew | at most 320 ps | no pin over (worst 279.6 ps in the bank, 254.6 ps at the top) | `wsf_bank_1200` and `wsf_top_1200` sign-off, `205acb8` |
+| static IR drop, 4.4 and 2.2 mW per macro | 1.0% bank, 2.0% top (3% per rail) | bank 0.79% VDD, 0.63% VSS; top 1.47% VDD, 1.93% VSS | `wsf_bank_1200` and `wsf_top_1200` sign-off, `205acb8` |
+| power at TT, 1,200 MHz | none set | bank 37.63 mW (clock 3.13 mW, leakage 0.539 mW); top 173.06 mW (clock 1.62 mW, leakage 0.285 mW) | `wsf_bank_1200` and `wsf_top_1200` sign-off, `205acb8` |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on 36 of 180 windows in the bank, 185 of 924 at the top) | `wsf_bank_1200` and `wsf_top_1200` sign-off, `205acb8` |
+| partition utilization | 54% | 54.0% synthesized, 56.5% routed (3,310.5 um2 of cells) | own checks and `wsf_bank_1200` sign-off, `205acb8` |
+| plain channel widths | at most 12 um | 10.01 and 10.01 um | own checks, `205acb8` |
+| excluded cells | 0 | 0 in every routed database and netlist of both levels | own checks, `205acb8` |
+| SLVT share | at most 28% per level (budget 10% at this grade) | 0.30% bank, 1.64% top | own checks, `205acb8` |
+| register-to-spare distance | none set; the floorplan notes allow 45 um in the bank, 60 um at the top | 38.18 um bank, 43.15 um top | own checks, `205acb8` |
+| scan shift, every chain | shifts | bank 4 chains, 4,798 flops; top 3 chains, 3,881 flops | own checks, `205acb8` |
+| no control output unknown after reset | none | 1,422 `core_clk` and 126 `reg_clk` cycles, none | four-state Icarus run in `make signoff WSF_GRADE=1200`, `205acb8` |
 
 Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
 
@@ -279,8 +313,8 @@ Closed:
   reorder keeps every functional input's source (`make scan-stitch` shows both).
 
 Open:
-- Release 1.3 (the 1,200 MHz grade): the release runs of both grades, `make handoff` on their
-  databases and the README's targets table per grade from them are not made.
+- Release 1.3: the 1,100 MHz release run of `205acb8`, `make handoff` on its databases, the
+  1,100 MHz targets table from it, the releases row and the tag.
 - The top's VSS drop at 1,200 MHz is 1.93% of its 2.0% share at the register file's centre;
   the M7 straps over the register files took 0.16 points off at 1,100 MHz but the rest of the
   drop lies below M7, in the register file's own connection.
