@@ -558,3 +558,13 @@ models are estimates.
      - 0
      - SIGNOFF PASS at wsf_bank_1200 and wsf_top_1200, lock, levels and record included; every own check; 1 h 57 min; databases byte-identical to the working build's
      - ``release_1_3.rst``
+   * - metal-only ECO rehearsal, 1,200 MHz bank on the 1.3 flow
+     - ``42622cd``
+     - metal ECO route (stopped)
+     - 0 (+13.6 before)
+     - 0
+     - +9.4 before
+     - 0
+     - 11 router markers after 3 rounds, on untouched nets freed by the DRT-1231 retry
+     - FAILED; no sign-off
+     - ``metal_eco_1_3.rst``

@@ -318,8 +318,11 @@ Open:
 - The top's VSS drop at 1,200 MHz is 1.93% of its 2.0% share at the register file's centre;
   the M7 straps over the register files took 0.16 points off at 1,100 MHz but the rest of the
   drop lies below M7, in the register file's own connection.
-- The metal-only configurations' records in `runs/signoff.csv` are those of release 1.2's
-  rehearsal; the path has not been rehearsed on the 1.3 flow, nor at 1,200 MHz.
+- The metal-only ECO path on the 1.3 flow: the rehearsal on the 1,200 MHz bank stopped with 11
+  router markers after 3 rounds, on untouched nets whose wires the DRT-1231 retry had removed
+  around two scan pins (`runs/metal_eco_1_3.rst`). The top's and the 1,100 MHz rehearsals were
+  not run, and the metal-only configurations' records in `runs/signoff.csv` are those of
+  release 1.2's rehearsal.
 - The bank's register latency rose by about 25 ps (route stage, slow corner, mean 322.0 against
   296.7 ps), because the balance delays every group to a later latest group in this placement;
   the top signs off on those views at +12.6 ps of setup, and the bank's own cost of the later
