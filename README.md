@@ -3,7 +3,8 @@
 Wimborne-SF is the snoop filter of one home node of a 32-core server processor. It tracks which
 cores hold each of up to 8,192 lines, answers every mesh request to the LLC tag pipeline and
 recalls lines from the cores when a set runs out of ways. It is hardened on ASAP7 at 909 ps
-(1.1 GHz), and a second speed grade of the same layout plan at 833 ps (1.2 GHz) is in closure,
+(1.1 GHz), and a second speed grade of the same layout plan at 833 ps (1.2 GHz) is signed off in
+its release run,
 on a restricted cell list, as four bank partitions (`wsf_bank`, 256 sets of 8 ways in
 four 256x128 SRAMs each) and a top (`wsf_top`: ingress, merge, a 128-entry recall queue in two
 128x64 register files, registers).
