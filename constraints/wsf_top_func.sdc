@@ -97,8 +97,9 @@ set_output_delay {*}$outside -max 5000 [get_ports {scan_out[18]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[18]}]
 
 # CLOCK DOMAIN CROSSINGS
-# The request crosses to core_clk by a two-flop synchronizer, and the reg_clk copies of write, address and write
-# data stay stable until it has arrived, so only a bound of one core period is kept.
+# The request crosses to core_clk by a two-flop synchronizer. The reg_clk copies of write, address and write data
+# are loaded with the request and held until its acknowledge, and the core side takes them once, as the
+# synchronized request rises, so only a bound of one core period is kept.
 set_max_delay [wsf_grade crossing_ps] -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The acknowledge crosses back by a two-flop synchronizer and the read data is held until it arrives.
 set_max_delay [wsf_grade crossing_ps] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -195,8 +195,11 @@ Bank interface
      - the bank's own scan chains
 
 Every output leaves a flip-flop and every input enters one, so the partition
-boundary carries no combinational path. The top lowers ``cfg_inject_arm`` in
-the cycle after ``cfg_inject_done``. ``log_parity`` and ``log_count`` are never
+boundary carries no combinational path. A bank that has corrupted a write
+injects again only after it has seen ``cfg_inject_arm`` low. The top drives the
+pin low in the cycle after every ``cfg_inject_done``, also when an ``INJECT``
+write in the cycle of the pulse keeps the register armed, and drives it from
+the register again in the cycle after that. ``log_parity`` and ``log_count`` are never
 high together: a count error is reported only in a set with good parity.
 
 Bank queue and issue
@@ -266,11 +269,17 @@ The ``reg_clk`` side is a few flip-flops at the west edge, all reset by
 ``reg_rst_n``: the request register, a copy of ``reg_write``, ``reg_addr`` and
 ``reg_wdata[7:0]`` taken in every cycle, the acknowledge synchronizer and the
 read data and acknowledge output registers. The request crosses to
-``core_clk`` by a two-flop synchronizer. The copy of the access fields is held
-stable by the handshake until the acknowledge returns the same way, so the
-core side takes it as qualified data into its own flip-flops beside the
-synchronizer, performs the access in the next cycle and then acknowledges.
-Only that short hop crosses the clocks.
+``core_clk`` by a two-flop synchronizer. The copy of the access fields is
+loaded on the same ``reg_clk`` edge as the request and is held stable by the
+handshake until the acknowledge returns the same way. The core side takes it
+as qualified data into its own flip-flops beside the synchronizer once, in the
+cycle in which the synchronized request rises, and keeps it until the request
+falls. A ``reg_rst_n`` that clears the copy while a request waits for the
+initialization therefore cannot change the access. Once every bank has
+finished its initialization, the core side performs the access in the next
+cycle and then acknowledges. Only that short hop crosses the clocks, and an
+assertion checks that the fields have not changed in the core cycle before
+they are taken.
 
 Resets
 ------

@@ -91,6 +91,9 @@ the register port at the falling edge of ``reg_clk``.
   the core side is in reset or initialization. ``reg_rdata`` changes only on
   a read, and ``reg_ack`` does not fall under a held request except through
   a core reset.
+- An assertion in the register block (``field_stable``) fails the run when
+  the core side takes the access fields in a core cycle in which the
+  ``reg_clk`` copies changed. It is on in every run of the RTL.
 - Every run ends by reading all registers against the expected values,
   including two unmapped addresses, and has its own cycle watchdog.
 
@@ -165,9 +168,12 @@ Cycle counts are from the sign-off runs named under Results, which agree.
        disarming, the unused write-data bits and writes to read-only
        registers. Then one error of each kind planted alone in every way,
        each bank taking two ways of each kind, and the log read after the
-       first request that meets it.
+       first request that meets it. ``INJECT`` written again as its
+       injection ends, the request moved one core cycle at a time at both
+       parities of the register edge, with the next write in the bank
+       corrupted exactly when ``INJECT`` then reads armed.
      - DR-4, DR-16
-     - 11,576
+     - 24,976
    * - ``resets``
      - ``core_rst_n`` in mid-traffic with a register read held across it and
        a request waiting in the first ready cycle. Acknowledges of recalls
@@ -175,9 +181,11 @@ Cycle counts are from the sign-off runs named under Results, which agree.
        errors and drops. Injection of both modes in every bank after the
        reset. An ``INJECT`` write and a register read swept across a core
        reset. ``reg_rst_n`` alone cutting a read at several points, and an
-       access in its first cycle after reset.
+       access in its first cycle after reset. A ``THRESHOLD`` write held
+       through a core reset and cut off by ``reg_rst_n`` in each core cycle
+       around the end of the initialization, performed whole or not at all.
      - DR-5, DR-6, DR-8
-     - 25,020
+     - 30,388
 
 DR-9 and DR-11 are physical and are not the bench's. For DR-17 the mesh model
 keeps the rule, so no run can show the fault itself.
@@ -262,8 +270,8 @@ Figures
      - 11
    * - requests alone in the block held to the pipeline latency
      - all
-     - 623 (282 in ``recalls``, 135 in ``races``, 72 in ``latency``, 68 in
-       ``resets``, 65 in ``errors``, 1 in ``throttle``)
+     - 719 (282 in ``recalls``, 161 in ``errors``, 135 in ``races``, 72 in
+       ``latency``, 68 in ``resets``, 1 in ``throttle``)
    * - hot line ingress
      - ``hotline``
      - 166.7 per 1,000 cycles against the stated 166.7
@@ -277,6 +285,14 @@ Figures
    * - ``INJECT`` write across a core reset lost and performed
      - ``resets``
      - 9 and 5
+   * - ``INJECT`` written again as its injection ended, kept and lost, at
+       each parity of the register edge
+     - ``errors``
+     - 6 and 10, 7 and 9
+   * - ``THRESHOLD`` write cut off by ``reg_rst_n`` at the end of the
+       initialization, performed and lost
+     - ``resets``
+     - 5 and 8
    * - register read across a core reset returning the old and the reset
        value
      - ``resets``

@@ -33,7 +33,7 @@ reason = "two-flop synchronisers of the register handshake: the request toggle i
 [[crossing]]
 scheme = "qualified"
 from = ["request_address", "request_data", "request_write"]
-reason = "the access fields are held in reg_clk flops from the request toggle until its acknowledge, and core_clk copies them only after the synchronised request toggles"
+reason = "the access fields are loaded into reg_clk flops on the edge that raises the request and held until its acknowledge, and core_clk takes them once, in the cycle in which the synchronised request rises, and keeps them until it falls"
 
 [[crossing]]
 scheme = "other"

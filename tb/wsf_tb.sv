@@ -100,6 +100,7 @@ module wsf_tb;
   localparam logic [7:0] R_RECALLED = 8'h0D;
   localparam logic [31:0] ID_VALUE = {24'h575346, 8'(WAYS)};
   localparam int THRESHOLD_RESET = 8'h60;
+  localparam int REARM_STEPS = 16;
 
   // GENERATOR MODES
   localparam int GEN_NONE = 0;
@@ -2075,6 +2076,7 @@ module wsf_tb;
     logic [32:0] y;
     response_t got;
     int id;
+    logic [31:0] data;
 
     // Parity
     set_inject(1, 0);
@@ -2167,6 +2169,59 @@ module wsf_tb;
     end
     reg_expect(R_PARITY_COUNT, 32'(model.parity_count), "parity count after errors in every way");
     reg_expect(R_COUNT_COUNT, 32'(model.count_count), "count count after errors in every way");
+
+    // INJECT written again as its injection ends. A write in the cycle of the
+    // end takes precedence over it, so the next write in the bank must be
+    // corrupted exactly when INJECT then reads armed. The request moves one
+    // cycle at a time across the register write, and the sweep runs once for
+    // each parity of the core cycle at the register edge, so that one of the
+    // two meets the bank's write slots.
+    for (int parity = 0; parity < 2; parity++) begin
+      int kept;
+      int lost;
+      kept = 0;
+      lost = 0;
+      for (int k = 0; k < REARM_STEPS; k++) begin
+        logic [32:0] probe;
+        int waited;
+        set_inject(1, 0);
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+          if (waited > 400) fail("test sequence: no register edge of the wanted core cycle parity");
+        end while (int'(cycle % 2) != parity);
+        fork
+          begin
+            reg_write_value(R_INJECT, 32'h5);
+          end
+          begin
+            tick(k);
+            id = send(fresh_line(1, 96 + REARM_STEPS * parity + k), RD_SHARED, 0);
+          end
+        join
+        wait_final(id);
+        reg_read(R_INJECT, data);
+        if (data === 32'h5) begin
+          kept++;
+          model.inject_armed = 1;
+          model.inject_count_mode = 0;
+          model.inject_bank = 1;
+        end else if (data === 32'h4) begin
+          lost++;
+        end else begin
+          fail($sformatf("INJECT written again as its injection ended reads %08h", data));
+        end
+        probe = fresh_line(1, 176 + REARM_STEPS * parity + k);
+        request(probe, RD_SHARED, 1, got);
+        request(probe, RD_SHARED, 2, got);
+        inject_field = 4'h4;
+        reg_expect(R_INJECT, 32'h4, "INJECT after the write that followed a re-arm as its injection ended");
+      end
+      $display("errors: INJECT written again as its injection ended was kept %0d times and lost %0d times (parity %0d)",
+               kept, lost, parity);
+      if (kept == 0 || lost == 0) fail("test sequence: the request did not move across the end of the injection");
+    end
   endtask
 
   // TEST: RESETS OF EACH DOMAIN
@@ -2184,6 +2239,8 @@ module wsf_tb;
     int inject_kept;
     int inject_lost;
     int inject_delays [14];
+    int held_kept;
+    int held_lost;
     reset_delays = '{0, 12, 18, 22, 26, 30, 40, 60};
     inject_delays = '{0, 6, 10, 12, 13, 14, 15, 16, 17, 18, 20, 24, 30, 40};
 
@@ -2358,6 +2415,53 @@ module wsf_tb;
              pre_seen, post_seen);
     if (pre_seen == 0 || post_seen == 0) fail("test sequence: the core reset did not sweep across the register read");
 
+    // Register reset alone while a write held through a core reset waits for
+    // the initialization. The first edge of reg_rst_n low falls in each core
+    // cycle around the end of the initialization, where the core side takes
+    // the access, and the write is then performed whole or not at all.
+    held_kept = 0;
+    held_lost = 0;
+    for (int k = 0; k < 13; k++) begin
+      fork
+        begin
+          reg_edge();
+          reg_write = 1'b1;
+          reg_addr = R_THRESHOLD;
+          reg_wdata = 32'h21;
+          reg_req = 1'b1;
+        end
+        begin
+          @(posedge reg_clk);
+          tick(k);
+          core_reset(8);
+        end
+      join
+      tick(248);
+      threshold_known = 0;
+      reg_edge();
+      reg_rst_n = 1'b0;
+      repeat (2) reg_edge();
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      reg_edge();
+      reg_rst_n = 1'b1;
+      wait_init();
+      reg_read(R_THRESHOLD, data);
+      if (data === 32'h21) begin
+        held_kept++;
+      end else if (data === 32'(THRESHOLD_RESET)) begin
+        held_lost++;
+      end else begin
+        fail($sformatf("THRESHOLD written by a request cut off by reg_rst_n at the end of the initialization reads %08h", data));
+      end
+      threshold = int'(data[7:0]);
+      threshold_known = 1;
+    end
+    $display("resets: a write cut off by reg_rst_n at the end of the initialization was performed %0d times and lost %0d times",
+             held_kept, held_lost);
+    if (held_kept == 0 || held_lost == 0) fail("test sequence: the register reset did not sweep across the end of the initialization");
+    set_threshold(THRESHOLD_RESET);
+
     // Register reset alone, with core traffic running. A read is cut off at
     // several points of its handshake; the access raised in the first cycle
     // after the reset is then performed, and reg_rdata keeps its reset value
@@ -2490,7 +2594,7 @@ module wsf_tb;
       "races": max_cycles = 30000;
       "throttle": max_cycles = 30000;
       "hotline": max_cycles = 20000;
-      "errors": max_cycles = 30000;
+      "errors": max_cycles = 60000;
       "resets": max_cycles = 60000;
       default: max_cycles = 1000;
     endcase

@@ -55,10 +55,13 @@ module wsf_regs
   // HANDSHAKE
   // No access is performed or acknowledged until every bank has finished
   // its initialization, so a request held through a core reset waits. The
-  // access fields are first taken into core_clk flip-flops beside the
-  // synchronizer, so that only that short hop crosses the clocks and the
-  // decode and read multiplexer get a whole core cycle.
+  // access fields are taken into core_clk flip-flops once, in the cycle the
+  // synchronized request rises, and kept until it falls. The reg_clk copies
+  // are then stable when taken, and a reg_rst_n that clears them later, while
+  // the request waits, cannot mix them into the access.
   logic       request_sync;
+  logic       request_seen;
+  logic       take;
   logic       init_all;
   logic       captured;
   logic       perform;
@@ -80,16 +83,20 @@ module wsf_regs
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      request_seen <= 1'b0;
       captured <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
+      request_seen <= request_sync;
       captured <= request_sync & init_all;
       acknowledge <= captured & request_sync;
     end
   end
 
+  assign take = request_sync & !request_seen;
+
   always_ff @(posedge core_clk) begin
-    if (request_sync & !captured) begin
+    if (take) begin
       write <= port_write;
       address <= port_address;
       write_data <= port_data;
@@ -97,6 +104,20 @@ module wsf_regs
   end
 
   assign perform = captured & !acknowledge;
+
+  // FIELD STABILITY
+  // An access is performed with the fields of its last take, so every take
+  // must see fields that held still through the core cycle before it.
+  logic [16:0] port_fields_last;
+
+  always_ff @(posedge core_clk) begin
+    port_fields_last <= {port_write, port_address, port_data};
+    if (rst_n && take) begin
+      field_stable: assert ({port_write, port_address, port_data} == port_fields_last)
+        else $error("wsf_regs: access fields taken in a core cycle in which they changed");
+    end
+  end
+
   assign register_write = perform & write;
   assign register_read = perform & !write;
   assign clear = register_write & (address == ADDR_CLEAR) & write_data[0];
@@ -128,19 +149,35 @@ module wsf_regs
   end
 
   // ERROR INJECTION
+  // A bank that has corrupted a write injects again only after it has seen
+  // its arm pin low. The pin therefore falls in the cycle after every
+  // cfg_inject_done, also when an INJECT write in that cycle keeps the
+  // register armed, and rises again in the cycle after.
+  logic [3:0] inject_armed;
+  logic [3:0] inject_armed_next;
   logic [1:0] inject_bank;
+
+  always_comb begin
+    if (register_write & (address == ADDR_INJECT)) begin
+      inject_armed_next = 4'(write_data[0]) << write_data[3:2];
+    end else begin
+      inject_armed_next = inject_armed & ~cfg_inject_done;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      inject_armed <= '0;
       cfg_inject_arm <= '0;
       cfg_inject_count <= 1'b0;
       inject_bank <= '0;
-    end else if (register_write & (address == ADDR_INJECT)) begin
-      cfg_inject_arm <= 4'(write_data[0]) << write_data[3:2];
-      cfg_inject_count <= write_data[1];
-      inject_bank <= write_data[3:2];
     end else begin
-      cfg_inject_arm <= cfg_inject_arm & ~cfg_inject_done;
+      inject_armed <= inject_armed_next;
+      cfg_inject_arm <= inject_armed_next & ~cfg_inject_done;
+      if (register_write & (address == ADDR_INJECT)) begin
+        cfg_inject_count <= write_data[1];
+        inject_bank <= write_data[3:2];
+      end
     end
   end
 
@@ -368,7 +405,7 @@ module wsf_regs
       ADDR_CONTROL:      read_value = {26'd0, cfg_penalty};
       ADDR_THRESHOLD:    read_value = {24'd0, threshold};
       ADDR_STATUS:       read_value = {12'd0, snoop_credits, occupancy, 6'd0, ready, init_all};
-      ADDR_INJECT:       read_value = {28'd0, inject_bank, cfg_inject_count, |cfg_inject_arm};
+      ADDR_INJECT:       read_value = {28'd0, inject_bank, cfg_inject_count, |inject_armed};
       ADDR_PARITY_LOG:   read_value = {18'd0, parity_log};
       ADDR_PARITY_COUNT: read_value = {16'd0, parity_count};
       ADDR_COUNT_LOG:    read_value = {18'd0, count_log};
