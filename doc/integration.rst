@@ -209,9 +209,9 @@ pending acknowledges and invalidates the cores' copies of the lines this
 filter tracks. It acts at once on the port flip-flops, so no transfer is
 taken or given from its first cycle. The rest of the block leaves reset 3
 cycles after the release, and each bank then writes its 256 sets in 256
-cycles. ``mesh_req_ready`` stays low until then and rises in the first cycle
-that the block can accept a request. A register request made in that time is
-acknowledged afterwards.
+cycles. ``mesh_req_ready`` stays low until then (the Wimborne-SF interface
+specification, section Resets, gives the cycle in which it first rises). A
+register request made in that time is acknowledged afterwards.
 
 ``reg_rst_n`` must be held low for at least two ``reg_clk`` cycles. It resets
 only the ``reg_clk`` side and may be asserted alone. While it is low no

@@ -302,14 +302,16 @@ of credits not yet committed.
 cycle ``t`` is greater than ``THRESHOLD``. It is also low until the array
 initialization has finished after ``core_rst_n``, and while a bank could not
 take one more request. With prompt acknowledges and uniformly spread
-addresses the bank condition costs less than 2 requests in 1,000 cycles.
+addresses the bank condition costs less than 2 requests in 1,000 cycles on
+average.
 
 Throughput and latency
 ----------------------
 
-- The block sustains one request per cycle with uniformly spread addresses and
-  prompt acknowledges and credits (at least 998 accepted in every 1,000
-  cycles).
+- The block sustains one request per cycle with prompt acknowledges and
+  credits: at least 998 accepted in every 1,000 cycles when the requests visit
+  the four banks in turn, and at least 998 per 1,000 cycles on average with
+  independent random addresses.
 - Without contention, a response reaches ``llc_rsp`` at most 12 cycles after
   its request was accepted, and a recall snoop that needs no credit wait leaves
   in the same cycle as that response.
@@ -360,7 +362,8 @@ The handshake is four-phase on ``reg_clk``. The master raises ``reg_req`` with
 once ``reg_ack`` is low again. ``reg_rdata`` loads the read data as ``reg_ack``
 rises after a read and holds it until the next read, so after a write it keeps
 the last value read. Only ``reg_wdata[7:0]`` is used, since no register field
-is wider. A round trip takes about three ``reg_clk`` cycles.
+is wider. Once the initialization has finished, ``reg_ack`` rises at the
+third ``reg_clk`` edge after the one that first samples ``reg_req`` high.
 
 .. list-table::
    :header-rows: 1
@@ -431,17 +434,17 @@ is wider. A round trip takes about three ``reg_clk`` cycles.
      - ``ACCEPTED``
      - read
      - 0x00000000
-     - requests accepted, wrapping
+     - [31:0] requests accepted, wrapping
    * - 0x0C
      - ``RETRIED``
      - read
      - 0x00000000
-     - ``RETRY`` responses, wrapping
+     - [31:0] ``RETRY`` responses, wrapping
    * - 0x0D
      - ``RECALLED``
      - read
      - 0x00000000
-     - recalls chosen, wrapping
+     - [31:0] recalls chosen, wrapping
 
 When several banks log an error in one cycle, the log keeps the lowest bank
 and the count grows by one for each request. A write to ``CLEAR`` takes
@@ -449,9 +452,10 @@ precedence over an error or a drop in the same cycle, which is then lost. A
 write to ``INJECT`` takes precedence over the end of an injection in the same
 cycle, and writing 0 to its bit 0 disarms it.
 
-Reads of other addresses return zero, and writes to them or to read-only
-registers are ignored. ``STATUS`` after reset reads 0x00080003 once the
-initialization has finished (ready high, occupancy 0, 8 credits).
+Bits outside a register's fields read as zero, and writes to them are
+ignored. Reads of other addresses return zero, and writes to them or to
+read-only registers are ignored. ``STATUS`` after reset reads 0x00080003 once
+the initialization has finished (ready high, occupancy 0, 8 credits).
 
 Errors and error injection
 --------------------------
@@ -467,15 +471,16 @@ way) and every such request is counted in ``PARITY_COUNT``.
 
 Each way also stores the population count of its presence vector, which is the
 cost used for victim selection. A request that finds a stored count that
-differs from its presence vector, in a set with good parity, is performed
-normally with the stored count. The error is logged in ``COUNT_LOG`` and
-``COUNT_COUNT``, and is corrected when that way's macro is next written (each
-write rewrites both ways of the macro with fresh counts). ``err`` is not set.
+differs from its presence vector in any way (valid or not), in a set with good
+parity, is performed normally with the stored count. The error is logged in
+``COUNT_LOG`` and ``COUNT_COUNT``, and is corrected when that way's macro is
+next written (each write rewrites both ways of the macro with fresh counts).
+``err`` is not set.
 
-A performed request writes the way that it hits or allocates, even when the
-word does not change. An eviction of a line that is not tracked writes
-nothing. Errors are logged and counted for every request that meets them,
-``RETRY`` included.
+A performed request writes the way whose tag it matches, whatever its status,
+or the way that it allocates, even when the word does not change. An eviction
+of a line that is not tracked writes nothing. Errors are logged and counted for
+every request that meets them, ``RETRY`` included.
 
 ``INJECT`` corrupts the next array write of a performed request in the chosen
 bank. Parity mode inverts the parity bit of the changed way. Count mode stores
@@ -498,8 +503,9 @@ of the block sees it through a short register pipeline (the top's west edge,
 one register beside each bank and one inside it) and leaves reset 3 cycles
 after it is released. Each bank then writes all 256 sets to invalid words
 with good parity, which takes 256 cycles. ``mesh_req_ready`` stays low
-until then and rises in the first cycle that the block can accept a request.
-``snp_credit`` and ``rcl_ack_valid`` are ignored while ``core_rst_n`` is low.
+until then. It is first high 261 cycles after the first cycle in which
+``core_rst_n`` is high. ``snp_credit`` and ``rcl_ack_valid`` are ignored while
+``core_rst_n`` is low and in the first cycle in which it is high.
 
 With ``core_rst_n`` alone asserted, a register request is not acknowledged
 until the core side has left reset and finished the initialization. The
