@@ -305,28 +305,28 @@ Results
 -------
 
 Except where a mutant build is named, the figures in this note come from two
-runs of signoff 1.6d on the RTL of commit ``4d166fd`` with this testbench, one
+runs of signoff 1.6d on the RTL of commit ``f7b7631`` with this testbench, one
 for each level. The bank's run uses the same bench with the bank tested as
 ``dut.u_bank0`` to ``dut.u_bank3``::
 
-    signoff run signoff/wsf_top.toml --only design,bench,coverage,mutants -j 4
-    signoff run signoff/wsf_bank.toml --only design,bench,coverage,mutants -j 4
+    signoff run signoff/wsf_top.toml --only lock,design,bench,coverage,mutants -j 3
+    signoff run signoff/wsf_bank.toml --only lock,design,bench,coverage,mutants -j 3
 
 Their lines:
 
 .. code-block:: text
 
     wsf_top
-    PASS  bench        15 of 15 items passed, 148 s
-    PASS  coverage     3 of 3 items passed, 155 s
-    PASS  mutants      2 of 2 items passed, 616 s
-            note: survivor 107 (control): rtl/top/wsf_recall_queue.sv:130: bit 30 of 'eligible & after_last' stuck at 0 ...
-            note: survivor 108 (control): rtl/top/wsf_recall_queue.sv:130: 'any[2 * node] | any[2 * node + 1]' stuck at 0 ...
+    PASS  coverage     3 of 3 items passed, 245 s
+    PASS  bench        15 of 15 items passed, 245 s
+    PASS  mutants      2 of 2 items passed, 861 s
+            note: survivor 108 (control): rtl/top/wsf_recall_queue.sv:130: bit 30 of 'eligible & after_last' stuck at 0 ...
+            note: survivor 109 (control): rtl/top/wsf_recall_queue.sv:130: 'any[2 * node] | any[2 * node + 1]' stuck at 0 ...
 
     wsf_bank
-    PASS  coverage     3 of 3 items passed, 227 s
-    PASS  bench        14 of 14 items passed, 230 s
-    PASS  mutants      2 of 2 items passed, 308 s
+    PASS  bench        14 of 14 items passed, 232 s
+    PASS  coverage     3 of 3 items passed, 234 s
+    PASS  mutants      2 of 2 items passed, 395 s
 
 .. list-table::
    :header-rows: 1
@@ -336,11 +336,11 @@ Their lines:
      - ``wsf_bank``
      - bar
    * - lines
-     - 100%, 743 of 743
+     - 100%, 753 of 753
      - 100%, 361 of 361
      - 90%
    * - branches
-     - 99.5%, 205 of 206
+     - 99.5%, 209 of 210
      - 100%, 90 of 90
      - 90%
    * - mutants, all
@@ -352,8 +352,8 @@ Their lines:
      - 20 of 20 caught
      - 70%
 
-The eleven runs simulated 124,909 core cycles and took 12.2 s together in
-the top's run and 13.4 s in the bank's, on a shared machine.
+The eleven runs simulated 151,677 core cycles and took 11.8 s together in
+the top's run and 10.3 s in the bank's, on a shared machine.
 
 The one branch not reached is the saturation of a 16-bit error or drop
 count, which needs 65,535 events.
@@ -442,14 +442,15 @@ The order of responses across lines stays free, so the merge's choice itself
 is not checked. The age stamps show only through the sustained rate that
 they keep.
 
-Two mutants survive, both in ``found``, the recall queue's search for a
-waiting recall to send. With 107 the search after the last pick misses tag
-30, and with 108 one node of the search always reads as empty. The interface
+Two mutants survive (108 and 109 in the run above, 107 and 108 in the draw on
+``6778e77``), both in ``found``, the recall queue's search for a waiting
+recall to send. With the first the search after the last pick misses tag 30,
+and with the second one node of the search always reads as empty. The interface
 promises that each recall is sent exactly once and never before its response,
 but neither an order among waiting recalls nor a bound on the wait. We ran
 both mutants in the mutant build on all eleven runs, with a copy of the bench
 that prints every response, snoop and ready value, and compared the traces
-with the RTL's. With 107 no trace differs. With 108 the traces of
+with the RTL's. With the first no trace differs. With the second the traces of
 ``recalls`` and ``victims`` differ, and every check passes, so every recall
 still leaves and only the order among waiting ones changes. Only a check of
 the round-robin order itself could catch them, and that order is a choice of
