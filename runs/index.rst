@@ -568,3 +568,13 @@ models are estimates.
      - 11 router markers after 3 rounds, on untouched nets freed by the DRT-1231 retry
      - FAILED; no sign-off
      - ``metal_eco_1_3.rst``
+   * - mended register block, 1,200 MHz working build, make signoff WSF_GRADE=1200
+     - ``bda7951``
+     - sign-off and own checks
+     - 0 (+13.6 bank, +2.1 top)
+     - 0
+     - +9.4 / +8.7
+     - 0
+     - 0
+     - make signoff: PASS; SIGNOFF PASS at wsf_bank_1200 (29) and wsf_top_1200 (30), lock, levels, goals and record included; flat +2.1 / +8.7 ps
+     - ``register_mend.rst``

@@ -1,0 +1,133 @@
+Register block mend: re-armed INJECT and access fields taken once
+=================================================================
+
+Two faults of the register path were found at ``c721773``, both in the top's register block
+(``rtl/top/wsf_regs.sv``). The bank's RTL is unchanged, so its netlist and layout are those of
+the earlier builds.
+
+Causes and fixes
+----------------
+
+An ``INJECT`` write in the core cycle in which bank 1 pulsed ``cfg_inject_done`` took the write
+branch of the register, so ``cfg_inject_arm`` stayed high. The bank clears its
+``inject_block`` only when it sees the pin low, so it never injected again while ``INJECT``
+read armed. The register now keeps the armed bits apart from the pin. The pin flip-flop loads
+the register's next value with every bank's ``cfg_inject_done`` masked, so the pin is low for
+the one cycle after each pulse and follows the register again after that. No other bank state
+waits for a top pin to fall.
+
+The core side loaded ``write``, ``address`` and ``write_data`` in every cycle while a request
+waited for the initialization (``request_sync & !captured``). A ``reg_rst_n`` edge just before
+the initialization ended cleared the ``reg_clk`` copies less than one core cycle before the
+core edge that set ``captured``, so the access could be made of old and cleared bits. The
+fields are now taken once, in the cycle in which the synchronized request rises
+(``request_sync & !request_seen``), and kept until it falls. An immediate assertion
+(``field_stable``) checks at every take that the fields equal their values at the previous core
+edge; synthesis reads the RTL with ``--ignore-assertions``, so its flip-flops are removed.
+
+Testbench runs
+--------------
+
+``signoff run signoff/wsf_top.toml --only bench`` with the locked testbench that has the two new
+cases (``--out`` in a scratch folder each time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``errors``
+     - ``resets``
+   * - ``c721773``
+     - fails: ``BENCH FAIL cycle 19213: txn c6 accepted in cycle 19202: RD_SHARED of 000422134
+       by core 2: expected status 1 state 0 sharers 00000000 err 1, got status 0 state 2
+       sharers 00000002 err 0``
+     - passes (a zero-delay run shows no port effect): the cut-off write performed 3 times
+       and lost 10 times
+   * - ``f7b7631`` with the take condition set back to ``request_sync & !captured`` in a scratch
+       copy
+     - passes
+     - fails: ``Assertion failed in wsf_tb.dut.u_regs.field_stable: wsf_regs: access fields
+       taken in a core cycle in which they changed``, once, at 20,118 ns
+   * - ``f7b7631``
+     - passes: the re-arm kept 6 and lost 10 times at one parity of the register edge, 7 and
+       9 at the other
+     - passes: the cut-off write performed 5 times and lost 8 times
+
+All eleven runs pass at 909 ps and at 833 ps (``signoff/wsf_top_1200.toml``), and the
+four-state Icarus run (``make xcheck``) passes. The function runs of both levels on
+``f7b7631`` (coverage, mutants) are in the Wimborne-SF verification notes, section Results.
+
+Layout of the mended RTL at 1,200 MHz
+-------------------------------------
+
+One ``make signoff WSF_GRADE=1200`` of ``bda7951`` (8 threads, 6 sign-off cores) in the
+project's own ``build/grade_1200``, whose bank stages had been built from an empty folder the
+same evening (the bank's input hashes do not include the top's RTL). The flow is that of
+``42622cd``. For most of the top's detailed route the 1,100 MHz top's route stage ran beside
+it, and the two bank routes ran side by side earlier, so the route times are far longer than
+a run alone (bank detailed route 1 h 26 min against 29 min 18 s). The working tree held
+uncommitted edits of ``README.md`` and ``runs/`` only.
+
+.. code-block:: text
+
+    signoff      wsf_bank_1200 PASS     29 pass, 5 n/a
+    floorplan    wsf_top    PASS     utilization 81.1% routed, banks as macros, plain channels 10.01 and 10.01 um
+    scan_shift   wsf_top    PASS     3 chains shifted, 3886 flops, 16 traced through the banks
+    spares       wsf_top    PASS     280 spares in 10 clusters, 26.13 um2, largest distance 44.17 um (XOR2xp5_ASAP7_75t_R), limit 60 um
+    flat_timing  hierarchy  PASS     setup 2.1 ps, hold 8.7 ps, core_clk skew 45.0/35.1 ps
+    xcheck       rtl        PASS     1422 core_clk and 126 reg_clk cycles
+    signoff      wsf_top_1200 PASS     30 pass, 4 n/a
+    commit bda7951 (modified), 8 threads, wall time 3 h 03 min
+    make signoff: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wsf_top_1200``
+     - before the mend (release run of ``205acb8``)
+     - mended (``bda7951``)
+   * - cells synthesized
+     - 11,318
+     - 11,233
+   * - standard-cell area at sign-off
+     - 2,545.0 um2
+     - 2,539.8 um2
+   * - clock stage setup / hold
+     - -5.6 / +10.1 ps
+     - -9.1 / -15.1 ps
+   * - routed setup
+     - +2.4 ps
+     - +2.1 ps
+   * - setup / hold at sign-off
+     - +2.4 / +8.1 ps (2 hold swaps in the ECO stage)
+     - +2.1 / +8.7 ps (no swap in the ECO stage)
+   * - detailed route
+     - 43 min 42 s alone, 0 markers
+     - 1 h 45 min beside another route, 0 markers
+   * - power at TT (clock network, leakage)
+     - 173.06 mW (1.62, 0.285 mW)
+     - 173.16 mW (1.74, 0.284 mW)
+   * - worst static IR drop (VSS)
+     - 1.93%
+     - 1.93%
+   * - flat timing setup / hold, skew slow / fast
+     - +2.4 / +4.0 ps, 50.3 / 39.8 ps
+     - +2.1 / +8.7 ps, 45.0 / 35.1 ps
+   * - SLVT share of the top
+     - 1.64%
+     - 1.06%
+   * - top scan flops shifted
+     - 3,881
+     - 3,886
+   * - largest register-to-spare distance
+     - 43.15 um
+     - 44.17 um
+
+The five extra scan flops are the four armed bits kept apart from the pins and the request's
+previous value. The bank's sign-off gave the same figures as before the mend (setup +13.6 ps,
+hold +9.4 ps, 37.63 mW). ``record`` passed at both levels against the rows of
+``runs/signoff.csv`` written for ``42622cd``, which were not renewed.
+
+Not run yet: ``make record`` and the hand-off check of this build, and everything at
+1,100 MHz but the bank's layout and the top's stages up to its clock tree (setup +4.2 ps, hold
++10.0 ps at the clock stage); its route stage was running when this record was written.

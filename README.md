@@ -19,28 +19,36 @@ placed pictures with the spare clusters marked (each cluster's name on a ruler a
 shows the cluster's width in um) are `runs/wsf_bank_place.png` and `runs/wsf_top_place.png`.
 
 **Status: release 1.2 is `b54841c`, tag `v1.2`; release 1.3, which adds the 1,200 MHz grade,
-is not released.** The locked limits now include those of the faster grade, so a checkout of
-`b54841c` fails `lock` beside the present lock; until release 1.3 is tagged, a 1,100 MHz part is
-built from the present main (`make`, `make signoff`), whose flow has changed since 1.2 (below).
+is not released.** The locked limits include those of the faster grade, so a checkout of
+`b54841c` fails `lock` beside the present lock. The locked testbench now also has two register
+cases (`INJECT` written again as its injection ends, and `reg_rst_n` cutting off a write held
+through the initialization). The 1.3 candidate `205acb8` fails the first of them, so it can no
+longer sign off, although its 1,200 MHz release run passed under the testbench of its day
+(`runs/release_1_3.rst`). A part of either grade is built from the present main (`make`,
+`make signoff`, `WSF_GRADE=1200` for the faster grade).
 
-Work on 1.3 so far, all on working builds made at 8 threads (`runs/working_builds_1_3.rst`):
-- `WSF_GRADE` selects the grade; its numbers stand in `constraints/grades.tcl`, and each grade
-  builds in its own folder and signs off under its own configurations.
-- Working builds of both grades on `42622cd` give `make signoff: PASS`: SIGNOFF PASS at
-  `wsf_bank` (setup +40.7 ps, hold +9.4 ps), `wsf_top` (+10.0 / +9.4 ps), `wsf_bank_1200`
-  (+13.6 / +9.4 ps) and `wsf_top_1200` (+2.4 / +8.1 ps), and every own check at both grades.
-  `runs/signoff.csv` holds their figures (`make record` at each grade).
-- Flat timing passes at both grades: +10.0 / +8.3 ps (skew 58.3 / 37.5 ps) at 1,100 MHz and
-  +2.4 / +4.0 ps (skew 50.3 / 39.8 ps) at 1,200 MHz, where the top's ECO stage now swaps for
-  hold below 8 ps (`6edf952`).
-- `make handoff` passes at each grade on those builds, each grade in its own folder with the
-  grade in its manifest.
-- No RTL change: every path class closes by sizing and placement once flip-flops stay LVT.
-- Release run of `205acb8` at 1,200 MHz from an empty build: SIGNOFF PASS at `wsf_bank_1200`
-  and `wsf_top_1200` (lock, levels and record included), every own check, `make handoff`
-  passing, 1 h 57 min alone, every database byte-identical to the working build's
-  (`runs/release_1_3.rst`). The 1,100 MHz release run of the same commit is still to come, and
-  release 1.3 is tagged only once it passes.
+The register block is mended on main (`f7b7631`, `runs/register_mend.rst`): the bank's arm pin
+falls in the cycle after every `cfg_inject_done`, also when an `INJECT` write in that cycle
+keeps the register armed, and the core side takes the access fields once, as the synchronized
+request rises. The bank's RTL, netlist and layout are unchanged; the top is laid out again.
+Working builds of the mended RTL at 8 threads, flow as at `42622cd`:
+- 1,200 MHz, `make signoff WSF_GRADE=1200` of `bda7951`: SIGNOFF PASS at `wsf_bank_1200`
+  (29 passed, setup +13.6 ps, hold +9.4 ps, the same figures as before). SIGNOFF
+  PASS at `wsf_top_1200` (30 passed, lock, levels, goals and record included): setup +2.1 ps,
+  hold +8.7 ps, 11,233 cells synthesized, 2,539.8 um2, 173.16 mW at TT, VSS drop 1.93%.
+  Every own check passes (flat timing +2.1 / +8.7 ps, skew 45.0 / 35.1 ps, SLVT 0.30% and
+  1.06%, top chains of 3,886 flops shifting, top spare distance 44.17 um of 60 um), and the
+  run ends `make signoff: PASS` (`runs/register_mend.rst`). The top's figures lie within 2%
+  of `runs/signoff.csv`, whose rows were not renewed.
+- 1,100 MHz: the bank is built (its netlist and routed figures as before) and the top is in
+  detailed routing; its sign-off, own checks, flat timing and hand-off are still to come.
+- The testbench passes at both grades' periods with the mended RTL, and the function runs of
+  both levels (coverage 100% of lines, mutants 30 of 30 at both and 18 of 20 and 20 of 20 in
+  control logic) are in the Wimborne-SF verification notes, section Results.
+
+Release 1.3 is tagged once both grades of the mended RTL pass a release run from an empty build.
+Until then the figures below that name `205acb8` or `42622cd` are those of the unmended RTL;
+the bank's are unchanged by the mend.
 
 Release 1.2 adds spare cells to both levels' base layers and a metal-only ECO path on them
 (`make metal-eco`, own sign-off configurations with `[frozen]` tables), and the top's clock
@@ -57,6 +65,7 @@ A fresh checkout carries no tags, so a release is known by its commit.
 | 1.0 | `0e2e89e` | `runs/release_1_0.rst` |
 | 1.1 | `84532e0` | `runs/release_1_1.rst` |
 | 1.2 | `b54841c` | `runs/release_1_2.rst` (working build in `runs/spares_working_build.rst`) |
+| 1.3 | not released; candidate `205acb8` fails the present testbench's `errors` run, and the mended RTL (`f7b7631`) has had no release run | `runs/release_1_3.rst`, `runs/register_mend.rst` |
 
 ## Release 1.2 against the 1.3 working builds of both grades
 
@@ -87,8 +96,8 @@ from 1.93% to 1.77%; at 1,200 MHz it is 1.93% of the 2.0% share, still at the ad
 
 ![wsf_top at 1,200 MHz, routed](runs/wsf_top_1200_route.png)
 
-The routed 1,200 MHz top of that working build, drawn from its GDS as the picture above; the
-bank is `runs/wsf_bank_1200_route.png`.
+The routed 1,200 MHz top of the mended RTL's working build (`bda7951`), drawn from its GDS as
+the picture above; the bank, unchanged by the mend, is `runs/wsf_bank_1200_route.png`.
 
 ## Release 1.1 against release 1.2
 
@@ -237,6 +246,17 @@ clock tree is the same at the same places, and its routed wires carry 43.7 fF mo
 ## What is closed and what is open
 
 Closed:
+- The register block's two faults (`f7b7631`, `runs/register_mend.rst`): an `INJECT` write in
+  the cycle in which its injection ends now re-arms the bank, and a `reg_rst_n` at the end of
+  the initialization can no longer perform an access made of old and cleared fields. Every
+  testbench run passes at both periods; the assertion `field_stable` fired in the `resets` run
+  with the earlier take condition and is quiet with the mend. No row of `signoff/pending`
+  was needed, since the mend landed before any sign-off of the new testbench.
+- The interface specification's sustained rate (every 1,000 cycles when the requests visit the
+  banks in turn, on average with random addresses), the way a performed request writes, the
+  count check in every way, bits outside the register fields, counter widths, the first ready
+  cycle, credits and acknowledges in the first cycle after core reset and the register round
+  trip (`1426e18`).
 - The grade selection leaves the 1,100 MHz grade as it was: builds of `2867953` and `2b4447d`
   give the same DEF, netlists, SPEF (date aside), views and GDS content at both levels, and the
   top's databases byte for byte (`runs/grade_selection.rst`).
@@ -314,8 +334,16 @@ Closed:
   reorder keeps every functional input's source (`make scan-stitch` shows both).
 
 Open:
-- Release 1.3: the 1,100 MHz release run of `205acb8`, `make handoff` on its databases, the
-  1,100 MHz targets table from it, the releases row and the tag.
+- The 1,100 MHz working build of the mended RTL: the top's layout, sign-off, own checks, flat
+  timing and `make handoff`.
+- `make record` and `make handoff` for the mended 1,200 MHz build (the hand-off was started).
+- Release 1.3: release runs of the mended RTL at both grades from an empty build, `make
+  handoff` on their databases, the targets tables from them, the releases row and the tag.
+  The targets tables below still give the unmended RTL's release and working builds.
+- The metal-only rehearsal's edit lists (`tests/cases/metal_eco_rehearsal_wsf_*.txt`) run at
+  `205acb8`, outside the build and CI. The bank's list also fits the present bank, whose
+  netlist is unchanged; the top's names cells of the earlier top netlist (`_13170_` is now a
+  buffer), so a rehearsal on the mended top needs a new list.
 - The top's VSS drop at 1,200 MHz is 1.93% of its 2.0% share at the register file's centre;
   the M7 straps over the register files took 0.16 points off at 1,100 MHz but the rest of the
   drop lies below M7, in the register file's own connection.
