@@ -128,6 +128,11 @@ previous value. The bank's sign-off gave the same figures as before the mend (se
 hold +9.4 ps, 37.63 mW). ``record`` passed at both levels against the rows of
 ``runs/signoff.csv`` written for ``42622cd``, which were not renewed.
 
-Not run yet: ``make record`` and the hand-off check of this build, and everything at
+``make WSF_GRADE=1200 handoff`` on this build, at ``abe689e``::
+
+    build/grade_1200/handoff/MANIFEST.tsv: 24 files, grade 1200 MHz, commit abe689eacd63, tree clean
+    HANDOFF CHECK PASS: 24 listed files present, no fill, tap or decap cell in a logical netlist
+
+Not run yet: ``make record`` of this build, and everything at
 1,100 MHz but the bank's layout and the top's stages up to its clock tree (setup +4.2 ps, hold
 +10.0 ps at the clock stage); its route stage was running when this record was written.

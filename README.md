@@ -39,7 +39,8 @@ Working builds of the mended RTL at 8 threads, flow as at `42622cd`:
   Every own check passes (flat timing +2.1 / +8.7 ps, skew 45.0 / 35.1 ps, SLVT 0.30% and
   1.06%, top chains of 3,886 flops shifting, top spare distance 44.17 um of 60 um), and the
   run ends `make signoff: PASS` (`runs/register_mend.rst`). The top's figures lie within 2%
-  of `runs/signoff.csv`, whose rows were not renewed.
+  of `runs/signoff.csv`, whose rows were not renewed. `make handoff` on this build passes
+  (24 files, grade 1200 in the manifest).
 - 1,100 MHz: the bank is built (its netlist and routed figures as before) and the top is in
   detailed routing; its sign-off, own checks, flat timing and hand-off are still to come.
 - The testbench passes at both grades' periods with the mended RTL, and the function runs of
@@ -336,7 +337,8 @@ Closed:
 Open:
 - The 1,100 MHz working build of the mended RTL: the top's layout, sign-off, own checks, flat
   timing and `make handoff`.
-- `make record` and `make handoff` for the mended 1,200 MHz build (the hand-off was started).
+- `make record` for the mended 1,200 MHz build: its figures lie within 2% of the rows written
+  for `42622cd`, which were kept.
 - Release 1.3: release runs of the mended RTL at both grades from an empty build, `make
   handoff` on their databases, the targets tables from them, the releases row and the tag.
   The targets tables below still give the unmended RTL's release and working builds.
