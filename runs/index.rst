@@ -578,3 +578,13 @@ models are estimates.
      - 0
      - make signoff: PASS; SIGNOFF PASS at wsf_bank_1200 (29) and wsf_top_1200 (30), lock, levels, goals and record included; flat +2.1 / +8.7 ps
      - ``register_mend.rst``
+   * - mended register block, 1,100 MHz working build, make signoff
+     - ``68eac66``
+     - sign-off and own checks
+     - 0 (+40.7 bank, +19.4 top)
+     - 0
+     - +9.4 / +8.2
+     - 0
+     - 0
+     - make signoff: PASS; SIGNOFF PASS at wsf_bank (29) and wsf_top (30), lock, levels, goals and record included; flat +19.4 / +8.2 ps
+     - ``register_mend.rst``

@@ -126,13 +126,161 @@ uncommitted edits of ``README.md`` and ``runs/`` only.
 The five extra scan flops are the four armed bits kept apart from the pins and the request's
 previous value. The bank's sign-off gave the same figures as before the mend (setup +13.6 ps,
 hold +9.4 ps, 37.63 mW). ``record`` passed at both levels against the rows of
-``runs/signoff.csv`` written for ``42622cd``, which were not renewed.
+``runs/signoff.csv`` written before the mend; ``make record`` renewed them afterwards (section
+Recorded figures).
 
 ``make WSF_GRADE=1200 handoff`` on this build, at ``abe689e``::
 
     build/grade_1200/handoff/MANIFEST.tsv: 24 files, grade 1200 MHz, commit abe689eacd63, tree clean
     HANDOFF CHECK PASS: 24 listed files present, no fill, tap or decap cell in a logical netlist
 
-Not run yet: ``make record`` of this build, and everything at
-1,100 MHz but the bank's layout and the top's stages up to its clock tree (setup +4.2 ps, hold
-+10.0 ps at the clock stage); its route stage was running when this record was written.
+Layout of the mended RTL at 1,100 MHz
+-------------------------------------
+
+The 1,100 MHz grade was built in the project's own ``build/`` from an empty folder at 8
+threads, the bank's stages from before ``f7b7631`` was committed (the bank's inputs do not
+include the top's RTL) and the top's after it. The top's detailed route took 1 h 31 min, its
+first half hour beside the end of the 1,200 MHz top's route stage; 0 markers. The make that
+built it was stopped after the GDS stage. ``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` at
+``68eac66`` then found the content of every stage's inputs unchanged, so it rebuilt nothing and
+ran the sign-off runs and own checks only:
+
+.. code-block:: text
+
+    signoff      wsf_bank   PASS     29 pass, 5 n/a
+    excluded     wsf_bank   PASS     0 of 231303 in eco.odb, 0 of 231303 in eco.v
+    slvt         wsf_bank   PASS     0.23% of the standard cells
+    floorplan    wsf_bank   PASS     utilization 54.0%, 56.5% routed
+    scan_shift   wsf_bank   PASS     4 chains shifted, 4798 flops
+    spares       wsf_bank   PASS     420 spares in 10 clusters, 44.61 um2, largest distance 40.63 um (OAI22xp5_ASAP7_75t_R), limit 45 um
+    excluded     wsf_top    PASS     0 of 500640 in eco.odb, 0 of 500640 in eco.v
+    slvt         wsf_top    PASS     0.34% of the standard cells
+    floorplan    wsf_top    PASS     utilization 81.1% routed, banks as macros, plain channels 10.01 and 10.01 um
+    scan_shift   wsf_top    PASS     3 chains shifted, 3886 flops, 16 traced through the banks
+    spares       wsf_top    PASS     280 spares in 10 clusters, 26.13 um2, largest distance 44.77 um (XOR2xp5_ASAP7_75t_R), limit 60 um
+    spares       selftest   PASS     10 cases as expected, 0 not
+    flat_timing  hierarchy  PASS     setup 19.4 ps, hold 8.2 ps, core_clk skew 59.6/43.6 ps
+    xcheck       rtl        PASS     1422 core_clk and 126 reg_clk cycles
+    signoff      wsf_top    PASS     30 pass, 4 n/a
+    grade 1100 MHz, core_clk 909 ps
+    commit 68eac66, 8 threads, wall time 1 h 01 min
+    make signoff: PASS
+
+The bank's sign-off gave the figures of the earlier 1,100 MHz builds: setup +40.7 ps, hold +9.4
+ps, 3,300.7 um2, 34.22 mW, IR drop 0.60%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wsf_top``, 1,100 MHz
+     - before the mend (working build of ``42622cd``)
+     - mended (this build)
+   * - cells synthesized
+     - 11,318
+     - 11,233
+   * - instances without fill, tap and decap
+     - 14,522
+     - 14,511
+   * - standard-cell area at sign-off
+     - 2,495.9 um2
+     - 2,503.4 um2
+   * - instances named ``hold*`` in the ECO database
+     - 202
+     - 196
+   * - clock stage setup / hold
+     - not recorded
+     - +4.2 / +10.0 ps
+   * - routed setup, before the ECO stage
+     - -18.1 ps (one endpoint)
+     - -8.4 ps, ``u_merge.take[1][1]`` to ``snp_addr[7]``
+   * - ECO stage
+     - closed the miss
+     - 2 setup swaps to SLVT (``_16172_``, an ``AOI21xp5`` on that path, and ``place6174``, a
+       ``BUFx5``), no hold swap
+   * - setup / hold at sign-off
+     - +10.0 / +9.4 ps
+     - +19.4 / +8.2 ps
+   * - power at TT (clock network, leakage)
+     - 157.45 mW (1.47, 0.281 mW)
+     - 157.52 mW (1.53, 0.281 mW)
+   * - worst static IR drop, VDD / VSS
+     - 1.35% / 1.77%
+     - 1.35% / 1.77%, at the recall queue's address store
+   * - worst slew (limit 320 ps)
+     - not recorded here
+     - 266.2 ps at ``wire8632/A``
+   * - flat timing setup / hold, skew slow / fast
+     - +10.0 / +8.3 ps, 58.3 / 37.5 ps
+     - +19.4 / +8.2 ps, 59.6 / 43.6 ps
+   * - SLVT share of the top
+     - 0.32%
+     - 0.34%
+   * - top scan flops shifted
+     - 3,881
+     - 3,886
+   * - largest register-to-spare distance
+     - not recorded here
+     - 44.77 um
+
+The skew at the slow corner runs from ``u_bank3/chk_word[4]`` (557.3 ps) to
+``u_merge.g_bank[0].g_entry[1].data[69]`` (616.8 ps); at the fast corner from
+``u_bank3/chk_word[342]`` (343.5 ps) to ``u_bank1/u_lookup.chk_parity_error[1]`` (387.1 ps).
+
+``make handoff`` on this build, at ``68eac66`` with this record's edits in the working tree::
+
+    build/handoff/MANIFEST.tsv: 24 files, grade 1100 MHz, commit 68eac661d176, tree modified
+    HANDOFF CHECK PASS: 24 listed files present, no fill, tap or decap cell in a logical netlist
+
+Recorded figures
+----------------
+
+``make record SIGNOFF_CORES=6`` at each grade on these builds (working tree at ``68eac66`` with
+this record's edits; signoff runs ``--record``, sign-off's ``record`` check then not applicable):
+SIGNOFF PASS at ``wsf_bank`` (28 passed), ``wsf_top`` (29), ``wsf_bank_1200`` (28) and
+``wsf_top_1200`` (29). The runs rewrote ``runs/signoff.csv``; only the top's rows changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``wsf_top`` before
+     - ``wsf_top`` now
+     - ``wsf_top_1200`` before
+     - ``wsf_top_1200`` now
+   * - synth_cells
+     - 11318
+     - 11233
+     - 11318
+     - 11233
+   * - cell_area_um2
+     - 2495.94
+     - 2503.44
+     - 2544.91
+     - 2539.79
+   * - setup_slack_ns
+     - 0.009983
+     - 0.019399
+     - 0.002376
+     - 0.00206
+   * - hold_slack_ns
+     - 0.009434
+     - 0.008189
+     - 0.008088
+     - 0.008728
+   * - power_mw
+     - 157.454
+     - 157.518
+     - 173.056
+     - 173.164
+   * - timed_endpoints
+     - 16722
+     - 16742
+     - 16722
+     - 16742
+   * - wire_length_um
+     - 260025
+     - 260761
+     - 259740
+     - 259636
+
+The banks' 16 figures each were written again with the values that they had.
