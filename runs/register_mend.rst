@@ -284,3 +284,34 @@ SIGNOFF PASS at ``wsf_bank`` (28 passed), ``wsf_top`` (29), ``wsf_bank_1200`` (2
      - 259636
 
 The banks' 16 figures each were written again with the values that they had.
+
+Both grades again from an empty folder
+--------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_CORES=6`` and ``make signoff WSF_GRADE=1200`` with the same
+counts, at ``84b6db8`` with a clean working tree, each in an empty ``build/`` and
+``build/grade_1200/`` on a newly installed machine (15 cores, 48 GiB). The second started ten
+minutes after the first and the two ran side by side throughout; each took 2 h 28 min. Every
+stage was built again, from the library to the GDS. Both ended ``make signoff: PASS``:
+
+.. code-block:: text
+
+    signoff      wsf_bank   PASS     29 pass, 5 n/a
+    signoff      wsf_top    PASS     30 pass, 4 n/a
+    flat_timing  hierarchy  PASS     setup 19.4 ps, hold 8.2 ps, core_clk skew 59.6/43.6 ps
+    grade 1100 MHz, core_clk 909 ps
+    commit 84b6db8, 8 threads, wall time 2 h 28 min
+
+    signoff      wsf_bank_1200 PASS     29 pass, 5 n/a
+    signoff      wsf_top_1200 PASS     30 pass, 4 n/a
+    flat_timing  hierarchy  PASS     setup 2.1 ps, hold 8.7 ps, core_clk skew 45.0/35.1 ps
+    grade 1200 MHz, core_clk 833 ps
+    commit 84b6db8, 8 threads, wall time 2 h 28 min
+
+Every own check passed at both grades with the figures of the sections above (SLVT 0.23% and
+0.34%, 0.30% and 1.06%; top chains of 3,886 flops shifting; spare distances 40.63 and 44.77 um,
+38.18 and 44.17 um). Sign-off's ``record`` check passed at all four levels (18 items at each
+bank, 19 at each top) against the rows of ``runs/signoff.csv`` that ``make record`` had renewed,
+so the renewed figures repeat from an empty folder. The stages' own reports repeat the earlier
+builds: the tops' clock stages read +4.2 / +10.0 ps at 1,100 MHz and -9.1 / -15.1 ps at 1,200
+MHz, and the 1,100 MHz top's ECO stage ends at setup +19.4 ps, hold +8.2 ps.

@@ -49,6 +49,10 @@ Both grades of the mended RTL are signed off in working builds at 8 threads, flo
   `make handoff` passes (24 files, grade 1200 in the manifest).
 - `make record` at each grade on these builds renewed `runs/signoff.csv` (at 1,100 MHz the
   rows of `wsf_top`; at 1,200 MHz those of `wsf_top_1200`; the banks' figures did not change).
+- Both grades built again at `84b6db8` from empty folders, side by side at 8 threads each:
+  make signoff: PASS at each (2 h 28 min), SIGNOFF PASS at all four levels with `record`
+  passing against the renewed rows, and every own check with the figures above
+  (`runs/register_mend.rst`, section Both grades again from an empty folder).
 - The testbench passes at both grades' periods with the mended RTL, and the function runs of
   both levels (coverage 100% of lines, mutants 30 of 30 at both and 18 of 20 and 20 of 20 in
   control logic) are in the Wimborne-SF verification notes, section Results.
