@@ -277,9 +277,12 @@ cycle in which the synchronized request rises, and keeps it until the request
 falls. A ``reg_rst_n`` that clears the copy while a request waits for the
 initialization therefore cannot change the access. Once every bank has
 finished its initialization, the core side performs the access in the next
-cycle and then acknowledges. Only that short hop crosses the clocks, and an
-assertion checks that the fields have not changed in the core cycle before
-they are taken.
+cycle and then acknowledges. Only that short hop crosses the clocks. A
+simulation assertion checks, in the cycle in which an access is performed,
+that the fields it was taken with had not changed in the core cycle before
+the take. A take that is never performed is not checked: a request held
+through a core reset is taken again as the core side leaves reset, and the
+master may end it and change the fields in that cycle.
 
 Resets
 ------

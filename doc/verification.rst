@@ -92,8 +92,8 @@ the register port at the falling edge of ``reg_clk``.
   a read, and ``reg_ack`` does not fall under a held request except through
   a core reset.
 - An assertion in the register block (``field_stable``) fails the run when
-  the core side takes the access fields in a core cycle in which the
-  ``reg_clk`` copies changed. It is on in every run of the RTL.
+  the core side performs an access whose fields it took in a core cycle in
+  which the ``reg_clk`` copies changed. It is on in every run of the RTL.
 - Every run ends by reading all registers against the expected values,
   including two unmapped addresses, and has its own cycle watchdog.
 

@@ -2241,6 +2241,8 @@ module wsf_tb;
     int inject_delays [14];
     int held_kept;
     int held_lost;
+    int fall_first;
+    int fall_last;
     reset_delays = '{0, 12, 18, 22, 26, 30, 40, 60};
     inject_delays = '{0, 6, 10, 12, 13, 14, 15, 16, 17, 18, 20, 24, 30, 40};
 
@@ -2461,6 +2463,65 @@ module wsf_tb;
              held_kept, held_lost);
     if (held_kept == 0 || held_lost == 0) fail("test sequence: the register reset did not sweep across the end of the initialization");
     set_threshold(THRESHOLD_RESET);
+
+    // Core reset as the master ends a write acknowledged just before it. The
+    // master holds reg_req for one cycle after reg_ack, then lowers it and
+    // changes the fields in the same cycle. The reset is moved one core cycle
+    // at a time, so that the request falls in each core cycle around the one
+    // in which the core side, out of reset, sees the held request again. The
+    // write is lost with the reset, or performed again if the master saw
+    // reg_ack fall first, and the changed fields are never performed.
+    fall_first = 1000;
+    fall_last = -1000;
+    for (int d = 0; d < 24; d++) begin
+      realtime release_time;
+      realtime fall_time;
+      bit held_on;
+      int offset;
+      held_on = 0;
+      fork
+        begin
+          reg_edge();
+          reg_write = 1'b1;
+          reg_addr = R_CONTROL;
+          reg_wdata = 32'(20 + d);
+          reg_req = 1'b1;
+          do @(negedge reg_clk); while (reg_ack !== 1'b1);
+          @(negedge reg_clk);
+          if (reg_ack !== 1'b1) begin
+            held_on = 1;
+            do @(negedge reg_clk); while (reg_ack !== 1'b1);
+          end
+          #1.0;
+          reg_req = 1'b0;
+          reg_addr = R_THRESHOLD;
+          reg_wdata = 32'h01;
+          @(posedge reg_clk);
+          fall_time = $realtime;
+          do @(negedge reg_clk); while (reg_ack !== 1'b0);
+          reg_write = 1'b0;
+          reg_addr = '0;
+          reg_wdata = '0;
+        end
+        begin
+          @(posedge reg_ack);
+          tick(d);
+          core_reset(8);
+          @(posedge core_rst_n);
+          release_time = $realtime;
+        end
+      join
+      wait_init();
+      if (held_on) model.penalty = 6'(20 + d);
+      reg_expect(R_CONTROL, {26'h0, model.penalty}, "CONTROL written by a request that ended across a core reset");
+      reg_expect(R_THRESHOLD, 32'(THRESHOLD_RESET), "THRESHOLD after a request that ended across a core reset");
+      offset = int'($floor((fall_time - release_time) / core_period_ns));
+      if (offset < fall_first) fall_first = offset;
+      if (offset > fall_last) fall_last = offset;
+    end
+    $display("resets: a request ended across a core reset fell from %0d to %0d core cycles after core_rst_n rose",
+             fall_first, fall_last);
+    if (fall_first > 2 || fall_last < 6) fail("test sequence: the core reset did not sweep across the end of the request");
 
     // Register reset alone, with core traffic running. A read is cut off at
     // several points of its handshake; the access raised in the first cycle

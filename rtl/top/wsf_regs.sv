@@ -106,17 +106,28 @@ module wsf_regs
   assign perform = captured & !acknowledge;
 
   // FIELD STABILITY
-  // An access is performed with the fields of its last take, so every take
-  // must see fields that held still through the core cycle before it.
+  // An access is performed with the fields of its last take. Each take keeps
+  // whether the fields changed in the core cycle before it, and the assertion
+  // checks that flag in the cycle in which the access is performed. A take
+  // that is never performed is not checked: a request held through a core
+  // reset is taken again as the core side leaves reset, and the master may
+  // end it and change the fields in that cycle. The flag and the copy of the
+  // fields serve the assertion only, so synthesis does not read them.
+`ifndef SYNTHESIS
   logic [16:0] port_fields_last;
+  logic        take_changed;
 
   always_ff @(posedge core_clk) begin
     port_fields_last <= {port_write, port_address, port_data};
-    if (rst_n && take) begin
-      field_stable: assert ({port_write, port_address, port_data} == port_fields_last)
-        else $error("wsf_regs: access fields taken in a core cycle in which they changed");
+    if (take) begin
+      take_changed <= {port_write, port_address, port_data} != port_fields_last;
+    end
+    if (rst_n && perform) begin
+      field_stable: assert (!take_changed)
+        else $error("wsf_regs: access performed with fields taken in a core cycle in which they changed");
     end
   end
+`endif
 
   assign register_write = perform & write;
   assign register_read = perform & !write;
