@@ -304,29 +304,30 @@ latency.
 Results
 -------
 
-Except where a mutant build is named, the figures in this note come from two
-runs of signoff 1.6d on the RTL of commit ``f7b7631`` with this testbench, one
-for each level. The bank's run uses the same bench with the bank tested as
-``dut.u_bank0`` to ``dut.u_bank3``::
+Except where a mutant build is named, the figures in this note come from the
+two sign-off runs of ``make signoff`` at commit ``0547add`` (signoff 1.6d, the
+1,100 MHz grade, 6 cores), one for each level, with this testbench. The bank's
+run uses the same bench with the bank tested as ``dut.u_bank0`` to
+``dut.u_bank3``::
 
-    signoff run signoff/wsf_top.toml --only lock,design,bench,coverage,mutants -j 3
-    signoff run signoff/wsf_bank.toml --only lock,design,bench,coverage,mutants -j 3
+    signoff run signoff/wsf_bank.toml -j 6
+    signoff run signoff/wsf_top.toml -j 6
 
-Their lines:
+Their lines for the function checks:
 
 .. code-block:: text
 
     wsf_top
-    PASS  coverage     3 of 3 items passed, 245 s
-    PASS  bench        15 of 15 items passed, 245 s
-    PASS  mutants      2 of 2 items passed, 861 s
+    PASS  bench        15 of 15 items passed, 286 s
+    PASS  coverage     3 of 3 items passed, 349 s
+    PASS  mutants      2 of 2 items passed, 1135 s
             note: survivor 108 (control): rtl/top/wsf_recall_queue.sv:130: bit 30 of 'eligible & after_last' stuck at 0 ...
             note: survivor 109 (control): rtl/top/wsf_recall_queue.sv:130: 'any[2 * node] | any[2 * node + 1]' stuck at 0 ...
 
     wsf_bank
-    PASS  bench        14 of 14 items passed, 232 s
-    PASS  coverage     3 of 3 items passed, 234 s
-    PASS  mutants      2 of 2 items passed, 395 s
+    PASS  bench        14 of 14 items passed, 369 s
+    PASS  coverage     3 of 3 items passed, 415 s
+    PASS  mutants      2 of 2 items passed, 505 s
 
 .. list-table::
    :header-rows: 1
@@ -336,11 +337,11 @@ Their lines:
      - ``wsf_bank``
      - bar
    * - lines
-     - 100%, 753 of 753
+     - 100%, 755 of 755
      - 100%, 361 of 361
      - 90%
    * - branches
-     - 99.5%, 209 of 210
+     - 99.5%, 211 of 212
      - 100%, 90 of 90
      - 90%
    * - mutants, all
@@ -352,8 +353,8 @@ Their lines:
      - 20 of 20 caught
      - 70%
 
-The eleven runs simulated 151,677 core cycles and took 11.8 s together in
-the top's run and 10.3 s in the bank's, on a shared machine.
+The eleven runs took 6.3 s of simulation together in the top's run and 7.1 s
+in the bank's, on a shared machine (sign-off's ``rtl_simulation_s``).
 
 The one branch not reached is the saturation of a 16-bit error or drop
 count, which needs 65,535 events.
