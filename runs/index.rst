@@ -588,3 +588,23 @@ models are estimates.
      - 0
      - make signoff: PASS; SIGNOFF PASS at wsf_bank (29) and wsf_top (30), lock, levels, goals and record included; flat +19.4 / +8.2 ps
      - ``register_mend.rst``
+   * - field_stable mend, top laid out again, 1,100 MHz, make signoff
+     - ``0547add``
+     - sign-off and own checks
+     - 0 (+40.7 bank, +9.3 top)
+     - 0
+     - +9.4 / +8.5
+     - 0
+     - 0
+     - make signoff: PASS; SIGNOFF PASS at wsf_bank (29) and wsf_top (30), lock, levels, goals and record included; flat +9.3 / +8.5 ps; top 2,513.2 um2
+     - ``field_stable_mend.rst``
+   * - field_stable mend, top laid out again, 1,200 MHz, make signoff WSF_GRADE=1200
+     - ``0547add``
+     - sign-off and own checks
+     - 0 (+13.6 bank, +6.2 top; top routed -8.2)
+     - 0
+     - +9.4 / +7.8
+     - 0
+     - 0
+     - make signoff: PASS; SIGNOFF PASS at wsf_bank_1200 (29) and wsf_top_1200 (30), lock, levels, goals and record included; flat +6.2 / +2.4 ps; top 2,533.0 um2
+     - ``field_stable_mend.rst``

@@ -51,36 +51,36 @@ wsf_top,bench_lookup_latency_cycles,11
 wsf_top,bench_requests_per_kcycle,1000
 wsf_top,bench_workload_window_end_ns,16610.6
 wsf_top,bench_workload_window_start_ns,9338.6
-wsf_top,cell_area_um2,2503.44
+wsf_top,cell_area_um2,2513.18
 wsf_top,core_area_um2,84397.5
 wsf_top,die_area_um2,86093.4
 wsf_top,excepted_endpoints,204
 wsf_top,exceptions,12
-wsf_top,hold_slack_ns,0.008189
+wsf_top,hold_slack_ns,0.008524
 wsf_top,max_delays_ns,0.909
 wsf_top,period_ns,0.909
-wsf_top,power_mw,157.518
-wsf_top,setup_slack_ns,0.019399
-wsf_top,synth_cells,11233
+wsf_top,power_mw,157.601
+wsf_top,setup_slack_ns,0.009344
+wsf_top,synth_cells,11238
 wsf_top,timed_endpoints,16742
-wsf_top,wire_length_um,260761
+wsf_top,wire_length_um,259083
 wsf_top_1200,bench_lookup_latency_cycles,11
 wsf_top_1200,bench_requests_per_kcycle,1000
 wsf_top_1200,bench_workload_window_end_ns,15221.8
 wsf_top_1200,bench_workload_window_start_ns,8557.8
-wsf_top_1200,cell_area_um2,2539.79
+wsf_top_1200,cell_area_um2,2532.95
 wsf_top_1200,core_area_um2,84397.5
 wsf_top_1200,die_area_um2,86093.4
 wsf_top_1200,excepted_endpoints,204
 wsf_top_1200,exceptions,12
-wsf_top_1200,hold_slack_ns,0.008728
+wsf_top_1200,hold_slack_ns,0.007781
 wsf_top_1200,max_delays_ns,0.833
 wsf_top_1200,period_ns,0.833
-wsf_top_1200,power_mw,173.164
-wsf_top_1200,setup_slack_ns,0.00206
-wsf_top_1200,synth_cells,11233
+wsf_top_1200,power_mw,173.101
+wsf_top_1200,setup_slack_ns,0.00616
+wsf_top_1200,synth_cells,11238
 wsf_top_1200,timed_endpoints,16742
-wsf_top_1200,wire_length_um,259636
+wsf_top_1200,wire_length_um,259083
 wsf_top_metal_eco,bench_lookup_latency_cycles,11
 wsf_top_metal_eco,bench_requests_per_kcycle,1000
 wsf_top_metal_eco,bench_workload_window_end_ns,16610.6

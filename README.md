@@ -11,8 +11,8 @@ four 256x128 SRAMs each) and a top (`wsf_top`: ingress, merge, a 128-entry recal
 ![wsf_top routed: four banks, the centre column and the north channel](runs/wsf_top_route.png)
 
 The picture is the routed `wsf_top` (656.10 x 131.22 um): wires of M3 to M6, with the banks as
-black boxes, drawn from the GDS of the mended RTL's 1,100 MHz working build
-(`runs/register_mend.rst`). The routed bank is `runs/wsf_bank_route.png`, drawn from
+black boxes, drawn from the GDS of the 1,100 MHz working build of `0547add`
+(`runs/field_stable_mend.rst`). The routed bank is `runs/wsf_bank_route.png`, drawn from
 the GDS of release 1.2's working build, whose GDS files have the same content as those of
 release 1.2's release run (`b54841c`, `runs/release_1_2.rst`; KLayout's layout comparison). The
 placed pictures with the spare clusters marked (each cluster's name on a ruler across it, which
@@ -20,9 +20,10 @@ shows the cluster's width in um) are `runs/wsf_bank_place.png` and `runs/wsf_top
 
 **Status: release 1.2 is `b54841c`, tag `v1.2`; release 1.3, which adds the 1,200 MHz grade,
 is not released.** The locked limits include those of the faster grade, so a checkout of
-`b54841c` fails `lock` beside the present lock. The locked testbench now also has two register
-cases (`INJECT` written again as its injection ends, and `reg_rst_n` cutting off a write held
-through the initialization). The 1.3 candidate `205acb8` fails the first of them, so it can no
+`b54841c` fails `lock` beside the present lock. The locked testbench now also has three register
+cases (`INJECT` written again as its injection ends, `reg_rst_n` cutting off a write held
+through the initialization, and a core reset ending as the master finishes an acknowledged
+write). The 1.3 candidate `205acb8` fails the first of them, so it can no
 longer sign off, although its 1,200 MHz release run passed under the testbench of its day
 (`runs/release_1_3.rst`). A part of either grade is built from the present main (`make`,
 `make signoff`, `WSF_GRADE=1200` for the faster grade).
@@ -30,32 +31,33 @@ longer sign off, although its 1,200 MHz release run passed under the testbench o
 The register block is mended on main (`f7b7631`, `runs/register_mend.rst`): the bank's arm pin
 falls in the cycle after every `cfg_inject_done`, also when an `INJECT` write in that cycle
 keeps the register armed, and the core side takes the access fields once, as the synchronized
-request rises. The bank's RTL, netlist and layout are unchanged; the top is laid out again.
-Both grades of the mended RTL are signed off in working builds at 8 threads, flow as at
+request rises. Its assertion `field_stable` checks, since `0547add`, the take of each access
+that is performed, and no longer every take: a request held through a core reset is taken
+again as the core side leaves reset, and the master may end it and change the fields in that
+cycle (`runs/field_stable_mend.rst`). The assertion's registers stand under `ifndef SYNTHESIS`;
+the top's netlist changed with the mend all the same (ABC maps it differently), so the top is
+laid out again at both grades. The bank's RTL, netlist and layout are unchanged. Both grades
+are signed off in working builds at 8 threads, `make signoff` at `0547add`, flow as at
 `42622cd`:
-- 1,100 MHz, `make signoff` at `68eac66`, on stages built from an empty folder whose inputs it
-  found unchanged: make signoff: PASS. SIGNOFF PASS at
-  `wsf_bank` (29 passed, setup +40.7 ps, hold +9.4 ps, as before) and at `wsf_top` (30 passed,
-  lock, levels, goals and record included): setup +19.4 ps, hold +8.2 ps, 11,233 cells
-  synthesized, 2,503.4 um2, 157.52 mW at TT, VSS drop 1.77%. Every own check passes (flat timing
-  +19.4 / +8.2 ps, skew 59.6 / 43.6 ps, SLVT 0.23% and 0.34%, top chains of 3,886 flops
-  shifting, spare distance 40.63 um of 45 um and 44.77 um of 60 um). `make handoff` passes (24
-  files, grade 1100 in the manifest).
-- 1,200 MHz, `make signoff WSF_GRADE=1200` of `bda7951`: make signoff: PASS. SIGNOFF PASS at
-  `wsf_bank_1200` (29 passed, setup +13.6 ps, hold +9.4 ps, as before) and at `wsf_top_1200`
-  (30 passed, lock, levels, goals and record included): setup +2.1 ps, hold +8.7 ps, 11,233
-  cells, 2,539.8 um2, 173.16 mW at TT, VSS drop 1.93%. Every own check passes (flat timing +2.1
-  / +8.7 ps, skew 45.0 / 35.1 ps, SLVT 0.30% and 1.06%, top spare distance 44.17 um of 60 um).
-  `make handoff` passes (24 files, grade 1200 in the manifest).
-- `make record` at each grade on these builds renewed `runs/signoff.csv` (at 1,100 MHz the
-  rows of `wsf_top`; at 1,200 MHz those of `wsf_top_1200`; the banks' figures did not change).
-- Both grades built again at `84b6db8` from empty folders, side by side at 8 threads each:
-  make signoff: PASS at each (2 h 28 min), SIGNOFF PASS at all four levels with `record`
-  passing against the renewed rows, and every own check with the figures above
-  (`runs/register_mend.rst`, section Both grades again from an empty folder).
-- The testbench passes at both grades' periods with the mended RTL, and the function runs of
-  both levels (coverage 100% of lines, mutants 30 of 30 at both and 18 of 20 and 20 of 20 in
-  control logic) are in the Wimborne-SF verification notes, section Results.
+- 1,100 MHz: make signoff: PASS. SIGNOFF PASS at `wsf_bank` (29 passed, setup +40.7 ps, hold
+  +9.4 ps, as before) and at `wsf_top` (30 passed, lock, levels, goals and record included):
+  setup +9.3 ps, hold +8.5 ps, 11,238 cells synthesized, 2,513.2 um2, 157.60 mW at TT, VSS drop
+  1.77%. Every own check passes (flat timing +9.3 / +8.5 ps, skew 52.2 / 38.0 ps, SLVT 0.23%
+  and 0.21%, top chains of 3,886 flops shifting, spare distance 40.63 um of 45 um and 51.46 um
+  of 60 um). `make handoff` passes (24 files, grade 1100 in the manifest).
+- 1,200 MHz, `WSF_GRADE=1200`: make signoff: PASS. SIGNOFF PASS at `wsf_bank_1200` (29 passed,
+  setup +13.6 ps, hold +9.4 ps, as before) and at `wsf_top_1200` (30 passed, lock, levels,
+  goals and record included): setup +6.2 ps, hold +7.8 ps, 11,238 cells, 2,533.0 um2, 173.10
+  mW at TT, VSS drop 1.93%. Every own check passes (flat timing +6.2 / +2.4 ps, skew 52.8 /
+  39.4 ps, SLVT 0.30% and 1.26%, top spare distance 44.66 um of 60 um). `make handoff` passes
+  (24 files, grade 1200 in the manifest).
+- The tops' rows of `runs/signoff.csv` are renewed from these builds (`signoff run --record`,
+  the top's line of `make record`; the banks' figures did not change).
+- The testbench passes at both grades' periods, and the function runs of both levels
+  (coverage 100% of lines, mutants 30 of 30 at both and 18 of 20 and 20 of 20 in control
+  logic) are in the Wimborne-SF verification notes, section Results.
+- The builds of the earlier top (`84b6db8`, repeated from empty folders, and `68eac66` and
+  `bda7951` before it) are in `runs/register_mend.rst`.
 
 Release 1.3 is tagged once both grades of the mended RTL pass a release run from an empty build;
 none has been run. The figures below come from the working builds above unless a table names
@@ -76,34 +78,37 @@ A fresh checkout carries no tags, so a release is known by its commit.
 | 1.0 | `0e2e89e` | `runs/release_1_0.rst` |
 | 1.1 | `84532e0` | `runs/release_1_1.rst` |
 | 1.2 | `b54841c` | `runs/release_1_2.rst` (working build in `runs/spares_working_build.rst`) |
-| 1.3 | not released; candidate `205acb8` fails the present testbench's `errors` run, and the mended RTL (`f7b7631`) has had no release run | `runs/release_1_3.rst`, `runs/register_mend.rst` |
+| 1.3 | not released; candidate `205acb8` fails the present testbench's `errors` run, and the mended RTL (`f7b7631`, its assertion mended at `0547add`) has had no release run | `runs/release_1_3.rst`, `runs/register_mend.rst`, `runs/field_stable_mend.rst` |
 
 ## Release 1.2 against the working builds of the mended RTL
 
-The working builds of both grades above (`runs/register_mend.rst`; the banks' figures equal
-those of the working builds of `42622cd` in `runs/working_builds_1_3.rst`). Release 1.2's
+The working builds of both grades above (`0547add`, `runs/field_stable_mend.rst`; the banks'
+figures equal those of the working builds of `42622cd` in `runs/working_builds_1_3.rst`). Release 1.2's
 figures come from its release run of `b54841c`. Figures that rest on the kit's typical-only
 SRAM and register-file models are estimates.
 
 | figure | bank 1.2 | bank 1,100 MHz | bank 1,200 MHz | top 1.2 | top 1,100 MHz | top 1,200 MHz |
 |---|---|---|---|---|---|---|
-| cells synthesized | 17,294 | 17,294 | 17,294 | 11,318 | 11,233 | 11,233 |
-| instances without fill, tap and decap | 19,807 | 20,115 | 20,243 | 14,833 | 14,511 | 14,896 |
-| standard-cell area | 3,273.6 um2 | 3,300.7 um2 | 3,310.5 um2 | 2,566.1 um2 | 2,503.4 um2 | 2,539.8 um2 |
+| cells synthesized | 17,294 | 17,294 | 17,294 | 11,318 | 11,238 | 11,238 |
+| instances without fill, tap and decap | 19,807 | 20,115 | 20,243 | 14,833 | 14,622 | 14,802 |
+| standard-cell area | 3,273.6 um2 | 3,300.7 um2 | 3,310.5 um2 | 2,566.1 um2 | 2,513.2 um2 | 2,533.0 um2 |
 | routed utilization (sign-off) | 56.3% | 57.0% | 57.1% | | | |
-| SLVT share (budget) | 0.21% | 0.23% (2%) | 0.30% (10%) | 0.60% | 0.34% (2%) | 1.06% (10%) |
-| setup as routed | -6.8 ps | +10.0 ps | +13.6 ps | +12.6 ps | -8.4 ps | +2.1 ps |
-| setup / hold at sign-off | +63.8 / +8.6 ps | +40.7 / +9.4 ps | +13.6 / +9.4 ps | +12.6 / +7.7 ps | +19.4 / +8.2 ps | +2.1 / +8.7 ps |
-| power at TT (clock network) | 34.02 mW | 34.22 mW (2.71) | 37.63 mW (3.13) | 156.81 mW (1.58) | 157.52 mW (1.53) | 173.16 mW (1.74) |
+| SLVT share (budget) | 0.21% | 0.23% (2%) | 0.30% (10%) | 0.60% | 0.21% (2%) | 1.26% (10%) |
+| setup as routed | -6.8 ps | +10.0 ps | +13.6 ps | +12.6 ps | +9.3 ps | -8.2 ps |
+| setup / hold at sign-off | +63.8 / +8.6 ps | +40.7 / +9.4 ps | +13.6 / +9.4 ps | +12.6 / +7.7 ps | +9.3 / +8.5 ps | +6.2 / +7.8 ps |
+| power at TT (clock network) | 34.02 mW | 34.22 mW (2.71) | 37.63 mW (3.13) | 156.81 mW (1.58) | 157.60 mW (1.63) | 173.10 mW (1.68) |
 | leakage at TT, macros included | | 0.539 mW | 0.539 mW | | 0.281 mW | 0.284 mW |
 | IR drop VDD / VSS | 0.69 / 0.46% | 0.53 / 0.60% | 0.79 / 0.63% | 1.56 / 1.93% | 1.35 / 1.77% | 1.47 / 1.93% |
-| flat timing setup / hold | | | | +12.6 / +7.7 ps | +19.4 / +8.2 ps | +2.1 / +8.7 ps |
-| core-domain skew slow / fast | | | | 62.8 / 32.4 ps | 59.6 / 43.6 ps | 45.0 / 35.1 ps |
+| flat timing setup / hold | | | | +12.6 / +7.7 ps | +9.3 / +8.5 ps | +6.2 / +2.4 ps |
+| core-domain skew slow / fast | | | | 62.8 / 32.4 ps | 52.2 / 38.0 ps | 52.8 / 39.4 ps |
 | lookup latency, requests per 1,000 cycles | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 | 11, 1000 |
 
-The 1,100 MHz top routed at -8.4 ps on one path, from the merge's select `u_merge.take[1][1]`
-to `snp_addr[7]`; its ECO stage swapped two cells to SLVT, one of them on that path (`_16172_`,
-an `AOI21xp5`), and sign-off reads +19.4 ps.
+The 1,100 MHz top routed at +9.3 ps, its worst path from the merge's select
+`u_merge.take[1][0]` to `snp_addr[1]`, and its ECO stage had nothing to do. The 1,200 MHz top
+routed at -8.2 ps (27 endpoints); its ECO stage swapped two cells to SLVT (`_11167_`, an
+`OAI22x1`, and `_12623_`, a `NAND2xp5`), and sign-off reads +6.2 ps. Flat timing at 1,200 MHz
+reads 2.4 ps of hold on the input `mesh_req_txn[4]`, whose reference register is then an
+earlier bank flip-flop; the top alone reads +7.8 ps.
 Both grades keep every flip-flop and clock gate LVT (repair may not take their R or SL flavour,
 and the ECO choosers swap combinational cells only). With that, the bank routes at +10.0 ps at
 909 ps against release 1.2's -6.8 ps, and at +13.6 ps at 833 ps. The recall queue's register
@@ -112,8 +117,8 @@ from 1.93% to 1.77%; at 1,200 MHz it is 1.93% of the 2.0% share, still at the ad
 
 ![wsf_top at 1,200 MHz, routed](runs/wsf_top_1200_route.png)
 
-The routed 1,200 MHz top of the mended RTL's working build (`bda7951`), drawn from its GDS as
-the picture above; the bank, unchanged by the mend, is `runs/wsf_bank_1200_route.png`.
+The routed 1,200 MHz top of the working build of `0547add`, drawn from its GDS as the picture
+above; the bank, unchanged by the mend, is `runs/wsf_bank_1200_route.png`.
 
 ## Release 1.1 against release 1.2
 
@@ -170,67 +175,67 @@ utilization 56.3% against 58.3%.
 
 ## Targets and results at 1,100 MHz
 
-From the working build of the mended RTL at 1,100 MHz: `make signoff` at `68eac66`, whose
-stages were built from an empty folder with the same inputs (`runs/register_mend.rst`). Release
+From the working build at 1,100 MHz: `make signoff` at `0547add`, which laid the top out again
+on the bank's stages built from an empty folder at `84b6db8` (`runs/field_stable_mend.rst`). Release
 1.2's figures are in the comparison above and in `runs/release_1_2.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 998 | 1000.0 | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `68eac66` |
-| lookup latency without contention | at most 12 cycles | 11 | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `68eac66` |
-| hot line, one set | one request in 6 cycles (stated) | the testbench's `hotline` run passes | `wsf_top` sign-off in `make signoff`, `68eac66` |
-| bank size | about 24,000 cells (first estimate) | 17,294 cells synthesized | `wsf_bank` sign-off in `make signoff`, `68eac66` |
-| top size | about 15,000 cells (first estimate) | 11,233 cells synthesized | `wsf_top` sign-off in `make signoff`, `68eac66` |
-| bank timing, 909 ps | no setup or hold miss | setup +40.7 ps, hold +9.4 ps (routed +10.0 ps; the ECO stage's 44 threshold swaps aim at +40 ps) | `wsf_bank` sign-off in `make signoff`, `68eac66` |
-| top timing, 909 ps | no setup or hold miss | setup +19.4 ps, hold +8.2 ps (routed -8.4 ps, closed in the ECO stage by 2 threshold swaps) | `wsf_top` sign-off in `make signoff`, `68eac66` |
-| top function after layout | equal to the RTL | equiv, rtl, crossings, gate-level and mutant runs pass | `wsf_top` sign-off in `make signoff`, `68eac66` |
-| flat timing across the hierarchy | no setup or hold miss | setup +19.4 ps (slow), hold +8.2 ps (fast) | `scripts/flat_timing.tcl` in `make signoff`, `68eac66` |
-| core-domain skew across the hierarchy | at most 100 ps | 59.6 ps slow, 43.6 ps fast | the same |
-| slew | at most 320 ps | no pin over the limit (worst 248.8 ps in the bank, 266.2 ps at the top) | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `68eac66` |
-| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.53% VDD and 0.60% VSS; top 1.35% VDD, 1.77% VSS | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `68eac66` |
-| hold buffers at the top's clock stage | none set | 193 inserted; 196 instances named `hold*` in the top's ECO database | top clock stage log and ECO database of the build signed off in `make signoff`, `68eac66` |
+| sustained requests per 1,000 cycles | at least 998 | 1000.0 | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `0547add` |
+| lookup latency without contention | at most 12 cycles | 11 | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `0547add` |
+| hot line, one set | one request in 6 cycles (stated) | the testbench's `hotline` run passes | `wsf_top` sign-off in `make signoff`, `0547add` |
+| bank size | about 24,000 cells (first estimate) | 17,294 cells synthesized | `wsf_bank` sign-off in `make signoff`, `0547add` |
+| top size | about 15,000 cells (first estimate) | 11,238 cells synthesized | `wsf_top` sign-off in `make signoff`, `0547add` |
+| bank timing, 909 ps | no setup or hold miss | setup +40.7 ps, hold +9.4 ps (routed +10.0 ps; the ECO stage's 44 threshold swaps aim at +40 ps) | `wsf_bank` sign-off in `make signoff`, `0547add` |
+| top timing, 909 ps | no setup or hold miss | setup +9.3 ps, hold +8.5 ps (routed the same; the ECO stage had nothing to do) | `wsf_top` sign-off in `make signoff`, `0547add` |
+| top function after layout | equal to the RTL | equiv, rtl, crossings, gate-level and mutant runs pass | `wsf_top` sign-off in `make signoff`, `0547add` |
+| flat timing across the hierarchy | no setup or hold miss | setup +9.3 ps (slow), hold +8.5 ps (fast) | `scripts/flat_timing.tcl` in `make signoff`, `0547add` |
+| core-domain skew across the hierarchy | at most 100 ps | 52.2 ps slow, 38.0 ps fast | the same |
+| slew | at most 320 ps | no pin over the limit (worst 248.8 ps in the bank, 290.9 ps at the top) | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `0547add` |
+| static IR drop | 1.0% bank, 2.0% top (3% per rail) | bank 0.53% VDD and 0.60% VSS; top 1.35% VDD, 1.77% VSS | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `0547add` |
+| hold buffers at the top's clock stage | none set | 208 inserted; 226 instances named `hold*` in the top's ECO database | top clock stage log and ECO database of the build signed off in `make signoff`, `0547add` |
 | hold buffers in a bank | at most 300 (release 1.1 aim) | 551 instances named `hold*` in the ECO database (405 at release 1.2 by the same count); aim missed | bank ECO database of the same build |
-| power per bank | lower than 1.0 (release 1.1 aim) | 34.22 mW (33.862 mW at release 1.0); aim missed | `wsf_bank` sign-off, TT, in `make signoff`, `68eac66` |
-| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on the windows that the tool draws: 36 of 180 in the bank, 185 of 924 at the top) | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `68eac66` |
-| partition utilization | 54% | 54.0% synthesized, 56.5% routed (own check); 3,300.7 um2 of cells, 57.0% in sign-off's count | own checks and `wsf_bank` sign-off in `make signoff`, `68eac66` |
-| plain channel widths | at most 12 um | 10.01 and 10.01 um | own checks in `make signoff`, `68eac66` |
-| excluded cells | 0 | 0 in every routed database and netlist of both levels | own checks in `make signoff`, `68eac66` |
-| SLVT share | at most 28% per level (budget 2% at this grade) | 0.23% bank, 0.34% top | own checks in `make signoff`, `68eac66` |
-| register-to-spare distance | none set; the floorplan notes allow 45 um in the bank, 60 um at the top | 40.63 um bank, 44.77 um top | own checks in `make signoff`, `68eac66` |
-| scan shift, every chain | shifts | bank 4 chains, 4,798 flops; top 3 chains, 3,886 flops | own checks in `make signoff`, `68eac66` |
-| no control output unknown after reset | none | 1,422 `core_clk` and 126 `reg_clk` cycles, none | four-state Icarus run in `make signoff`, `68eac66` |
-| die outline | bank 16,345 um2, top 86,094 um2 at most | 140.13 x 116.64 um (16,344.8 um2); 656.10 x 131.22 um (86,093 um2) | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `68eac66` |
+| power per bank | lower than 1.0 (release 1.1 aim) | 34.22 mW (33.862 mW at release 1.0); aim missed | `wsf_bank` sign-off, TT, in `make signoff`, `0547add` |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on the windows that the tool draws: 36 of 180 in the bank, 185 of 924 at the top) | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `0547add` |
+| partition utilization | 54% | 54.0% synthesized, 56.5% routed (own check); 3,300.7 um2 of cells, 57.0% in sign-off's count | own checks and `wsf_bank` sign-off in `make signoff`, `0547add` |
+| plain channel widths | at most 12 um | 10.01 and 10.01 um | own checks in `make signoff`, `0547add` |
+| excluded cells | 0 | 0 in every routed database and netlist of both levels | own checks in `make signoff`, `0547add` |
+| SLVT share | at most 28% per level (budget 2% at this grade) | 0.23% bank, 0.21% top | own checks in `make signoff`, `0547add` |
+| register-to-spare distance | none set; the floorplan notes allow 45 um in the bank, 60 um at the top | 40.63 um bank, 51.46 um top | own checks in `make signoff`, `0547add` |
+| scan shift, every chain | shifts | bank 4 chains, 4,798 flops; top 3 chains, 3,886 flops | own checks in `make signoff`, `0547add` |
+| no control output unknown after reset | none | 1,422 `core_clk` and 126 `reg_clk` cycles, none | four-state Icarus run in `make signoff`, `0547add` |
+| die outline | bank 16,345 um2, top 86,094 um2 at most | 140.13 x 116.64 um (16,344.8 um2); 656.10 x 131.22 um (86,093 um2) | `wsf_bank` and `wsf_top` sign-off in `make signoff`, `0547add` |
 
 Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
 
 ## Targets and results at 1,200 MHz
 
-From the working build of the mended RTL at 1,200 MHz (`make signoff WSF_GRADE=1200` of
-`bda7951`, `runs/register_mend.rst`). The targets are the requirements' at 833 ps; the rows
+From the working build of the mended RTL at 1,200 MHz (`make signoff WSF_GRADE=1200` at
+`0547add`, `runs/field_stable_mend.rst`). The targets are the requirements' at 833 ps; the rows
 that the grade does not change (size, outline) are in the table above. The release run of the
 unmended `205acb8` at this grade is in `runs/release_1_3.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained requests per 1,000 cycles | at least 998 | 1000.0 | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| lookup latency without contention | at most 12 cycles | 11 | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| bank timing, 833 ps | no setup or hold miss | setup +13.6 ps, hold +9.4 ps (routed the same; the ECO stage swapped nothing) | `wsf_bank_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| top timing, 833 ps | no setup or hold miss | setup +2.1 ps, hold +8.7 ps (routed the same; the ECO stage swapped nothing) | `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| top function after layout | equal to the RTL | equiv, rtl, crossings, gate-level and mutant runs pass | `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| flat timing across the hierarchy | no setup or hold miss | setup +2.1 ps (slow), hold +8.7 ps (fast) | `scripts/flat_timing.tcl` in `make signoff WSF_GRADE=1200`, `bda7951` |
-| core-domain skew across the hierarchy | at most 100 ps | 45.0 ps slow, 35.1 ps fast | the same |
-| crossings' max delay | one core period, 833 ps, both modes | 833 ps in both SDCs; `sdc` and `crossings` pass | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| slew | at most 320 ps | no pin over (worst 279.6 ps in the bank, 294.3 ps at the top) | `wsf_bank_1200` and `wsf_top_1200` sign-off with `--record` on the same databases |
-| static IR drop, 4.4 and 2.2 mW per macro | 1.0% bank, 2.0% top (3% per rail) | bank 0.79% VDD, 0.63% VSS; top 1.47% VDD, 1.93% VSS | `wsf_bank_1200` and `wsf_top_1200` sign-off with `--record` on the same databases |
-| power at TT, 1,200 MHz | none set | bank 37.63 mW (clock 3.13 mW, leakage 0.539 mW); top 173.16 mW (clock 1.74 mW, leakage 0.284 mW) | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on 36 of 180 windows in the bank, 185 of 924 at the top) | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| partition utilization | 54% | 54.0% synthesized, 56.5% routed (own check); 3,310.5 um2 of cells, 57.1% in sign-off's count | own checks and `wsf_bank_1200` sign-off in `make signoff WSF_GRADE=1200`, `bda7951` |
-| plain channel widths | at most 12 um | 10.01 and 10.01 um | own checks in `make signoff WSF_GRADE=1200`, `bda7951` |
-| excluded cells | 0 | 0 in every routed database and netlist of both levels | own checks in `make signoff WSF_GRADE=1200`, `bda7951` |
-| SLVT share | at most 28% per level (budget 10% at this grade) | 0.30% bank, 1.06% top | own checks in `make signoff WSF_GRADE=1200`, `bda7951` |
-| register-to-spare distance | none set; the floorplan notes allow 45 um in the bank, 60 um at the top | 38.18 um bank, 44.17 um top | own checks in `make signoff WSF_GRADE=1200`, `bda7951` |
-| scan shift, every chain | shifts | bank 4 chains, 4,798 flops; top 3 chains, 3,886 flops | own checks in `make signoff WSF_GRADE=1200`, `bda7951` |
-| no control output unknown after reset | none | 1,422 `core_clk` and 126 `reg_clk` cycles, none | four-state Icarus run in `make signoff WSF_GRADE=1200`, `bda7951` |
+| sustained requests per 1,000 cycles | at least 998 | 1000.0 | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| lookup latency without contention | at most 12 cycles | 11 | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| bank timing, 833 ps | no setup or hold miss | setup +13.6 ps, hold +9.4 ps (routed the same; the ECO stage swapped nothing) | `wsf_bank_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| top timing, 833 ps | no setup or hold miss | setup +6.2 ps, hold +7.8 ps (routed -8.2 ps, closed in the ECO stage by 2 threshold swaps) | `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| top function after layout | equal to the RTL | equiv, rtl, crossings, gate-level and mutant runs pass | `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| flat timing across the hierarchy | no setup or hold miss | setup +6.2 ps (slow), hold +2.4 ps (fast; +7.8 ps at the top alone) | `scripts/flat_timing.tcl` in `make signoff WSF_GRADE=1200`, `0547add` |
+| core-domain skew across the hierarchy | at most 100 ps | 52.8 ps slow, 39.4 ps fast | the same |
+| crossings' max delay | one core period, 833 ps, both modes | 833 ps in both SDCs; `sdc` and `crossings` pass | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| slew | at most 320 ps | no pin over (worst 279.6 ps in the bank, 265.0 ps at the top) | `wsf_bank_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add`; `wsf_top_1200` sign-off with `--record` on the same databases |
+| static IR drop, 4.4 and 2.2 mW per macro | 1.0% bank, 2.0% top (3% per rail) | bank 0.79% VDD, 0.63% VSS; top 1.47% VDD, 1.93% VSS | `wsf_bank_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add`; `wsf_top_1200` sign-off with `--record` on the same databases |
+| power at TT, 1,200 MHz | none set | bank 37.63 mW (clock 3.13 mW, leakage 0.539 mW); top 173.10 mW (clock 1.68 mW, leakage 0.284 mW) | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| DRC, LVS, routing | no marker beyond a stock block's | pass at both levels (DRC on 36 of 180 windows in the bank, 185 of 924 at the top) | `wsf_bank_1200` and `wsf_top_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| partition utilization | 54% | 54.0% synthesized, 56.5% routed (own check); 3,310.5 um2 of cells, 57.1% in sign-off's count | own checks and `wsf_bank_1200` sign-off in `make signoff WSF_GRADE=1200`, `0547add` |
+| plain channel widths | at most 12 um | 10.01 and 10.01 um | own checks in `make signoff WSF_GRADE=1200`, `0547add` |
+| excluded cells | 0 | 0 in every routed database and netlist of both levels | own checks in `make signoff WSF_GRADE=1200`, `0547add` |
+| SLVT share | at most 28% per level (budget 10% at this grade) | 0.30% bank, 1.26% top | own checks in `make signoff WSF_GRADE=1200`, `0547add` |
+| register-to-spare distance | none set; the floorplan notes allow 45 um in the bank, 60 um at the top | 38.18 um bank, 44.66 um top | own checks in `make signoff WSF_GRADE=1200`, `0547add` |
+| scan shift, every chain | shifts | bank 4 chains, 4,798 flops; top 3 chains, 3,886 flops | own checks in `make signoff WSF_GRADE=1200`, `0547add` |
+| no control output unknown after reset | none | 1,422 `core_clk` and 126 `reg_clk` cycles, none | four-state Icarus run in `make signoff WSF_GRADE=1200`, `0547add` |
 
 Figures that rest on the kit's typical-only SRAM and register-file models are estimates.
 
@@ -266,17 +271,20 @@ clock tree is the same at the same places, and its routed wires carry 43.7 fF mo
 ## What is closed and what is open
 
 Closed:
+- The assertion `field_stable` (`0547add`, `runs/field_stable_mend.rst`) checks the take of
+  each performed access: the locked `resets` case of a core reset ending as the master
+  finishes an acknowledged write failed on `02f0ca4` at both periods and passes with the mend,
+  and with the take condition set back to `request_sync & !captured` the assertion still fires.
+  No row of `signoff/pending` was needed, since the mend landed with the case.
 - The register block's two faults (`f7b7631`, `runs/register_mend.rst`): an `INJECT` write in
   the cycle in which its injection ends now re-arms the bank, and a `reg_rst_n` at the end of
   the initialization can no longer perform an access made of old and cleared fields. Every
-  testbench run passes at both periods; the assertion `field_stable` fired in the `resets` run
-  with the earlier take condition and is quiet with the mend. No row of `signoff/pending`
-  was needed, since the mend landed before any sign-off of the new testbench.
-- The mended RTL laid out and signed off at both grades in working builds: make signoff: PASS
-  at 1,100 MHz (`68eac66`, top setup +19.4 ps, hold +8.2 ps) and at 1,200 MHz (`bda7951`, top
-  +2.1 / +8.7 ps), SIGNOFF PASS at all four levels with lock, levels, goals and record, every
-  own check passing, `runs/signoff.csv` renewed by `make record`, and `make handoff` passing at
-  each grade (`runs/register_mend.rst`).
+  testbench run passes at both periods.
+- The mended RTL laid out and signed off at both grades in working builds of `0547add`: make
+  signoff: PASS at 1,100 MHz (top setup +9.3 ps, hold +8.5 ps) and at 1,200 MHz (top +6.2 /
+  +7.8 ps), SIGNOFF PASS at all four levels with lock, levels, goals and record, every own
+  check passing, the tops' rows of `runs/signoff.csv` renewed, and `make handoff` passing at
+  each grade (`runs/field_stable_mend.rst`).
 - The interface specification's sustained rate (every 1,000 cycles when the requests visit the
   banks in turn, on average with random addresses), the way a performed request writes, the
   count check in every way, bits outside the register fields, counter widths, the first ready
@@ -364,8 +372,8 @@ Open:
   The targets tables above give the working builds.
 - The metal-only rehearsal's edit lists (`tests/cases/metal_eco_rehearsal_wsf_*.txt`) run at
   `205acb8`, outside the build and CI. The bank's list also fits the present bank, whose
-  netlist is unchanged; the top's names cells of the earlier top netlist (`_13170_` is now a
-  buffer), so a rehearsal on the mended top needs a new list.
+  netlist is unchanged; the top's names cells of the top netlist of `205acb8` (`_13170_` is now an
+  `AND2x2`, with no `B1` pin), so a rehearsal on the present top needs a new list.
 - The top's VSS drop at 1,200 MHz is 1.93% of its 2.0% share at the register file's centre;
   the M7 straps over the register files took 0.16 points off at 1,100 MHz but the rest of the
   drop lies below M7, in the register file's own connection.
@@ -388,10 +396,11 @@ Open:
   the bank's clock-to-output at the top's light load by about 15 ps, and the top's routed setup
   fell to -10.6 ps, closed in the ECO stage. A bank order that keeps port-driving flip-flops'
   hops short is not written.
-- The top's setup margin is thin: the mended RTL's top routes at -8.4 ps at 909 ps (closed at
-  +19.4 ps by two threshold swaps in the ECO stage) and at +2.1 ps at 833 ps; release 1.2's
+- The top's setup margin is thin: the top of `0547add` routes at +9.3 ps at 909 ps and at -8.2
+  ps at 833 ps (closed at +6.2 ps by two threshold swaps in the ECO stage); release 1.2's
   routed at +12.6 ps. The worst paths are inside the top (the merge's select to the `snp_addr`
-  output registers, the recall queue).
+  output registers, the recall queue). A change of the top's RTL moves them by 10 to 20 ps,
+  since ABC maps the netlist anew.
 - The routed repair in the ECO stage can stop on DRT-1231 on scan-enable pins of untouched
   flops; its retry frees the nets around the pin, but its cause was not found.
 - The flow's own routed netlists (`eco.v` of each level) still hold fill and tap cells; the
