@@ -184,8 +184,12 @@ Cycle counts are from the sign-off runs named under Results, which agree.
        access in its first cycle after reset. A ``THRESHOLD`` write held
        through a core reset and cut off by ``reg_rst_n`` in each core cycle
        around the end of the initialization, performed whole or not at all.
+       A ``CONTROL`` write whose master, having seen ``reg_ack``, ends the
+       access and changes the fields to a ``THRESHOLD`` write while a core
+       reset moved one core cycle at a time ends; ``CONTROL`` and
+       ``THRESHOLD`` read back.
      - DR-5, DR-6, DR-8
-     - 30,388
+     - 43,006
 
 DR-9 and DR-11 are physical and are not the bench's. For DR-17 the mesh model
 keeps the rule, so no run can show the fault itself.
@@ -297,6 +301,10 @@ Figures
        value
      - ``resets``
      - 6 and 2
+   * - end of a request across a core reset, in core cycles after
+       ``core_rst_n`` rose
+     - ``resets``
+     - from -9 to 13
 
 Every run also prints its cycles, requests, responses, snoops and worst
 latency.
