@@ -46,6 +46,9 @@ log to ``build/signoff_run``.
    * - four-state run
      - ``make xcheck``
      - ``xcheck_rtl.log``
+   * - logs across a core reset
+     - ``make log-reset``
+     - ``log_reset_rtl.log``
 
 The bank is signed off first, because the top's levels check reads the
 bank's report. ``SIGNOFF_CORES`` is 6 unless set, and the top's time-outs are
@@ -119,6 +122,10 @@ repair, hold fixing, tap insertion and fill added.
      - ``xcheck``
      - the RTL
      - no control output is unknown after reset
+   * - logs across a core reset
+     - ``log-reset``
+     - the RTL
+     - the four log registers read zero after every swept core reset
 
 ``scripts/check_floorplan.py`` is the script that CI runs on the placed bank.
 The bank's utilization is judged as its core was sized, from the

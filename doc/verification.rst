@@ -465,6 +465,66 @@ still leaves and only the order among waiting ones changes. Only a check of
 the round-robin order itself could catch them, and that order is a choice of
 the design specification, not of the interface.
 
+Logs across a core reset
+------------------------
+
+A bank reports each error on its ``log_parity`` or ``log_count`` pin for one
+cycle, and the register block registers the pulse before it logs and counts
+it. The core reset reaches the register block one cycle before it reaches
+the bank's own register, and leaves it one cycle earlier as well. A log pin
+that held its pulse through a reset would therefore be logged by the
+register block in its first cycles out of reset, although ``core_rst_n``
+clears every register. This happens only when the reset reaches the bank
+in the cycle after the pulse, a window of one core cycle that ``wsf_tb``
+does not check. The four-state run does not show it either. Its reset pipeline
+starts unknown, Icarus takes the else branch of an unknown reset, and the
+log register then loads zero from the idle pipeline before the reset arrives.
+
+``tests/logs/wsf_log_reset_tb.sv`` sweeps the reset across the path of a
+request that meets an error. ``make log-reset`` runs it under Icarus
+(``scripts/log_reset.sh``), in CI and in ``make signoff``. It runs one sweep
+for each mode of ``INJECT``, parity in bank 1 (set 0x5A) and population count
+in bank 2 (set 0xA5), side by side. Each point arms ``INJECT``, sends a
+``RD_SHARED`` miss that writes the corrupted word, offers a second request to
+the same set and pulls ``core_rst_n`` low for 8 cycles. The first edge that
+samples it low moves one core cycle per point, from one cycle before the
+second request is offered to four cycles after its response. After the
+initialization ``PARITY_LOG``, ``PARITY_COUNT``, ``COUNT_LOG`` and
+``COUNT_COUNT`` must all read zero. A reference point with the reset long
+after the response first reads the logs before the reset, so a sweep that
+makes no error fails: ``PARITY_LOG`` 0x2D3 and ``PARITY_COUNT`` 1, or
+``COUNT_LOG`` 0x52D and ``COUNT_COUNT`` 1. The response latency measured
+there (10 cycles) sets the end of the sweep, and a latency above 12 fails.
+
+We ran the bench on the RTL of ``0547add`` and on two scratch copies, each
+with one reset assignment of ``wsf_bank_update`` removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+     - failing point and logs after the reset
+   * - ``0547add``
+     - pass, 34 of 34 points, 1 min 14 s
+     - none
+   * - ``log_parity`` without reset value
+     - fail
+     - parity offset 6: ``PARITY_LOG`` 0x2D3, ``PARITY_COUNT`` 2
+   * - ``log_count`` without reset value
+     - fail
+     - count offset 6: ``COUNT_LOG`` 0x52D, ``COUNT_COUNT`` 2
+
+The count is 2 because the held pulse lasts until the bank leaves reset, one
+cycle after the register block. Both copies pass ``wsf_tb`` (``signoff run
+signoff/wsf_top.toml --only lock,design,bench``, 15 of 15 for each) and the
+four-state run.
+
+Each fault shows at one offset only, so the bench must step the reset by
+single cycles. It tests two banks and one set in each, ``RD_SHARED``
+requests, the error in way 0 and a reset held for exactly 8 cycles. The
+reset that prepares each point is the previous point's reset.
+
 What the bench cannot see
 -------------------------
 

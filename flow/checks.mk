@@ -5,6 +5,11 @@ PYTHON ?= python3
 xcheck:
 	scripts/xcheck.sh
 
+# LOGS ACROSS A CORE RESET
+.PHONY: log-reset
+log-reset:
+	scripts/log_reset.sh
+
 # SLVT SHARE
 # The share is taken on the stage given (synth, floorplan, place, clock or a later database), so that cells added
 # by repair and the clock tree are counted once that stage exists.

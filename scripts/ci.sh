@@ -37,6 +37,9 @@ signoff run signoff/wsf_top.toml --early build/wsf_top/synth.v
 # FOUR-STATE RUN
 make xcheck
 
+# LOGS ACROSS A CORE RESET
+make log-reset
+
 status=0
 wait $function_job || status=$?
 tail -40 build/ci/top_function.log

@@ -21,7 +21,7 @@ else
 fi
 out=${SIGNOFF_RUN:-$WSF_BUILD/signoff_run}
 mkdir -p "$out" || exit 2
-rm -rf "$out"/*.log "$out"/summary.txt "$out"/own_checks "$out"/xcheck
+rm -rf "$out"/*.log "$out"/summary.txt "$out"/own_checks "$out"/xcheck "$out"/log_reset
 
 rows=()
 status=0
@@ -207,6 +207,12 @@ xcheck_figure() {
   sed -n "s/^core cycles checked \([0-9]*\), reg_clk cycles checked \([0-9]*\)$/\1 core_clk and \2 reg_clk cycles/p"
 }
 
+log_reset_figure() {
+  awk '/^[0-9]+ points$/ { points += $1 } /^LOG RESET FAIL: [0-9]+ of [0-9]+ points/ { points += $6 }
+       /^failing points:/ { failed = failed $0 }
+       END { printf "%d reset points", points; if (failed) printf ", %s", failed }'
+}
+
 # CHECKS OF EACH LEVEL
 for level in wsf_bank wsf_top; do
   built=built_$level
@@ -237,6 +243,12 @@ if XCHECK_OUT="$out/xcheck" step xcheck_rtl make xcheck; then
   record xcheck rtl "$(xcheck_figure < "$out/xcheck_rtl.log")" PASS
 else
   record xcheck rtl "$(xcheck_figure < "$out/xcheck_rtl.log") (exit $(recipe_status "$out/xcheck_rtl.log"))" FAIL
+fi
+
+if LOG_RESET_OUT="$out/log_reset" step log_reset_rtl make log-reset; then
+  record log_reset rtl "$(log_reset_figure < "$out/log_reset_rtl.log")" PASS
+else
+  record log_reset rtl "$(log_reset_figure < "$out/log_reset_rtl.log") (exit $(recipe_status "$out/log_reset_rtl.log"))" FAIL
 fi
 
 if [ -n "$top_signoff" ]; then

@@ -271,6 +271,14 @@ clock tree is the same at the same places, and its routed wires carry 43.7 fF mo
 ## What is closed and what is open
 
 Closed:
+- Logs across a core reset: `make log-reset` (`tests/logs/wsf_log_reset_tb.sv`, in CI and in
+  `make signoff`) moves the first cycle of a core reset one core cycle at a time across a
+  request that meets a parity error (bank 1) or a count error (bank 2), and requires
+  `PARITY_LOG`, `PARITY_COUNT`, `COUNT_LOG` and `COUNT_COUNT` to read zero after each reset. The
+  RTL passes 34 of 34 points. With the bank's `log_parity` or `log_count` left without a reset
+  value, it fails at one point each (offset 6, the logs read the error with a count of 2),
+  whereas `wsf_tb` and the four-state run pass. See the Wimborne-SF verification notes, section
+  Logs across a core reset.
 - The assertion `field_stable` (`0547add`, `runs/field_stable_mend.rst`) checks the take of
   each performed access: the locked `resets` case of a core reset ending as the master
   finishes an acknowledged write failed on `02f0ca4` at both periods and passes with the mend,
@@ -419,7 +427,8 @@ It runs `signoff run signoff/wsf_top.toml --only lock,design,bench,coverage,muta
 testbench at the 1,200 MHz grade's period (`signoff/wsf_top_1200.toml --only lock,design,bench`),
 a check that the grade's design files are those that `scripts/grade_designs.py` writes, the bank's
 flow through placement with its stage, floorplan, excluded-cell and SLVT checks,
-`signoff run --early` on both levels and the four-state Icarus run.
+`signoff run --early` on both levels, the four-state Icarus run and the Icarus sweep of core resets
+across a request that meets an error (`make log-reset`).
 
 Speed grades. `WSF_GRADE` selects the grade of every target below: 1100 (the default, `core_clk`
 at 909 ps, built in `build/`, signed off as `wsf_bank` and `wsf_top`) or 1200 (833 ps, built in
@@ -444,6 +453,7 @@ Other targets:
 | `make place-wsf_bank`, `make place-wsf_top` | floorplan, power grid and placement |
 | `make model` | both Murphi models (needs `rumur`; outside CI) |
 | `make xcheck` | four-state Icarus run of the RTL |
+| `make log-reset` | Icarus sweep of a core reset across a request that meets a parity or count error, one core cycle per point; the four log registers must read zero after each reset |
 
 A stage runs again only when the content of its inputs changes. `NUM_THREADS` (default 8) pins
 the thread count of the flow.
@@ -471,4 +481,5 @@ the thread count of the flow.
 | `doc/` | specification and notes (reStructuredText) |
 | `runs/` | run table, run records and pictures |
 | `tests/cases/` | inputs written for the checks and the counterexamples of the models |
+| `tests/xcheck/`, `tests/logs/`, `tests/scan/`, `tests/spares/` | benches and scripts of the own checks and of the log sweep |
 | `eco/` | patches of a functional ECO, applied to a copy of the sources (none yet) |
