@@ -608,3 +608,23 @@ models are estimates.
      - 0
      - make signoff: PASS; SIGNOFF PASS at wsf_bank_1200 (29) and wsf_top_1200 (30), lock, levels, goals and record included; flat +6.2 / +2.4 ps; top 2,533.0 um2
      - ``field_stable_mend.rst``
+   * - log sweep added, both grades from empty folders, 1,100 MHz, make signoff
+     - ``7701bdf``
+     - sign-off and own checks
+     - 0 (+40.7 bank, +9.3 top)
+     - 0
+     - +9.4 / +8.5
+     - 0
+     - 0
+     - make signoff: PASS in 2 h 42 min; SIGNOFF PASS at wsf_bank (29) and wsf_top (30); every own check as at ``0547add``, log_reset 34 reset points
+     - README, status
+   * - log sweep added, both grades from empty folders, 1,200 MHz, make signoff WSF_GRADE=1200
+     - ``7701bdf``
+     - sign-off and own checks
+     - 0 (+13.6 bank, +6.2 top)
+     - 0
+     - +9.4 / +7.8
+     - 0
+     - 0
+     - make signoff: PASS in 2 h 39 min; SIGNOFF PASS at wsf_bank_1200 (29) and wsf_top_1200 (30); every own check as at ``0547add``, log_reset 34 reset points
+     - README, status

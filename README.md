@@ -56,6 +56,10 @@ are signed off in working builds at 8 threads, `make signoff` at `0547add`, flow
 - The testbench passes at both grades' periods, and the function runs of both levels
   (coverage 100% of lines, mutants 30 of 30 at both and 18 of 20 and 20 of 20 in control
   logic) are in the Wimborne-SF verification notes, section Results.
+- `make signoff` at `7701bdf` (the log sweep added; RTL and flow as at `0547add`), both grades
+  from empty folders side by side on a new machine, 8 threads, 6 sign-off cores: make signoff:
+  PASS at each (2 h 42 min and 2 h 39 min), SIGNOFF PASS at all four levels with the figures
+  above, every own check passing with the same figures, `log_reset` 34 of 34 points.
 - The builds of the earlier top (`84b6db8`, repeated from empty folders, and `68eac66` and
   `bda7951` before it) are in `runs/register_mend.rst`.
 
